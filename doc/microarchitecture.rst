@@ -1,0 +1,156 @@
+.. ===========================================================================
+.. microarchitecture.rst : unit boundaries and internal interfaces
+.. ===========================================================================
+
+====================================
+Henley-STCH Microarchitecture
+====================================
+
+1. Conventions
+==============
+
+Every core unit takes ``clk`` (``core_clk``), ``reset`` (active high,
+synchronous, from the core reset synchronizer) and ``scan_en``.  The
+``cfg_clk`` side takes ``cfg_clk`` and ``cfg_reset`` alike.  Streams use
+``valid``/``ready`` with a transfer when both are high, unless a port is
+listed as credit-based (a one-cycle ``credit`` pulse returns one entry).
+Register banks with an enable are clock gated through ``stch_clock_gate``.
+Job parameters come from the register bank and are static while BUSY.
+Widths are in bits, signed where marked ``s``.
+
+Every flop resets synchronously or not at all.  Only the reset synchronizers
+use flops with an asynchronous clear.
+
+2. Shared wrappers
+==================
+
+.. table:: Wrappers
+
+   ====================  =======================================================================
+   Module                Ports
+   ====================  =======================================================================
+   stch_reset_sync       clk, rst_n_in, test_mode -> reset_n_async (synchronizer output, for
+                         gating handshake outputs), reset (active high, one more flop)
+   stch_sync             #(WIDTH) clk, reset, d -> q, two flops
+   stch_clock_gate       clk, enable, reset, test_enable -> gated_clk; ICGx1_ASAP7_75t_R with
+                         ENA = enable or reset, SE = test_enable
+   stch_sram_256x128     clk, ce, we, addr[7:0], wdata[127:0] -> rdata[127:0], fakeram_256x128
+   stch_sram_256x64      the same with 64-bit data, fakeram_256x64
+   ====================  =======================================================================
+
+Read data is valid in the cycle after the edge that took a read address, and
+is undefined after a cycle with ``ce`` low or ``we`` high.
+
+3. Units and their owners' files
+================================
+
+.. table:: Unit files
+
+   =================================  =====================================================
+   File                               Unit
+   =================================  =====================================================
+   stch.sv                            top, port flops, instances
+   stch_cfg_port.sv                   cfg_clk side of the register handshake, cfg_irq
+   stch_reg_bank.sv                   registers, job start and done, status, crossings
+   stch_dir_gen.sv                    direction generator and credits
+   stch_map_pipe.sv                   one mapping pipeline (vectoring, polynomial, rotation)
+   stch_cordic_vector.sv              15-stage vectoring CORDIC
+   stch_cordic_rotate.sv              15-stage rotation CORDIC
+   stch_lens_poly.sv                  degree-7 odd polynomial
+   stch_mult_2stage.sv                multiplier over two stages, carry-save pair registered
+   stch_point_fifo.sv                 24-entry point buffer of one lens
+   stch_tag_stage.sv                  span forming, boxes, tags, use counts, fetch requests
+   stch_fetch.sv                      AXI read master, outstanding list, fill routing
+   stch_tile_cache.sv                 two macros of one lens, fill buffer, column assembly
+   stch_span_queue.sv                 16-entry lookahead queue of one lens
+   stch_interp.sv                     texel interpolation of one lens
+   stch_window_ctrl.sv                window loads, slot state, texel reads, pin release
+   stch_texel_rf.sv                   register file of both lenses, 2 write and 8 read ports
+   stch_bilinear.sv                   one bilinear filter with its input register
+   stch_join.sv                       two 8-entry buffers, credits to the windows
+   stch_gain_blend.sv                 gain, coverage, blend weight, blend, FILL
+   stch_out_pack.sv                   packing, AXI write master, responses
+   stch_seam_cost.sv                  ring costs, cost words, sums
+   stch_seam_solve.sv                 recursion, traceback, gain loop
+   stch_offset_table.sv               256 x 5-bit offset table with blend and register ports
+   =================================  =====================================================
+
+4. Internal interfaces
+======================
+
+4.1 Register bank to units
+--------------------------
+
+``job_start`` is a one-cycle pulse with ``job_mode[1:0]`` valid while BUSY.
+Units report ``face_done``, ``ring_done`` and ``solve_done`` as one-cycle
+pulses.  The register bank exports every register field by name in lower
+case, for example ``frame_w[7:0]``, ``k1_l0[17:0]``, ``origin_x_l1[31:0]``,
+``gain0[11:0]``.  The solve unit writes the gains through ``gain_we``,
+``gain0_new``, ``gain1_new``.  ``rd_error`` and ``wr_error`` are pulses that
+set the sticky status bits.
+
+4.2 Direction generator to mapping pipelines
+--------------------------------------------
+
+``gen_valid``, ``gen_x_l0/gen_y_l0/gen_z_l0[19:0] s`` and the same for lens 1,
+``gen_flags[2:0]`` = {last, ring, row_start}.  ``row_start`` marks point k = 0
+of a face row (no span ends there).  ``last`` marks the final point of the
+job.  Each lens's point buffer returns ``point_credit_lN`` pulses, and the
+generator starts with 24 credits per lens and issues only with a credit for
+both.  ``gen_done`` pulses once after the last point.
+
+4.3 Mapping pipeline output
+---------------------------
+
+Fixed latency, never stalls: ``pt_valid``, ``pt_x[15:0]``, ``pt_y[15:0]``,
+``pt_theta[15:0]``, ``pt_phi[15:0]``, ``pt_flags[2:0]``.
+
+4.4 Tag stage
+-------------
+
+Input from the point buffer (valid/ready).  Output to the span queue
+(valid/ready): ``span_start`` and ``span_end`` each {x, y, theta, phi} (64
+bits), ``span_flags[1:0]`` = {last, ring}.  Fetch request to the fetcher
+(valid/ready): ``req_tx[7:0]``, ``req_ty[7:0]``, ``req_slot[4:0]``.  Fill
+completion from the tile cache: ``fill_done``, ``fill_done_slot[4:0]``.
+``slot_valid[31:0]`` to the window.  Release from the window:
+``release_valid``, ``release_tx0/tx1/ty0/ty1[7:0]`` (tile ranges, inclusive).
+``job_start`` clears every tag, count and valid bit.
+
+4.5 Fetcher and tile cache
+--------------------------
+
+The fetcher takes two request ports (lens 0 and 1, round robin), issues
+``ARADDR = FRAME_BASE_L + 256 * (ty * FRAME_W + tx)`` with at most 16 bursts
+outstanding, and sends each beat to its lens's cache: ``fill_valid``,
+``fill_ready``, ``fill_data[127:0]``, ``fill_slot[4:0]``, ``fill_beat[3:0]``.
+
+Tile cache read port: ``load_valid``, ``load_col[10:0]``, ``load_base[10:0]``,
+``load_slot[3:0]`` (register-file slot) taken at a clock edge.  The macros
+take the address at the next edge, and in the cycle after that the cache
+drives ``col_valid``, ``col_slot[3:0]``, ``col_data[119:0]`` (rows base..base+3,
+row n in bits 30n+29:30n), combinationally from the macro outputs.  The
+register file writes them at the end of that cycle.
+
+4.6 Window, register file and filter
+------------------------------------
+
+``stch_interp`` turns queue spans into texels (valid/ready): ``tx_x[15:0]``,
+``tx_y[15:0]``, ``tx_theta[15:0]``, ``tx_phi[15:0]``, ``tx_flags`` =
+{span_end, last, ring}.  The window drives the register-file write from the
+cache's column output and, per lens, four registered read addresses
+``{slot[3:0] (for W up to 16), row[1:0]}`` with ``fx[4:0]``, ``fy[4:0]`` and a
+sideband.  The filter's input register takes the four texels in the next
+cycle.  The filter output is ``filt_valid``, ``filt_texel[29:0]`` and the
+sideband, credit-based into the join (8 credits).  The lens 0 sideband is
+{theta, phi, last, ring}, the lens 1 sideband {theta, last, ring}.
+
+4.7 Back end
+------------
+
+The join pops both lenses together.  Face mode goes to the blend and the
+packer.  Ring mode goes to ``stch_seam_cost``, which writes ``cost_0`` and
+``cost_1`` at the ring column and accumulates S0, S1 and N.
+``stch_seam_solve`` owns the three seam macros' other ports by mode.  The
+offset table has a blend read port (``col[7:0]`` -> ``offset[4:0]``), a
+traceback write port, and a register port of four offsets a word.

@@ -1,0 +1,315 @@
+.. ===========================================================================
+.. specification.rst : Henley-STCH block specification
+.. ===========================================================================
+
+==============================================
+Henley-STCH Stitching Engine: Specification
+==============================================
+
+1. The design
+=============
+
+Henley-STCH renders one cube face of a 360 image per job from two fisheye
+sensor frames held in memory, and runs a seam pass between frames.  It is
+hardened as one flat ASAP7 macro whose level and top module are both named
+``stch``.  ``core_clk`` runs every unit at 1.0625 GHz and is constrained at
+941 ps.  ``cfg_clk`` runs the register port at 200 MHz and is asynchronous
+to ``core_clk``.  The ports, registers and the order of events at them are
+given in the interface datasheet (Henley-STCH Interface, all sections).
+
+Data flows west to east.  Sensor tiles enter through the AXI4 read master on
+the west edge, are mapped and filtered in the middle, and finished texels
+leave through the AXI4 write master on the east edge.
+
+2. Jobs
+=======
+
+A job is started by writing ``CTRL.START`` with a mode.  Three modes exist.
+
+.. table:: Job modes
+
+   ====  ===========  ====================================================
+   Code  Mode         Work
+   ====  ===========  ====================================================
+   0     face         renders ``FACE_BLOCKS`` 16 x 16 blocks of one face
+   1     ring         samples 16 ring columns x 32 offsets for both lenses
+   2     solve        minimum-cost recursion, traceback, gain update
+   ====  ===========  ====================================================
+
+A seam pass is sixteen ring jobs (``RING_SEGMENT`` 0 to 15, with the vectors
+of each segment loaded before its job) followed by one solve job.  Tile
+caches are invalidated at the start of every job, because the sensor frames
+change between frames while their addresses do not.
+
+3. Arithmetic
+=============
+
+Every integer below is exact.  ``rsh(v, n)`` is ``(v + 2^(n-1)) >>> n`` for
+``n >= 1`` and ``v`` for ``n = 0``, an arithmetic shift that rounds half up.
+``sat_k`` saturates to a signed k-bit range, ``clamp(v, lo, hi)`` to an
+interval.  Binary angles count 2^16 to the full turn unless stated.  The
+reference model (``model/stch_model.py``) implements exactly this section.
+
+3.1 Directions
+--------------
+
+For lens L and texel (i, j) of the job region (i along the face row, j down
+the face), the direction is::
+
+   D = ORIGIN_L + i * STEP_U_L + j * STEP_V_L      (each component mod 2^32)
+   X = sat_20(rsh(D_x, 12)),  Y = sat_20(rsh(D_y, 12)),  Z = sat_20(rsh(D_z, 12))
+
+``rsh`` here is taken on the 32-bit two's-complement value widened to 33
+bits.  Firmware folds the lens calibration rotation into the vectors and
+loads the z components multiplied by the CORDIC gain K = 1.6467602581.
+
+Face mode maps the points i = 16*bx + 4*k, k = 0..4, j = 16*by + r, for
+blocks (bx, by) in raster order and rows r = 0..15 inside each block.  The
+fifth point (k = 4) only ends the fourth span of the row.  Ring mode maps
+one point per sample, i = offset 0..31 and j = column 0..15 of the segment,
+columns outer and offsets inner.  The ring column of the sample is
+``16 * RING_SEGMENT + j``.
+
+3.2 CORDIC
+----------
+
+The angle table holds ``A[n] = round(atan(2^-n) / 2pi * 2^20)``, n = 0..14:
+131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
+20, 10.  Vectoring and rotation run 15 micro-rotations each, one per pipeline
+stage, updating x, y and the 20-bit angle accumulator a together from their
+old values.
+
+Vectoring step n: if y >= 0 then x += rsh(y, n), y -= rsh(x, n), a += A[n];
+otherwise x -= rsh(y, n), y += rsh(x, n), a -= A[n].
+
+Rotation step n: if a >= 0 then x -= rsh(y, n), y += rsh(x, n), a -= A[n];
+otherwise x += rsh(y, n), y -= rsh(x, n), a += A[n].
+
+3.3 Azimuth and off-axis angle
+------------------------------
+
+Azimuth: x = 4X, y = 4Y, a = 0.  If x < 0 then x = -x, y = -y, a = 2^19.
+Fifteen vectoring steps follow.  ``phi = rsh(a, 4) mod 2^16`` and
+``rho = x``.
+
+Off-axis angle: p = 4Z, q = rho, a = 0.  If p < 0 then (p, q) = (q, -p) and
+a = 2^18.  Fifteen vectoring steps on (x, y) = (p, q) follow, and
+``theta = rsh(a, 4)``, clamped to 0..32768.
+
+3.4 Lens polynomial
+-------------------
+
+The radius is an odd polynomial of degree 7 in tau = theta / 16384 (one
+quarter turn is 1.0).  ``K1``, ``K3``, ``K5`` and ``K7`` are signed 18-bit
+registers in 1/32 texel, divided by the CORDIC gain K by firmware::
+
+   s = rsh(theta * theta, 14)
+   p = K7
+   p = sat_18(K5 + rsh(p * s, 14))
+   p = sat_18(K3 + rsh(p * s, 14))
+   p = sat_18(K1 + rsh(p * s, 14))
+   r = rsh(p * theta, 14)
+
+3.5 Rotation to sensor coordinates
+----------------------------------
+
+x = 4r, y = 0, and a is phi as a signed 16-bit value times 16.  If a >= 2^18
+or a < -2^18, then x = -x and a = a + 2^19 wrapped to signed 20 bits.
+Fifteen rotation steps follow::
+
+   sx = clamp(CENTER_X + rsh(x, 2), 0, 32 * (8 * FRAME_W - 1) - 1)
+   sy = clamp(CENTER_Y + rsh(y, 2), 0, 32 * (8 * FRAME_H - 1) - 1)
+
+A mapped point is (sx, sy, theta, phi), with sx and sy in 1/32 texel.  The
+clamp keeps every bilinear footprint inside the frame.
+
+3.6 Spans and interpolation
+---------------------------
+
+Face mode forms four spans per block row from consecutive points (k, k+1).
+Texel m = 0..3 of a span from point s to point e is::
+
+   x_m     = x_s + rsh(m * (x_e - x_s), 2)
+   y_m     = y_s + rsh(m * (y_e - y_s), 2)
+   theta_m = theta_s + rsh(m * (theta_e - theta_s), 2)
+   phi_m   = (phi_s + rsh(m * wrap_16(phi_e - phi_s), 2)) mod 2^16
+
+where ``wrap_16`` takes the difference as a signed 16-bit value, so that a
+span across the +/-180 degree cut stays near the cut.  In ring mode every
+point is a span of one texel (m = 0).
+
+3.7 Bilinear filter
+-------------------
+
+For a texel at (x, y): ix = x >> 5, fx = x & 31, iy = y >> 5, fy = y & 31.
+For each component c of the four sensor texels p00 = (ix, iy),
+p10 = (ix+1, iy), p01 = (ix, iy+1) and p11 = (ix+1, iy+1)::
+
+   f_c = ((32-fx)(32-fy) p00 + fx(32-fy) p10 + (32-fx)fy p01 + fx fy p11 + 512) >> 10
+
+A texel word holds Y in bits 9:0, Cb in 19:10 and Cr in 29:20.  Bits 31:30
+are zero on output and ignored on input.
+
+3.8 Coverage, gain and blend
+----------------------------
+
+Lens L covers a texel when its interpolated ``theta_m <= THETA_MAX_L``.
+The gain ``G = GAIN_L`` (U2.10) is applied per lens::
+
+   Y' = min(1023, (G * Y + 512) >> 10)
+   C' = clamp(512 + rsh(G * (C - 512), 10), 0, 1023)      for Cb and Cr
+
+The blend weight of lens 0 comes from lens 0's interpolated angles and the
+offset table::
+
+   col     = phi_0 >> 8
+   o       = OFFSET[col]
+   theta_s = RING_THETA0 + rsh((2o + 1) * RING_STEP, 1)
+   d       = theta_0 - theta_s
+   w0      = clamp(16 - rsh(d * FEATHER, 12), 0, 32)
+
+If only lens 0 covers the texel, w0 = 32; if only lens 1, w0 = 0; if neither,
+the output is ``FILL``.  Otherwise each component is::
+
+   out_c = (w0 * a0_c + (32 - w0) * a1_c + 16) >> 5
+
+where a0 and a1 are the gained texels.
+
+3.9 Ring samples and costs
+--------------------------
+
+A ring sample takes the gained lumas a0_Y and a1_Y.  If both lenses cover it,
+``cost = min(255, (|a0_Y - a1_Y| + 2) >> 2)`` and the sums S0 += a0_Y,
+S1 += a1_Y and the count N += 1 are taken.  Otherwise cost = 255.  The sums
+are cleared when a ring job starts with ``RING_SEGMENT = 0``.
+
+Column c holds offsets 0..15 in ``cost_0`` word c and offsets 16..31 in
+``cost_1`` word c, offset 16h + k in bits 8k+7:8k.
+
+3.10 Seam recursion, traceback and gain loop
+--------------------------------------------
+
+Column 0 takes C[o] = cost[0][o].  For c = 1..255, each offset o takes the
+smallest C of the previous column among o, o-1 and o+1 (inside 0..31, ties in
+that order), with back-pointer 1, 0 or 2 respectively, and adds cost[c][o].
+Sums fit 16 bits.  ``seam_bp`` word c holds the back-pointer of offset o in
+bits 2o+1:2o.  The traceback starts at the smallest C of column 255 (the
+lowest offset on a tie) and steps ``o(c-1) = o(c) + bp[c][o(c)] - 1`` down to
+column 0, writing ``OFFSET[c] = o(c)``.
+
+The gain loop then applies::
+
+   m     = rsh(S1 - S0, 13)
+   delta = rsh(m * LOOP_GAIN, 8)
+   GAIN0 = clamp(GAIN0 + delta, 0, 4095)
+   GAIN1 = clamp(GAIN1 - delta, 0, 4095)
+
+3.11 Output
+-----------
+
+Four texels form a 128-bit beat, texel m in bits 32m+31:32m.  Each 16-texel
+block row is one 4-beat INCR burst at
+``OUT_BASE + j * OUT_STRIDE + 64 * bx`` with all strobes set.
+
+4. Sensor frames and tiles
+==========================
+
+A sensor frame is ``FRAME_W`` x ``FRAME_H`` tiles of 8 x 8 texels.  Tile
+(tx, ty) of lens L starts at ``FRAME_BASE_L + 256 * (ty * FRAME_W + tx)``
+and is read as one aligned 16-beat INCR burst.  Beat b holds column b >> 1
+of the tile, rows 0..3 for even b and rows 4..7 for odd b, row q in bits
+32q+31:32q.  The ISP must write frames in this layout.
+
+5. Texel path
+=============
+
+5.1 Tile caches
+---------------
+
+Each lens has two 256 x 128 macros.  ``cache_lN_a`` holds rows 0..3 and
+``cache_lN_b`` rows 4..7 of each cached tile.  A word is one 4-texel half
+column, so a slot takes 8 words in each macro at address ``{slot, column}``.
+Slots are direct-mapped, ``slot = {ty[1:0], tx[2:0]}``.  A window column of
+texel column c at row base b is assembled in one cycle from one A word and
+one B word read together.  Row ``b + n`` (n = 0..3) is row ``m = (b mod 8) +
+n`` of the tile, taken from A for m < 4, from B for 4 <= m < 8, and from the
+A word of the tile below for m >= 8.  The A macro therefore reads the tile
+below whenever ``b mod 8 >= 5``.
+
+Fill beats arrive in the order A0, B0, A1, B1, and a one-beat buffer writes
+each pair into both macros in one cycle, so a tile costs 8 cache cycles.
+Window loads have priority, and a fill that cannot write holds
+``axi_rd_rready`` low.
+
+5.2 Tag stage and pinning
+-------------------------
+
+The tag stage takes each span and computes its texels as in 3.6.  Texel m
+needs columns ix_m and ix_m + 1 and the row base
+``b_m = clamp(iy_m - 1, 0, 8 * FRAME_H - 4)``, which covers rows b_m to
+b_m + 3 and so the rows iy_m and iy_m + 1 with one row of margin either way.
+The span's box is columns ``min ix .. max ix + 1`` and rows
+``min b .. max b + 3``.  Every tile in the box is looked up, one per cycle.
+A hit increments the slot's use count.  A miss allocates the slot only when
+its use count is zero (tag written, slot marked not valid, fetch queued, use
+count 1), and otherwise waits until the window stage has released the slot.
+The span then enters the lookahead queue.  The window stage releases the
+same box when it has issued the last cache read of the span.  A slot is
+therefore never refilled while a queued span, or a load that is yet to read
+it, needs it, and this includes the tile below a column based at rows 5 to 7.
+
+5.3 Lookahead queue
+-------------------
+
+Each lens queues 16 spans between the tag stage and the window stage.  At
+0.85 texels per cycle the queue covers 75 cycles, which hides the 64-cycle
+read latency of the integration assumptions for most fills.  A 24-entry
+point buffer ahead of the tag stage absorbs the mapping pipeline's 64 cycles
+of latency at the face-mode point rate (5 points in 16 texels), because the
+pipeline itself never stalls.  The direction generator issues a point only
+when both lenses' point buffers have a free credit.
+
+5.4 Window and register file
+----------------------------
+
+The register file holds, per lens, 4 rows x W columns of 30-bit texels,
+W = 8.  Texel column c lives in slot ``c mod W`` together with its own row
+base.  For each texel the window stage checks its two columns.  A column is
+reused when its slot holds that column with a base b where
+``b <= iy`` and ``iy + 1 <= b + 3``.  Otherwise the column is loaded at the
+texel's own base.  A slot is overwritten only after every earlier texel that
+uses it has been read.  One column load is issued per cycle and per lens,
+and the written column is readable on the cycle after the write.
+
+A register-file read goes from the registered address, which holds the slot
+and the row offset ``iy - b``, to the filter input register in one cycle.
+Each lens has four read ports (p00, p10, p01, p11), eight in all.
+
+5.5 Join
+--------
+
+The two lenses run independently from the tag stage to the filters, and
+their filtered texels meet in order in two 8-entry buffers ahead of the
+gain and blend stage.
+
+6. Rates
+========
+
+Six 1,920 x 1,920 faces at 30 frames/s need 663.6 Mtexel/s, which is 0.625
+texels per cycle at 1.0625 GHz.  The target is 0.85 texels per cycle,
+measured from job start to the last write response, with a read latency of
+64 cycles from address acceptance to first data, one beat a cycle, up to 16
+bursts outstanding and a write response 16 cycles after the last beat.
+Throughput is set by the window loads, about 16s + 1 per block row for a
+sensor scale of s sensor texels per output texel.  The block is specified
+for s up to 0.9 along both axes, and this is an integration assumption.
+
+7. Resets and clocks
+====================
+
+See the interface datasheet, section Resets, for the behaviour at the ports
+and the minimum lengths.  Each reset is asserted asynchronously into a
+two-stage synchronizer of its own domain and released synchronously.  The
+synchronizer's output gates the domain's handshake outputs at once.  The
+domain's registers reset synchronously from one further register, so every
+register sees reset assertion on a clock edge.

@@ -1,0 +1,20 @@
+// ===========================================================================
+// stch_sync.sv : two-flop level synchronizer
+// ===========================================================================
+module stch_sync #(
+    parameter int WIDTH = 1
+) (
+    input  logic             clk,
+    input  logic [WIDTH-1:0] d,
+    output logic [WIDTH-1:0] q
+);
+
+    logic [WIDTH-1:0] stage1;
+
+    // no reset, so that nothing but the next stage loads the first flop
+    always_ff @(posedge clk) begin
+        stage1 <= d;
+        q      <= stage1;
+    end
+
+endmodule
