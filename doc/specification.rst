@@ -76,8 +76,10 @@ columns outer and offsets inner.  The ring column of the sample is
 The angle table holds ``A[n] = round(atan(2^-n) / 2pi * 2^20)``, n = 0..14:
 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
 20, 10.  Vectoring and rotation run 15 micro-rotations each, one per pipeline
-stage, updating x, y and the 20-bit angle accumulator a together from their
-old values.
+stage, updating x, y and the angle accumulator a together from their old
+values.  The accumulator counts 2^20 to the turn and is held in 21 signed
+bits, because the off-axis angle of a direction near the lens's back axis
+runs past half a turn before the last steps bring it back.
 
 Vectoring step n: if y >= 0 then x += rsh(y, n), y -= rsh(x, n), a += A[n];
 otherwise x -= rsh(y, n), y += rsh(x, n), a -= A[n].
@@ -154,6 +156,8 @@ are zero on output and ignored on input.
 ----------------------------
 
 Lens L covers a texel when its interpolated ``theta_m <= THETA_MAX_L``.
+A lens's filtered value of a texel that it does not cover is never used, so
+the texel path fetches no data for it (section 5.2).
 The gain ``G = GAIN_L`` (U2.10) is applied per lens::
 
    Y' = min(1023, (G * Y + 512) >> 10)
@@ -249,10 +253,16 @@ needs columns ix_m and ix_m + 1 and the row base
 ``b_m = clamp(iy_m - 1, 0, 8 * FRAME_H - 4)``, which covers rows b_m to
 b_m + 3 and so the rows iy_m and iy_m + 1 with one row of margin either way.
 The span's box is columns ``min ix .. max ix + 1`` and rows
-``min b .. max b + 3``.  Every tile in the box is looked up, one per cycle.
+``min b .. max b + 3``, taken over the texels of the span that the lens
+covers (3.8).  A span with no covered texel has no box, pins nothing and
+loads nothing, and its texels are read from whatever the register file
+holds.  Near a lens's back axis the clamped coordinates of uncovered points
+jump across the frame, and a box over them could hold two tiles of one slot,
+which would stall the tag stage on itself.  Every tile in the box is looked up, one per cycle.
 A hit increments the slot's use count.  A miss allocates the slot only when
-its use count is zero (tag written, slot marked not valid, fetch queued, use
-count 1), and otherwise waits until the window stage has released the slot.
+its use count is zero and no fill of it is in flight (tag written, slot
+marked not valid, fetch queued, use count 1), and otherwise waits.  The
+second condition keeps an older fill from marking a newer tile valid.
 The span then enters the lookahead queue.  The window stage releases the
 same box when it has issued the last cache read of the span.  A slot is
 therefore never refilled while a queued span, or a load that is yet to read
