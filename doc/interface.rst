@@ -103,7 +103,8 @@ Unmapped addresses read as zero and ignore writes.
    Address    Name            Type  Reset        Fields
    =========  ==============  ====  ===========  ================================================
    0x00       ID              RO    0x53544301   block identifier
-   0x01       CTRL            WO    0            bit 0 START, bits 2:1 MODE (0 face, 1 ring, 2 solve)
+   0x01       CTRL            WO    0            bit 0 START, bits 2:1 MODE (0 face, 1 ring, 2 solve;
+                                                 3 is ignored and sets START_IGNORED)
    0x02       STATUS          RW1C  0            bit 0 BUSY (RO), 1 DONE, 2 RD_ERR, 3 WR_ERR,
                                                  4 START_IGNORED, 5 WRITE_IGNORED
    0x03       IRQ_ENABLE      RW    0            bits 5:1 enable the STATUS bits of the same place
@@ -176,8 +177,11 @@ IRQ_ENABLE bit.
                         axi_rd_arvalid, axi_rd_rready, axi_wr_awvalid, axi_wr_wvalid and
                         axi_wr_bready fall at once.  Bursts in flight are abandoned, and
                         the NoC port and the encoder ingest are reset with the block.
-                        A register request waits, cfg_ack stays low, and it is served
-                        after the core leaves reset, with post-reset data.  An acknowledge
+                        A request that the core had not completed waits with cfg_ack
+                        low, and is served after the core leaves reset with post-reset
+                        data.  An access that the core completed before the reset may
+                        still be acknowledged up to 2 cfg_clk periods after core_rst_n
+                        falls, with the data read before the reset, and an acknowledge
                         already raised completes its handshake.
    cfg_rst_n alone      cfg_ack falls at once and the pending request is dropped.  A write
                         that the core has already taken completes intact, and none is
@@ -186,6 +190,9 @@ IRQ_ENABLE bit.
    ===================  ==============================================================
 
 Each reset must be held low for at least 4 ``cfg_clk`` periods (20 ns at 200
-MHz) with both clocks running.  A request raised in the first ``cfg_clk``
+MHz) with both clocks running.  The ``cfg_rst_n`` figure holds while
+``core_clk`` is faster than about 470 MHz, because a late acknowledge of a
+dropped request takes one ``cfg_clk`` period and seven ``core_clk`` periods
+to clear.  At slower core clocks ``cfg_rst_n`` needs 16 ``cfg_clk`` periods.  A request raised in the first ``cfg_clk``
 cycle after ``cfg_rst_n`` rises is served.  In scan shift ``test_mode`` is 1
 and the synchronizers are bypassed.

@@ -31,7 +31,7 @@ use flops with an asynchronous clear.
    ====================  =======================================================================
    stch_reset_sync       clk, rst_n_in, test_mode -> reset_n_async (synchronizer output, for
                          gating handshake outputs), reset (active high, one more flop)
-   stch_sync             #(WIDTH) clk, reset, d -> q, two flops
+   stch_sync             #(WIDTH) clk, d -> q, two flops without reset
    stch_clock_gate       clk, enable, reset, test_enable -> gated_clk; ICGx1_ASAP7_75t_R with
                          ENA = enable or reset, SE = test_enable
    stch_sram_256x128     clk, ce, we, addr[7:0], wdata[127:0] -> rdata[127:0], fakeram_256x128
