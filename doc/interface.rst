@@ -10,8 +10,11 @@ Henley-STCH Interface Datasheet
 ========
 
 All AXI signals belong to ``core_clk`` and all ``cfg_*`` signals except the
-clock and reset to ``cfg_clk``.  Every AXI input is captured in a flop and
-every AXI output comes from a flop.
+clock and reset to ``cfg_clk``.  Every AXI output comes from a flop, and
+every AXI input reaches its first flop through at most one gate, so no
+combinational path runs from an input to an output.  The ready inputs drive
+only the load enables of the output registers, because a ready seen one
+cycle late would repeat or drop a transfer.
 
 .. table:: Clocks, resets and test
 

@@ -185,7 +185,9 @@ where a0 and a1 are the gained texels.
 A ring sample takes the gained lumas a0_Y and a1_Y.  If both lenses cover it,
 ``cost = min(255, (|a0_Y - a1_Y| + 2) >> 2)`` and the sums S0 += a0_Y,
 S1 += a1_Y and the count N += 1 are taken.  Otherwise cost = 255.  The sums
-are cleared when a ring job starts with ``RING_SEGMENT = 0``.
+are cleared when a ring job starts with ``RING_SEGMENT = 0``.  S0 and S1
+are 24 bits and N is 14 bits, and they wrap, which a seam pass of sixteen
+segments never reaches.
 
 Column c holds offsets 0..15 in ``cost_0`` word c and offsets 16..31 in
 ``cost_1`` word c, offset 16h + k in bits 8k+7:8k.
