@@ -111,7 +111,7 @@ Unmapped addresses read as zero and ignore writes.
    0x02       STATUS          RW1C  0            bit 0 BUSY (RO), 1 DONE, 2 RD_ERR, 3 WR_ERR,
                                                  4 START_IGNORED, 5 WRITE_IGNORED
    0x03       IRQ_ENABLE      RW    0            bits 5:1 enable the STATUS bits of the same place
-   0x04       FACE_BLOCKS     RW    0x00000101   bits 7:0 blocks across, 15:8 blocks down (1..255)
+   0x04       FACE_BLOCKS     RW    0x00000101   bits 7:0 blocks across, 15:8 blocks down (1..255, 0 reserved)
    0x05       FRAME_SIZE      RW    0x0000F0F0   bits 7:0 FRAME_W, 15:8 FRAME_H in tiles (2..255)
    0x06       OUT_BASE        RW    0            output base address, bits 5:0 read as zero
    0x07       OUT_STRIDE      RW    0            output row stride in bytes, bits 5:0 read as zero
