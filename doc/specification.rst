@@ -156,8 +156,8 @@ are zero on output and ignored on input.
 ----------------------------
 
 Lens L covers a texel when its interpolated ``theta_m <= THETA_MAX_L``.
-A lens's filtered value of a texel that it does not cover is never used, so
-the texel path fetches no data for it (section 5.2).
+A lens's filtered value of a texel that it does not cover is never used,
+and the texel path need not fetch the texel's own data (section 5.2).
 The gain ``G = GAIN_L`` (U2.10) is applied per lens::
 
    Y' = min(1023, (G * Y + 512) >> 10)
@@ -255,12 +255,11 @@ needs columns ix_m and ix_m + 1 and the row base
 ``b_m = clamp(iy_m - 1, 0, 8 * FRAME_H - 4)``, which covers rows b_m to
 b_m + 3 and so the rows iy_m and iy_m + 1 with one row of margin either way.
 The span's box is columns ``min ix .. max ix + 1`` and rows
-``min b .. max b + 3``, taken over the texels of the span that the lens
-covers (3.8).  A span with no covered texel has no box, pins nothing and
-loads nothing, and its texels are read from whatever the register file
-holds.  Near a lens's back axis the clamped coordinates of uncovered points
-jump across the frame, and a box over them could hold two tiles of one slot,
-which would stall the tag stage on itself.  Every tile in the box is looked up, one per cycle.
+``min b .. max b + 3``.  A span whose two end points the lens does not cover
+(3.8) has no covered texel, so its points are moved to sensor texel (0, 0)
+before the box is formed.  Near a lens's back axis the clamped coordinates
+of uncovered points jump across the frame, and a box over them could hold
+two tiles of one slot, which would stall the tag stage on itself.  Every tile in the box is looked up, one per cycle.
 A hit increments the slot's use count.  A miss allocates the slot only when
 its use count is zero and no fill of it is in flight (tag written, slot
 marked not valid, fetch queued, use count 1), and otherwise waits.  The

@@ -7,6 +7,7 @@ module stch_tag_stage (
     input  logic        scan_en,
     input  logic        job_start,
     input  logic [7:0]  frame_h,
+    input  logic [15:0] theta_max,
 
     // point buffer
     input  logic        point_valid,
@@ -148,12 +149,28 @@ module stch_tag_stage (
         .gated_clk   (box_clk)
     );
 
-    // texel 3
-    assign sum_x = {2'b00, previous_x} + {1'b0, point_x, 1'b0} + {2'b00, point_x} + 18'd2;
-    assign sum_y = {2'b00, previous_y} + {1'b0, point_y, 1'b0} + {2'b00, point_y} + 18'd2;
+    // Neither end covered, so no texel of the span is used. Its points move
+    // to sensor texel (0, 0), because near the back axis the clamped
+    // coordinates jump across the frame and one box could hold two tiles of
+    // one slot, which would stall the lookup on itself.
+    logic        span_blind;
+    logic [15:0] start_x;
+    logic [15:0] start_y;
+    logic [15:0] end_x;
+    logic [15:0] end_y;
 
-    assign start_ix = previous_x[15:5];
-    assign start_iy = previous_y[15:5];
+    assign span_blind = (previous_theta > theta_max) & (point_theta > theta_max);
+    assign start_x    = span_blind ? 16'd0 : previous_x;
+    assign start_y    = span_blind ? 16'd0 : previous_y;
+    assign end_x      = span_blind ? 16'd0 : point_x;
+    assign end_y      = span_blind ? 16'd0 : point_y;
+
+    // texel 3
+    assign sum_x = {2'b00, start_x} + {1'b0, end_x, 1'b0} + {2'b00, end_x} + 18'd2;
+    assign sum_y = {2'b00, start_y} + {1'b0, end_y, 1'b0} + {2'b00, end_y} + 18'd2;
+
+    assign start_ix = start_x[15:5];
+    assign start_iy = start_y[15:5];
 
     // row base clamp, 8 * FRAME_H - 4
     assign base_limit = {frame_h - 8'd1, 3'b100};
@@ -239,8 +256,8 @@ module stch_tag_stage (
     );
 
     always_ff @(posedge span_clk) begin
-        span_start <= {previous_x, previous_y, previous_theta, previous_phi};
-        span_end   <= {point_x, point_y, point_theta, point_phi};
+        span_start <= {start_x, start_y, previous_theta, previous_phi};
+        span_end   <= {end_x, end_y, point_theta, point_phi};
         span_flags <= {head_last, head_ring};
         range_tx0  <= box_tx0;
         range_tx1  <= box_tx1;
