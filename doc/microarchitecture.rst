@@ -67,7 +67,7 @@ is undefined after a cycle with ``ce`` low or ``we`` high.
    stch_window_ctrl.sv                window loads, slot state, texel reads, pin release
    stch_texel_rf.sv                   register file of both lenses, 2 write and 8 read ports
    stch_bilinear.sv                   one bilinear filter with its input register
-   stch_join.sv                       two 8-entry buffers, credits to the windows
+   stch_join.sv                       two 10-entry buffers, credits to the windows
    stch_gain_blend.sv                 gain, coverage, blend weight, blend, FILL
    stch_out_pack.sv                   packing, AXI write master, responses
    stch_seam_cost.sv                  ring costs, cost words, sums
@@ -110,7 +110,7 @@ Fixed latency, never stalls: ``pt_valid``, ``pt_x[15:0]``, ``pt_y[15:0]``,
 
 Input from the point buffer (valid/ready).  Output to the span queue
 (valid/ready): ``span_start`` and ``span_end`` each {x, y, theta, phi} (64
-bits), ``span_flags[1:0]`` = {last, ring}.  Fetch request to the fetcher
+bits), ``span_flags[2:0]`` = {blind, last, ring}.  Fetch request to the fetcher
 (valid/ready): ``req_tx[7:0]``, ``req_ty[7:0]``, ``req_slot[4:0]``.  Fill
 completion from the tile cache: ``fill_done``, ``fill_done_slot[4:0]``.
 ``slot_valid[31:0]`` to the window.  Release from the window:
@@ -137,12 +137,12 @@ register file writes them at the end of that cycle.
 
 ``stch_interp`` turns queue spans into texels (valid/ready): ``tx_x[15:0]``,
 ``tx_y[15:0]``, ``tx_theta[15:0]``, ``tx_phi[15:0]``, ``tx_flags`` =
-{span_end, last, ring}.  The window drives the register-file write from the
+{blind, span_end, last, ring}.  The window drives the register-file write from the
 cache's column output and, per lens, four registered read addresses
 ``{slot[3:0] (for W up to 16), row[1:0]}`` with ``fx[4:0]``, ``fy[4:0]`` and a
 sideband.  The filter's input register takes the four texels in the next
 cycle.  The filter output is ``filt_valid``, ``filt_texel[29:0]`` and the
-sideband, credit-based into the join (8 credits).  The lens 0 sideband is
+sideband, credit-based into the join (10 credits).  The lens 0 sideband is
 {theta, phi, last, ring}, the lens 1 sideband {theta, last, ring}.
 
 4.7 Back end

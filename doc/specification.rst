@@ -256,10 +256,12 @@ needs columns ix_m and ix_m + 1 and the row base
 b_m + 3 and so the rows iy_m and iy_m + 1 with one row of margin either way.
 The span's box is columns ``min ix .. max ix + 1`` and rows
 ``min b .. max b + 3``.  A span whose two end points the lens does not cover
-(3.8) has no covered texel, so its points are moved to sensor texel (0, 0)
-before the box is formed.  Near a lens's back axis the clamped coordinates
-of uncovered points jump across the frame, and a box over them could hold
-two tiles of one slot, which would stall the tag stage on itself.  Every tile in the box is looked up, one per cycle.
+(3.8) has no covered texel.  It is marked blind, takes no tile lookups,
+pins nothing, and its texels load nothing and read whatever the register
+file holds.  Near a lens's back axis the clamped coordinates of uncovered
+points jump across the frame, and a box over them could hold two tiles of
+one slot, which would stall the tag stage on itself.
+Every tile in the box is looked up, one per cycle.
 A hit increments the slot's use count.  A miss allocates the slot only when
 its use count is zero and no fill of it is in flight (tag written, slot
 marked not valid, fetch queued, use count 1), and otherwise waits.  The
@@ -300,8 +302,9 @@ Each lens has four read ports (p00, p10, p01, p11), eight in all.
 --------
 
 The two lenses run independently from the tag stage to the filters, and
-their filtered texels meet in order in two 8-entry buffers ahead of the
-gain and blend stage.
+their filtered texels meet in order in two 10-entry buffers ahead of the
+gain and blend stage.  A texel read returns its credit eight cycles after
+it issues, so ten entries leave two of slack between the lenses.
 
 6. Rates
 ========

@@ -11,7 +11,7 @@ module stch_interp (
     output logic        span_ready,
     input  logic [63:0] span_start,
     input  logic [63:0] span_end,
-    input  logic [1:0]  span_flags,
+    input  logic [2:0]  span_flags,
 
     // texels to the window
     output logic        tx_valid,
@@ -20,7 +20,7 @@ module stch_interp (
     output logic [15:0] tx_y,
     output logic [15:0] tx_theta,
     output logic [15:0] tx_phi,
-    output logic [2:0]  tx_flags
+    output logic [3:0]  tx_flags
 );
 
     // =======================================================================
@@ -41,6 +41,7 @@ module stch_interp (
     logic [16:0] delta_y;
     logic [16:0] delta_theta;
     logic [15:0] delta_phi;
+    logic        span_blind;
     logic        span_last;
     logic        span_ring;
 
@@ -91,6 +92,7 @@ module stch_interp (
         delta_y     <= {1'b0, span_end[47:32]} - {1'b0, span_start[47:32]};
         delta_theta <= {1'b0, span_end[31:16]} - {1'b0, span_start[31:16]};
         delta_phi   <= span_end[15:0] - span_start[15:0];
+        span_blind  <= span_flags[2];
         span_last   <= span_flags[1];
         span_ring   <= span_flags[0];
     end
@@ -146,7 +148,7 @@ module stch_interp (
         tx_y     <= start_y + sum_y[17:2];
         tx_theta <= start_theta + sum_theta[17:2];
         tx_phi   <= start_phi + sum_phi[17:2];
-        tx_flags <= {final_texel, span_last & final_texel, span_ring};
+        tx_flags <= {span_blind, final_texel, span_last & final_texel, span_ring};
     end
 
 endmodule

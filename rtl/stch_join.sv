@@ -32,14 +32,20 @@ module stch_join (
     output logic [15:0] join_theta_l1
 );
 
-    localparam int DEPTH = 8;
+    // Ten entries against the eight-cycle credit loop, so that one lens can
+    // run ahead of the other.
+    localparam int DEPTH = 10;
 
     logic [55:0] entry_l0 [DEPTH];
     logic [45:0] entry_l1 [DEPTH];
-    logic [2:0]  write_ptr_l0;
-    logic [2:0]  write_ptr_l1;
-    logic [2:0]  read_ptr_l0;
-    logic [2:0]  read_ptr_l1;
+    logic [3:0]  write_ptr_l0;
+    logic [3:0]  write_ptr_l1;
+    logic [3:0]  read_ptr_l0;
+    logic [3:0]  read_ptr_l1;
+    logic [3:0]  write_next_l0;
+    logic [3:0]  write_next_l1;
+    logic [3:0]  read_next_l0;
+    logic [3:0]  read_next_l1;
     logic [3:0]  count_l0;
     logic [3:0]  count_l1;
     logic        pop;
@@ -61,26 +67,35 @@ module stch_join (
     // ------------------------------------------------------------------------
     // Pointers, counts and credits
     // ------------------------------------------------------------------------
+    function automatic logic [3:0] next_index(input logic [3:0] index);
+        return (index == 4'(DEPTH - 1)) ? 4'd0 : index + 4'd1;
+    endfunction
+
+    assign write_next_l0 = next_index(write_ptr_l0);
+    assign write_next_l1 = next_index(write_ptr_l1);
+    assign read_next_l0  = next_index(read_ptr_l0);
+    assign read_next_l1  = next_index(read_ptr_l1);
+
     always_ff @(posedge clk) begin
         if (reset) begin
-            write_ptr_l0   <= 3'd0;
-            write_ptr_l1   <= 3'd0;
-            read_ptr_l0    <= 3'd0;
-            read_ptr_l1    <= 3'd0;
+            write_ptr_l0   <= 4'd0;
+            write_ptr_l1   <= 4'd0;
+            read_ptr_l0    <= 4'd0;
+            read_ptr_l1    <= 4'd0;
             count_l0       <= 4'd0;
             count_l1       <= 4'd0;
             join_credit_l0 <= 1'b0;
             join_credit_l1 <= 1'b0;
         end else begin
             if (filt_valid_l0) begin
-                write_ptr_l0 <= write_ptr_l0 + 3'd1;
+                write_ptr_l0 <= write_next_l0;
             end
             if (filt_valid_l1) begin
-                write_ptr_l1 <= write_ptr_l1 + 3'd1;
+                write_ptr_l1 <= write_next_l1;
             end
             if (pop) begin
-                read_ptr_l0 <= read_ptr_l0 + 3'd1;
-                read_ptr_l1 <= read_ptr_l1 + 3'd1;
+                read_ptr_l0 <= read_next_l0;
+                read_ptr_l1 <= read_next_l1;
             end
             if (filt_valid_l0 && !pop) begin
                 count_l0 <= count_l0 + 4'd1;
@@ -110,7 +125,7 @@ module stch_join (
 
         stch_clock_gate u_gate_l0 (
             .clk         (clk),
-            .enable      (filt_valid_l0 && (write_ptr_l0 == 3'(e))),
+            .enable      (filt_valid_l0 && (write_ptr_l0 == 4'(e))),
             .reset       (reset),
             .test_enable (scan_en),
             .gated_clk   (gclk_l0)
@@ -118,7 +133,7 @@ module stch_join (
 
         stch_clock_gate u_gate_l1 (
             .clk         (clk),
-            .enable      (filt_valid_l1 && (write_ptr_l1 == 3'(e))),
+            .enable      (filt_valid_l1 && (write_ptr_l1 == 4'(e))),
             .reset       (reset),
             .test_enable (scan_en),
             .gated_clk   (gclk_l1)

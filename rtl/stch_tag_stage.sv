@@ -23,7 +23,7 @@ module stch_tag_stage (
     input  logic        span_ready,
     output logic [63:0] span_start,
     output logic [63:0] span_end,
-    output logic [1:0]  span_flags,
+    output logic [2:0]  span_flags,
 
     // fetch requests
     output logic        req_valid,
@@ -130,6 +130,7 @@ module stch_tag_stage (
     logic [7:0]  box_tx1;
     logic [7:0]  box_ty0;
     logic [7:0]  box_ty1;
+    logic        box_blind;
 
     assign box_ready = head_closes & (box_age == 2'd2);
 
@@ -149,28 +150,20 @@ module stch_tag_stage (
         .gated_clk   (box_clk)
     );
 
-    // Neither end covered, so no texel of the span is used. Its points move
-    // to sensor texel (0, 0), because near the back axis the clamped
-    // coordinates jump across the frame and one box could hold two tiles of
-    // one slot, which would stall the lookup on itself.
+    // Neither end covered, so no texel of the span is used. The span takes
+    // no tile lookups and its texels load nothing. Near the back axis the
+    // clamped coordinates jump across the frame, and a box over them could
+    // hold two tiles of one slot, which would stall the lookup on itself.
     logic        span_blind;
-    logic [15:0] start_x;
-    logic [15:0] start_y;
-    logic [15:0] end_x;
-    logic [15:0] end_y;
 
     assign span_blind = (previous_theta > theta_max) & (point_theta > theta_max);
-    assign start_x    = span_blind ? 16'd0 : previous_x;
-    assign start_y    = span_blind ? 16'd0 : previous_y;
-    assign end_x      = span_blind ? 16'd0 : point_x;
-    assign end_y      = span_blind ? 16'd0 : point_y;
 
     // texel 3
-    assign sum_x = {2'b00, start_x} + {1'b0, end_x, 1'b0} + {2'b00, end_x} + 18'd2;
-    assign sum_y = {2'b00, start_y} + {1'b0, end_y, 1'b0} + {2'b00, end_y} + 18'd2;
+    assign sum_x = {2'b00, previous_x} + {1'b0, point_x, 1'b0} + {2'b00, point_x} + 18'd2;
+    assign sum_y = {2'b00, previous_y} + {1'b0, point_y, 1'b0} + {2'b00, point_y} + 18'd2;
 
-    assign start_ix = start_x[15:5];
-    assign start_iy = start_y[15:5];
+    assign start_ix = previous_x[15:5];
+    assign start_iy = previous_y[15:5];
 
     // row base clamp, 8 * FRAME_H - 4
     assign base_limit = {frame_h - 8'd1, 3'b100};
@@ -191,8 +184,9 @@ module stch_tag_stage (
     assign max_base = row_base(max_iy, base_limit);
 
     always_ff @(posedge box_clk) begin
-        end_ix <= sum_x[17:7];
-        end_iy <= sum_y[17:7];
+        box_blind <= span_blind;
+        end_ix    <= sum_x[17:7];
+        end_iy    <= sum_y[17:7];
 
         min_tx <= (end_ix < start_ix) ? end_ix[10:3] : start_ix[10:3];
         max_ix <= (end_ix < start_ix) ? start_ix : end_ix;
@@ -256,9 +250,9 @@ module stch_tag_stage (
     );
 
     always_ff @(posedge span_clk) begin
-        span_start <= {start_x, start_y, previous_theta, previous_phi};
-        span_end   <= {end_x, end_y, point_theta, point_phi};
-        span_flags <= {head_last, head_ring};
+        span_start <= {previous_x, previous_y, previous_theta, previous_phi};
+        span_end   <= {point_x, point_y, point_theta, point_phi};
+        span_flags <= {box_blind, head_last, head_ring};
         range_tx0  <= box_tx0;
         range_tx1  <= box_tx1;
         range_ty1  <= box_ty1;
@@ -326,8 +320,8 @@ module stch_tag_stage (
             lookup_active <= 1'b0;
             span_valid    <= 1'b0;
         end else if (span_move) begin
-            lookup_active <= 1'b1;
-            span_valid    <= 1'b0;
+            lookup_active <= !box_blind;
+            span_valid    <= box_blind;
         end else if (advance && last_tile) begin
             lookup_active <= 1'b0;
             span_valid    <= 1'b1;

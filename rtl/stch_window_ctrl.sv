@@ -18,7 +18,7 @@ module stch_window_ctrl #(
     input  logic [15:0]           tx_y,
     input  logic [15:0]           tx_theta,
     input  logic [15:0]           tx_phi,
-    input  logic [2:0]            tx_flags,
+    input  logic [3:0]            tx_flags,
 
     // tile state and pin release
     input  logic [31:0]           slot_valid,
@@ -48,7 +48,9 @@ module stch_window_ctrl #(
 
     localparam int SLOT_BITS   = $clog2(W);
     localparam int QUEUE_DEPTH = 4;
-    localparam int CREDITS     = 8;
+    // The join returns a credit eight cycles after the issue that used it,
+    // so two credits beyond that let one lens run ahead of the other.
+    localparam int CREDITS     = 10;
 
     // =======================================================================
     // Input skid register
@@ -60,7 +62,7 @@ module stch_window_ctrl #(
     logic [15:0] skid_y;
     logic [15:0] skid_theta;
     logic [15:0] skid_phi;
-    logic [2:0]  skid_flags;
+    logic [3:0]  skid_flags;
     logic        skid_load;
 
     logic        in_valid;
@@ -68,7 +70,7 @@ module stch_window_ctrl #(
     logic [15:0] in_y;
     logic [15:0] in_theta;
     logic [15:0] in_phi;
-    logic [2:0]  in_flags;
+    logic [3:0]  in_flags;
 
     logic        lookup_valid;
     logic        lookup_accept;
@@ -189,6 +191,7 @@ module stch_window_ctrl #(
     logic [4:0]            lookup_fy;
     logic [SIDE_WIDTH-1:0] lookup_side;
     logic                  lookup_span_end;
+    logic                  lookup_blind;
 
     assign lookup_accept = ~lookup_valid | push;
     assign lookup_load   = lookup_accept & in_valid;
@@ -226,6 +229,7 @@ module stch_window_ctrl #(
         lookup_fy        <= in_y[4:0];
         lookup_side      <= in_side;
         lookup_span_end  <= in_flags[2];
+        lookup_blind     <= in_flags[3];
     end
 
     // =======================================================================
@@ -277,10 +281,15 @@ module stch_window_ctrl #(
         view_base_b   <= bypass_b ? lookup_base : slot_base[in_slot_b];
     end
 
+    // A texel of a blind span is never used, so it starts with both columns
+    // marked as loaded and loads nothing.
     always_ff @(posedge clk) begin
-        if (reset || lookup_load) begin
+        if (reset) begin
             loaded_a <= 1'b0;
             loaded_b <= 1'b0;
+        end else if (lookup_load) begin
+            loaded_a <= in_flags[3];
+            loaded_b <= in_flags[3];
         end else if (load_go) begin
             loaded_a <= loaded_a | want_a;
             loaded_b <= loaded_b | ~want_a;
@@ -460,7 +469,7 @@ module stch_window_ctrl #(
             span_open     <= 1'b0;
             release_valid <= 1'b0;
         end else begin
-            release_valid <= push & lookup_span_end;
+            release_valid <= push & lookup_span_end & ~lookup_blind;
             if (push) begin
                 span_open <= ~lookup_span_end;
             end
