@@ -104,8 +104,15 @@ set_max_delay 941 -ignore_clock_latency -from [get_ports core_rst_n] \
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n] -to [get_ports cfg_ack]
 
 # ---------------------------------------------------------------------------
-# Scan outputs
+# Scan ports
 # ---------------------------------------------------------------------------
+# scan_in reaches only the scan input of each chain's first flop, which
+# scan_en holds unselected in this mode.  Half a period keeps the endpoint
+# constrained without a budget that the tester would have to meet.
+set outside [at_mean_arrival core_clk]
+set_input_delay {*}$outside -max 470 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0   [get_ports scan_in*]
+
 # scan_out follows the last flop of each chain, which carries no function in
 # this mode.  The bound keeps the port timed, and shift mode holds its budget.
 set_max_delay 941 -to [get_ports scan_out*]

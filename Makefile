@@ -1,0 +1,137 @@
+# ===========================================================================
+# Makefile : Henley-STCH implementation flow
+# ===========================================================================
+
+BUILD     ?= build
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+ROOT     := $(abspath .)
+BUILD_ABS = $(abspath $(BUILD))
+ORFS_WORK = $(BUILD_ABS)/orfs
+RESULTS   = $(ORFS_WORK)/results/asap7/stch/base
+OUT       = $(BUILD_ABS)/stch
+
+include flow/config.mk
+
+# The platform overwrites DONT_USE_CELLS, so the list is given on the
+# command line.  DFFHQx4 has no scan twin.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       STCH_ROOT=$(ROOT) \
+       STCH_RTL="$(STCH_RTL)" \
+       STCH_SDC=$(STCH_SDC) \
+       WORK_HOME=$(ORFS_WORK) \
+       NUM_CORES=$(NUM_CORES) \
+       DONT_USE_CELLS="$(DONT_USE)"
+
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+
+SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
+FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl \
+                   flow/pdn.tcl flow/scan.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
+
+.PHONY: all synth floorplan gpl place check-floorplan check-gpl layout-image timing clean
+
+all: place
+
+# ===========================================================================
+# Synthesis
+# ===========================================================================
+synth: $(OUT)/synth.v
+
+$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS) | $(OUT)
+	rm -f $(RESULTS)/1_*
+	$(ORFS) synth
+	STCH_DB=$(RESULTS)/1_synth.odb $(OPENROAD) flow/unit_report.tcl > $(OUT)/synth_units.txt
+	cat $(OUT)/synth_units.txt
+
+$(OUT)/synth.v: $(RESULTS)/1_synth.odb | $(OUT)
+	cp $(RESULTS)/1_2_yosys.v $@
+
+# ===========================================================================
+# Floorplan
+# ===========================================================================
+floorplan: $(OUT)/floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+	$(ORFS) do-floorplan
+
+$(OUT)/floorplan.odb: $(RESULTS)/2_floorplan.odb | $(OUT)
+	cp $< $@
+
+# ===========================================================================
+# Placement
+# ===========================================================================
+# Global placement is the stage that CI runs, with its checks.
+gpl: $(OUT)/gpl.odb check-gpl
+
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(OUT)/gpl.odb: $(RESULTS)/3_3_place_gp.odb | $(OUT)
+	cp $< $@
+
+# Every mode's constraints must name only what exists, and the functional
+# ones must leave no endpoint unconstrained.
+MODE_SDC ?= constraints/shift.sdc
+
+check-gpl: $(OUT)/gpl.odb
+	STCH_DB=$(OUT)/gpl.odb STCH_SDC=$(STCH_SDC) \
+	    $(OPENROAD) flow/check_place.tcl > $(OUT)/check_gpl.log 2>&1 || true
+	@grep "^FAIL\|^check_place" $(OUT)/check_gpl.log
+	@grep -q "^check_place: pass" $(OUT)/check_gpl.log
+	for sdc in $(MODE_SDC); do \
+	    STCH_DB=$(OUT)/gpl.odb STCH_SDC=$$sdc STCH_NAMES_ONLY=1 \
+	        $(OPENROAD) flow/check_place.tcl > $(OUT)/check_gpl_mode.log 2>&1; \
+	    grep "^FAIL\|^check_place" $(OUT)/check_gpl_mode.log; \
+	    grep -q "^check_place: pass" $(OUT)/check_gpl_mode.log || exit 1; \
+	done
+
+place: $(OUT)/floorplan.odb $(OUT)/gpl.odb $(OUT)/placed.odb
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(OUT)/placed.odb: $(RESULTS)/3_place.odb | $(OUT)
+	cp $< $@
+
+# ===========================================================================
+# Floorplan and scan targets
+# ===========================================================================
+CHECK_DB ?= $(firstword $(wildcard $(OUT)/placed.odb) $(OUT)/gpl.odb)
+
+check-floorplan:
+	STCH_DB=$(CHECK_DB) STCH_SYNTH_ODB=$(RESULTS)/1_synth.odb \
+	STCH_MIN_ROUTING_LAYER=$(MIN_ROUTING_LAYER) \
+	STCH_MAX_ROUTING_LAYER=$(MAX_ROUTING_LAYER) \
+	    $(OPENROAD) flow/check_floorplan.tcl 2>&1 | tee $(OUT)/check_floorplan.log
+	@grep -q "^check_floorplan: pass" $(OUT)/check_floorplan.log
+
+# ===========================================================================
+# Layout picture
+# ===========================================================================
+layout-image:
+	STCH_DB=$(CHECK_DB) STCH_IMAGE=$(OUT)/layout_full.png \
+	    xvfb-run -a openroad -gui -no_init flow/layout_image.tcl
+	convert $(OUT)/layout_full.png -resize 700x -colors 64 PNG8:$(OUT)/layout.png
+
+# ===========================================================================
+# Timing at placement
+# ===========================================================================
+timing:
+	for stage in gpl placed; do \
+	    test -f $(OUT)/$$stage.odb || continue; \
+	    STCH_DB=$(OUT)/$$stage.odb STCH_SDC=$(STCH_SDC) STCH_PATHS=20 \
+	        $(OPENROAD) flow/timing_report.tcl > $(OUT)/timing_$$stage.txt 2>&1 || exit 1; \
+	    grep -v "^read_liberty\|STA-1212" $(OUT)/timing_$$stage.txt; \
+	done
+
+$(OUT):
+	mkdir -p $@
+
+clean:
+	rm -rf $(ORFS_WORK) $(OUT)

@@ -1,0 +1,9 @@
+run,date,commit-or-state,stage,WNS_ps,TNS_ps,hold_ps,overflow,DRC,area_um2,cells
+place-01,2026-12-24,rtl sha1 69ee3468 (before first commit),synth,,,,,,25336.0,185933
+place-01,2026-12-24,rtl sha1 69ee3468 (before first commit),global place,0.9,0.0,11.8,0.099,,26353.8,181555
+place-01,2026-12-24,rtl sha1 69ee3468 (before first commit),detailed place,failed DPL-0033,,,,,,
+place-02,2026-12-24,rtl sha1 69ee3468 (before first commit),global place,14.4,0.0,11.9,0.0995,,26344.7,181450
+place-02,2026-12-24,rtl sha1 69ee3468 (before first commit),detailed place,15.1,0.0,11.9,,,26350.2,181477
+place-03,2026-12-24,rtl sha1 1b118447 (before first commit),synth,,,,,,24762.0,183555
+place-03,2026-12-24,rtl sha1 1b118447 (before first commit),global place,-2.5,-2.5,12.2,0.0987,,26532.7,183869
+place-03,2026-12-24,rtl sha1 1b118447 (before first commit),detailed place,-3.8,-3.8,12.0,,,26537.8,183893
