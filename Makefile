@@ -34,7 +34,25 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
 
-.PHONY: all synth floorplan gpl place check-floorplan check-gpl layout-image timing clean
+.PHONY: all synth floorplan gpl place check-floorplan check-gpl layout-image timing clean ci checks FORCE
+
+# ===========================================================================
+# Input stamps
+# ===========================================================================
+# A stage is redone when the content of its inputs changes, not their dates,
+# because a new checkout gives every file a new date while the build folder
+# may be kept.  A stamp is rewritten only when the hash of its inputs moves.
+STAMPS        = $(OUT)/stamps
+INPUTS_synth     = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place     = $(PLACE_INPUTS)
+
+$(STAMPS)/%.sha1: FORCE | $(STAMPS)
+	@{ echo $(INPUTS_$*); cat $(INPUTS_$*); } | sha1sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
+
+$(STAMPS):
+	mkdir -p $@
 
 all: place
 
@@ -43,7 +61,7 @@ all: place
 # ===========================================================================
 synth: $(OUT)/synth.v
 
-$(RESULTS)/1_synth.odb: $(SYNTH_INPUTS) | $(OUT)
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha1 | $(OUT)
 	rm -f $(RESULTS)/1_*
 	$(ORFS) synth
 	STCH_DB=$(RESULTS)/1_synth.odb $(OPENROAD) flow/unit_report.tcl > $(OUT)/synth_units.txt
@@ -57,7 +75,7 @@ $(OUT)/synth.v: $(RESULTS)/1_synth.odb | $(OUT)
 # ===========================================================================
 floorplan: $(OUT)/floorplan.odb
 
-$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(FLOORPLAN_INPUTS)
+$(RESULTS)/2_floorplan.odb: $(RESULTS)/1_synth.odb $(STAMPS)/floorplan.sha1
 	$(ORFS) do-floorplan
 
 $(OUT)/floorplan.odb: $(RESULTS)/2_floorplan.odb | $(OUT)
@@ -69,7 +87,7 @@ $(OUT)/floorplan.odb: $(RESULTS)/2_floorplan.odb | $(OUT)
 # Global placement is the stage that CI runs, with its checks.
 gpl: $(OUT)/gpl.odb check-gpl
 
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_INPUTS)
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(STAMPS)/place.sha1
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(OUT)/gpl.odb: $(RESULTS)/3_3_place_gp.odb | $(OUT)
@@ -129,6 +147,19 @@ timing:
 	        $(OPENROAD) flow/timing_report.tcl > $(OUT)/timing_$$stage.txt 2>&1 || exit 1; \
 	    grep -v "^read_liberty\|STA-1212" $(OUT)/timing_$$stage.txt; \
 	done
+
+# ===========================================================================
+# Own checks and continuous integration
+# ===========================================================================
+checks: $(OUT)/synth.v
+	XCHECK_DIR=$(OUT)/reset_xcheck scripts/reset_xcheck.sh $(OUT)/synth.v
+	ODB=$(CHECK_DB) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(OUT)/slvt_share.log
+	@grep -q "^slvt_share: PASS" $(OUT)/slvt_share.log
+	ODB=$(CHECK_DB) $(OPENROAD) scripts/region_report.tcl 2>&1 | tee $(OUT)/region_report.log
+	@grep -q "^region_report: PASS" $(OUT)/region_report.log
+
+ci:
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/ci.sh
 
 $(OUT):
 	mkdir -p $@

@@ -318,6 +318,89 @@ Throughput is set by the window loads, about 16s + 1 per block row for a
 sensor scale of s sensor texels per output texel.  The block is specified
 for s up to 0.9 along both axes, and this is an integration assumption.
 
+The cycle model of the texel path was run over all six faces at 1,920
+scale for W from 6 to 12 (run record: cycle model).  Its worst face at
+W = 8 reaches 0.849 texels per cycle and the mean 0.873.  The test
+geometry reaches s of about 1.02 near the seam, above the assumption, and
+strips along the seam of faces +y and -y run at about 0.73.  The bench's
+workload strip (face -x, rows 1824 to 1839, the steepest footprint motion)
+measures 0.8807 texels per cycle on the RTL.
+
+8. Size
+=======
+
+The first synthesis of the complete RTL at W = 8 counted the cells below
+(run place-03, hierarchy kept, before placement).  The requirement's
+figure of 50,000 is an estimate, and the design is about 3.7 times it.
+The storage that the plan fixes makes up much of the difference: 31,004
+flops, each with an inverter on its QN output, of which the mapping
+pipelines hold 9,396, the lookahead queues 3,690 and the point buffers
+2,902.  Nothing was cut or padded to move the count.
+
+.. table:: Synthesized cells by unit
+
+   ===================================  ========  =========  ======
+   Unit                                 Cells     Area um2   Flops
+   ===================================  ========  =========  ======
+   mapping pipelines (two)              77,969    9,962      9,396
+   direction generator                  4,914     670        615
+   point buffers and tag stages         15,651    2,606      5,118
+   fetcher and tile caches              4,165     619        933
+   lookahead queues and interpolators   13,909    2,146      4,270
+   window controllers                   6,107     861        1,382
+   texel register file                  13,897    1,758      1,920
+   bilinear filters (two)               8,823     1,130      872
+   join, gain and blend                 11,377    1,521      1,712
+   packer and AXI write master          4,396     663        1,313
+   seam pass and offset table           18,252    2,264      2,329
+   register port and bank               4,696     651        1,239
+   total                                184,245   24,858     31,004
+   ===================================  ========  =========  ======
+
+Each further column of W adds about 850 cells.  W = 8 is built.  By the
+cycle model's worst face, W = 9 is the narrowest width that meets 0.85,
+and the plan's rule would choose it.  W = 8 was kept because the slot
+index is then three bits of the column, and because the measured workload
+strip meets the target at W = 8.  This is listed as open.
+
+9. Floorplan and clocking
+=========================
+
+The core is sized from the first synthesis at 53 % starting utilization:
+24,762 um2 of cells and 9,129 um2 of macros over 0.53 give 63,950 um2.  The
+core is 277.452 x 234.36 um (aspect 1.18), inside a die with a 1.08 um
+margin, which gives 52.1 % at the start.  The cache columns (two 84 um
+macros each) no longer span the core's height, so they stand in the middle
+of it with at least 14 um of rows above and below.
+
+.. table:: Macro placement
+
+   ==========  ===========  ==============================================
+   Macro       Orientation  Place
+   ==========  ===========  ==============================================
+   cache_l0_a  MY           west cache column, upper
+   cache_l0_b  R180         west cache column, lower, abutting A
+   cache_l1_a  R0           east cache column, upper
+   cache_l1_b  MX           east cache column, lower, abutting A
+   cost_0      R180         south edge, east of the caches
+   cost_1      MX           south edge, facing cost_0 across the seam logic
+   seam_bp     R180         above cost_0
+   ==========  ===========  ==============================================
+
+The mapping pipelines and the direction generator take the west 130 um.
+The 60 um channel between the cache columns holds the texel region (the
+register file, both filters and the read-address registers), centred on
+the macros' read-data pins, lens 0 toward L0.  The AXI read pins are on the
+west edge, the AXI write pins on the east edge below the keep-out, and the
+register port, clocks, resets and scan pins on the south edge.
+
+``core_clk`` enters on the south edge under the channel.  The clock tree,
+with the macros' clock pins on the register tree, is built in the next
+stage of the flow and is not yet part of this release.  In scan shift both
+clock ports are driven from one tester source at 100 MHz.  Chains cross
+between the clocks at lockup latches, so the tester must hold the skew
+between the two clock ports within half a shift period.
+
 7. Resets and clocks
 ====================
 

@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# ===========================================================================
+# ci.sh : checks run on every landing
+# ===========================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+BUILD=${BUILD:-build}
+NUM_CORES=${NUM_CORES:-8}
+OUT=$BUILD/stch
+LOGS=$BUILD/ci
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=""
+
+record() {
+    if [ "$2" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: $1 passed"
+    else
+        failed=$((failed + 1))
+        failures="$failures $1"
+        echo "ci: $1 FAILED (log $LOGS/$1.log)"
+        tail -n 30 "$LOGS/$1.log"
+    fi
+}
+
+# function checks, beside the flow
+signoff run signoff/stch.toml --only lock,design,bench,mutants -j 4 \
+    --out "$BUILD/signoff/ci-function" > "$LOGS/function.log" 2>&1 &
+function_job=$!
+
+# model self-test
+python3 model/test_model.py > "$LOGS/model.log" 2>&1
+record model $?
+
+# flow through global placement, with its own checks
+make gpl BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
+record gpl $?
+
+# constraints and taps of the placed design
+signoff run signoff/stch.toml --early "$OUT/gpl.odb" -j 4 \
+    --out "$BUILD/signoff/ci-early" > "$LOGS/early.log" 2>&1
+status=$?
+grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/early.log" || status=1
+record early $status
+
+# floorplan and scan targets
+make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$OUT/gpl.odb" \
+    > "$LOGS/floorplan.log" 2>&1
+record floorplan $?
+
+# no unknown control output after reset
+XCHECK_DIR="$OUT/reset_xcheck" scripts/reset_xcheck.sh "$BUILD/orfs/results/asap7/stch/base/1_2_yosys.v" > "$LOGS/reset_xcheck.log" 2>&1
+record reset_xcheck $?
+
+wait "$function_job"
+status=$?
+grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/function.log" || status=1
+record function $status
+grep "^PASS\|^FAIL\|^OPEN\|figures:" "$LOGS/function.log"
+
+echo "ci: failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
