@@ -330,7 +330,7 @@ measures 0.8807 texels per cycle on the RTL.
 =======
 
 The first synthesis of the complete RTL at W = 8 counted the cells below
-(run place-03, hierarchy kept, before placement).  The requirement's
+(run place-05, hierarchy kept, before placement).  The requirement's
 figure of 50,000 is an estimate, and the design is about 3.7 times it.
 The storage that the plan fixes makes up much of the difference: 31,004
 flops, each with an inverter on its QN output, of which the mapping
@@ -366,7 +366,7 @@ strip meets the target at W = 8.  This is listed as open.
 9. Floorplan and clocking
 =========================
 
-The core is sized from the first synthesis at 53 % starting utilization:
+The core is sized from the synthesis of run place-03 at 53 % starting utilization:
 24,762 um2 of cells and 9,129 um2 of macros over 0.53 give 63,950 um2.  The
 core is 277.452 x 234.36 um (aspect 1.18), inside a die with a 1.08 um
 margin, which gives 52.1 % at the start.  The cache columns (two 84 um

@@ -22,6 +22,23 @@ name = "shift"
 sdc  = ["constraints/shift.sdc"]
 
 # ---------------------------------------------------------------------------
+# Port budgets beyond the specification's
+# ---------------------------------------------------------------------------
+# In func, scan_in reaches only unselected scan inputs; half a period keeps
+# the chain heads constrained.
+[[timing.port]]
+name     = ["scan_in*"]
+modes    = ["func"]
+input_ns = [0.0, 0.47]
+
+# In shift, every port is budgeted at 2 ns of the 10 ns tester period.
+[[timing.port]]
+name      = ["scan_in*", "scan_out*", "axi_rd_*", "axi_wr_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata", "cfg_irq"]
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# ---------------------------------------------------------------------------
 # Macros
 # ---------------------------------------------------------------------------
 [[macro]]
