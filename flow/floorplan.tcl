@@ -220,7 +220,7 @@ foreach inst [list $cache_l0_a $cache_l0_b $cache_l1_a $cache_l1_b] {
 }
 
 set hold_margin    4.0
-set region_density 0.75
+set region_density 0.55
 set region_x0 [expr {$l0_x + $macro_w + $halo_x + $hold_margin}]
 set region_x1 [expr {$l1_x - $halo_x - $hold_margin}]
 set region_h  [expr {$member_area / $region_density / ($region_x1 - $region_x0)}]

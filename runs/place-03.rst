@@ -79,8 +79,16 @@ texel region (153.85 to 201.80 um by 59.67 to 176.58 um) centred within
 0.11 um on the read-data pins and holding all 20,667 of its cells, and
 eight chains of 3,800 or 3,801 scan flops.  The lens 0 halves lie toward
 L0: the register file's lens 0 cells have their centroid at x = 165.0 um
-and lens 1's at 189.2 um, the filters at 164.6 and 188.9 um.  The picture
-is place-03/layout.png.
+and lens 1's at 189.2 um, the filters at 164.6 and 188.9 um.
+
+The power grid left six vias out at the top edge of seam_bp, which stood
+in MY at y = 89.088 um::
+
+   [WARNING PDN-0110] No via inserted between M5 and M6 at (119.4600, 131.0500) - (119.5800, 131.0880) on VSS
+
+In R180, like cost_0 below it, the macro lands on y = 89.112 um with its
+pins on the M4 tracks, and the grid has no warning.  Run place-04 repeats
+the floorplan and placement with that orientation.
 
 4. Not checked
 ==============

@@ -31,9 +31,10 @@ name     = ["scan_in*"]
 modes    = ["func"]
 input_ns = [0.0, 0.47]
 
-# In shift, every port is budgeted at 2 ns of the 10 ns tester period.
+# In shift, every port is budgeted at 2 ns of the 10 ns tester period, the
+# resets too, because test_mode takes them past the synchronizers.
 [[timing.port]]
-name      = ["scan_in*", "scan_out*", "axi_rd_*", "axi_wr_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata", "cfg_irq"]
+name      = ["scan_in*", "scan_out*", "core_rst_n", "cfg_rst_n", "axi_rd_*", "axi_wr_*", "cfg_req", "cfg_we", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata", "cfg_irq"]
 modes     = ["shift"]
 input_ns  = [0.0, 2.0]
 output_ns = [0.0, 2.0]
