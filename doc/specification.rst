@@ -371,7 +371,7 @@ The core is sized from the synthesis of run place-03 at 53 % starting utilizatio
 core is 277.452 x 234.36 um (aspect 1.18), inside a die with a 1.08 um
 margin, which gives 52.1 % at the start.  The cache columns (two 84 um
 macros each) no longer span the core's height, so they stand in the middle
-of it with at least 14 um of rows above and below.
+of it with 31 um of rows above and below, and each A macro stands on its B macro with a 3.72 um blocked gap.
 
 .. table:: Macro placement
 

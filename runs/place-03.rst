@@ -84,7 +84,7 @@ and lens 1's at 189.2 um, the filters at 164.6 and 188.9 um.
 The power grid left six vias out at the top edge of seam_bp, which stood
 in MY at y = 89.088 um::
 
-   [WARNING PDN-0110] No via inserted between M5 and M6 at (119.4600, 131.0500) - (119.5800, 131.0880) on VSS
+   [WARNING PDN-0110] No via inserted between M5 and M6 at (229.4600, 131.0500) - (229.5800, 131.0880) on VSS
 
 In R180, like cost_0 below it, the macro lands on y = 89.112 um with its
 pins on the M4 tracks, and the grid has no warning.  Run place-04 repeats

@@ -32,7 +32,7 @@ unit keeps at least +17.8 ps (u_map_l0); the cache read paths keep
    of which buffers and ties        13,743
    Synthesized flops                31,004
    Placed cells (no fill or tap)    176,552
-   Design area after placement      35,823 um2
+   Cell area after placement        26,694 um2
    Utilization after placement      55 %
    Global placement overflow        0.193
    SLVT share                       21.39 %

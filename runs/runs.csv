@@ -7,7 +7,9 @@ place-02,2026-12-24,rtl sha1 69ee3468 (before first commit),detailed place,15.1,
 place-03,2026-12-24,rtl sha1 1b118447 (before first commit),synth,,,,,,24762.0,183555
 place-03,2026-12-24,rtl sha1 1b118447 (before first commit),global place,-2.5,-2.5,12.2,0.0987,,26532.7,183869
 place-03,2026-12-24,rtl sha1 1b118447 (before first commit),detailed place,-3.8,-3.8,12.0,,,26537.8,183893
+place-04,2026-12-24,rtl sha1 1b118447 (before first commit),global place,5.2,0.0,12.0,,,,
+place-04,2026-12-24,rtl sha1 1b118447 (before first commit),detailed place,5.8,0.0,12.0,,,26529.3,183878
 place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,synth,,,,,,24858.3,184307
-place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,global place,4.6,0.0,12.6,0.193,,35816,
-place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,detailed place,-5.3,-141.3,12.5,,,35823,176552
+place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,global place,4.6,0.0,12.6,0.193,,26687,
+place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,detailed place,-5.3,-141.3,12.5,,,26694,176552
 place-06,2026-12-24,15f42e5 rtl / region at 75 %,global place,failed GPL-0301,,,,,,

@@ -19,19 +19,21 @@ and the full `signoff` run are not done yet.
 
 ## Targets and measured results
 
-Figures come from commit RELEASE_COMMIT unless a row says otherwise.
+Layout figures come from run place-05, which placed the RTL of commit
+15f42e5 with the flow of commit 6ce7c66.  Bench figures come from the
+`signoff` run on commit 15f42e5.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | signoff bench | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.849 at W = 8 | cycle model | open |
-| Placed timing at SS, before the tree | WNS >= about -47 ps | PLACE_WNS | place-05 | PLACE_STATE |
+| Placed timing at SS, before the tree | WNS >= about -47 ps | -5.3 ps (TNS -141 ps); +4.6 ps after global placement | place-05 | met |
 | Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 | place-05 synthesis | open |
-| Placed cells against the estimate | about 50,000 | PLACE_CELLS | place-05 | open |
-| SLVT share | <= 35 % | SLVT_SHARE | place-05, slvt_share | SLVT_STATE |
+| Placed cells against the estimate | about 50,000 | 176,552 | place-05 | open |
+| SLVT share | <= 35 % | 21.39 % | place-05, slvt_share | met at placement |
 | Keep-out empty (cells, M1 to M5) | empty | empty | place-05, check-floorplan | met at placement |
-| Region route, storage flop to filter | < 60 um | REGION_UM (placement estimate) | place-05, region_report | open |
+| Region route, storage flop to filter | < 60 um | 114.32 um (placement estimate) | place-05, region_report | open |
 | Starting utilization, aspect ratio | 53 %, 1.0 to 1.2 | 52.1 %, 1.18 | place-05 | met |
 | No unknown control output after reset | none | none | reset_xcheck | met |
 | Setup and hold at SS and FF, routed | >= 0 | not run | | open |
