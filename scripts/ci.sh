@@ -40,7 +40,11 @@ record model $?
 make gpl BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
 record gpl $?
 
-# constraints and taps of the placed design
+# legal placement, on which the floorplan and scan targets are judged
+make place BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/place.log" 2>&1
+record place $?
+
+# constraints and taps of the global placement
 signoff run signoff/stch.toml --early "$OUT/gpl.odb" -j 4 \
     --out "$BUILD/signoff/ci-early" > "$LOGS/early.log" 2>&1
 status=$?
@@ -48,7 +52,7 @@ grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/early.log" || status=1
 record early $status
 
 # floorplan and scan targets
-make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$OUT/gpl.odb" \
+make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$OUT/placed.odb" \
     > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
 

@@ -65,7 +65,8 @@ each.  RTL is not frozen.
 
 The test command, also run by CI:
 
-    bash .ci/run        # make ci: function checks, flow to global placement, own checks
+    bash .ci/run        # make ci: function checks with mutants, flow through placement,
+                        # early sign-off on the global placement, own checks (about 45 min)
 
 Other targets:
 
