@@ -27,8 +27,8 @@ STRIP_TEXELS = geo.FACE * 16
 RULES = ("write", "issue")
 
 
-def build_helpers(folder):
-    """Compiles the helper once per slot-overwrite rule."""
+def build_kernels(folder):
+    """Compiles the C kernel once per slot-overwrite rule."""
     binaries = {}
     for rule in RULES:
         binary = os.path.join(folder, "texel_path_" + rule)
@@ -66,7 +66,7 @@ def sensor_scale(points, theta_max):
 
 
 def write_job(path, face, i0, j0, blocks_x, blocks_y):
-    """Writes the helper's input for one job; returns the sensor scales."""
+    """Writes the C kernel's input for one job; returns the sensor scales."""
     engine = geo.engine_with(geo.common_registers() + geo.face_job_registers(
         face, i0, j0, blocks_x, blocks_y))
     job = engine.job()
@@ -93,7 +93,7 @@ def write_job(path, face, i0, j0, blocks_x, blocks_y):
     return scales
 
 
-def run_helper(binary, path, width, strip_texels=0):
+def run_kernel(binary, path, width, strip_texels=0):
     result = subprocess.run([binary, path, str(width), str(strip_texels)],
                             capture_output=True, text=True)
     if result.returncode != 0:
@@ -288,7 +288,7 @@ def write_report(results, scales, strips, strip_rows, step, elapsed,
 
 
 def face_paths(folder, face, step):
-    """Writes the helper inputs of one face; returns paths and scales."""
+    """Writes the C kernel inputs of one face; returns paths and scales."""
     name = face.replace("+", "p").replace("-", "m")
     if step == 1:
         path = os.path.join(folder, name)
@@ -320,12 +320,12 @@ def main():
     scales = {}
     with tempfile.TemporaryDirectory() as folder, \
             concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-        binaries = build_helpers(folder)
+        binaries = build_kernels(folder)
         for face in geo.FACES:
             paths, scales[face] = face_paths(folder, face, args.step)
             strip_texels = STRIP_TEXELS if args.step == 1 else 0
             futures = {(rule, width, path): pool.submit(
-                run_helper, binaries[rule], path, width, strip_texels)
+                run_kernel, binaries[rule], path, width, strip_texels)
                 for rule in RULES for width in WIDTHS for path in paths}
             for rule in RULES:
                 for width in WIDTHS:
@@ -349,7 +349,7 @@ def main():
         write_job(path, args.strip_face, 0, args.strip_row, 120, 1)
         for rule in RULES:
             for width in WIDTHS:
-                result = run_helper(binaries[rule], path, width)
+                result = run_kernel(binaries[rule], path, width)
                 strips[rule].append(result["texels"] / result["cycles"])
 
     summaries = write_report(results, scales, strips,
