@@ -18,8 +18,8 @@ include flow/config.mk
 # command line.  DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ROOT)/flow/$(1) \
        STCH_ROOT=$(ROOT) \
        STCH_RTL="$(STCH_RTL)" \
        STCH_SDC=$(STCH_SDC) \
@@ -27,14 +27,22 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE)"
 
+# Stages from the clock tree on read flow/late.mk, which adds the corners
+# and the tree, routing and final hooks to flow/config.mk.
+ORFS = $(call orfs,config.mk)
+LATE = $(call orfs,late.mk)
+
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
+CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc
+ROUTE_INPUTS     = flow/late.mk flow/grt_pre.tcl
+FINAL_INPUTS     = flow/late.mk flow/final_pre.tcl
 
-.PHONY: all synth floorplan gpl place check-floorplan check-gpl layout-image timing clean ci checks FORCE
+.PHONY: all synth floorplan gpl place cts grt route final gds signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
 
 # ===========================================================================
 # Input stamps
@@ -46,6 +54,9 @@ STAMPS        = $(OUT)/stamps
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_final     = $(FINAL_INPUTS)
 
 $(STAMPS)/%.sha1: FORCE | $(STAMPS)
 	@{ echo $(INPUTS_$*); cat $(INPUTS_$*); } | sha1sum > $@.new
@@ -118,6 +129,51 @@ $(OUT)/placed.odb: $(RESULTS)/3_place.odb | $(OUT)
 	cp $< $@
 
 # ===========================================================================
+# Clock tree
+# ===========================================================================
+cts: $(OUT)/cts.odb
+
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(STAMPS)/cts.sha1
+	$(LATE) do-cts
+
+$(OUT)/cts.odb: $(RESULTS)/4_cts.odb | $(OUT)
+	cp $< $@
+
+# ===========================================================================
+# Routing
+# ===========================================================================
+grt: $(OUT)/grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha1
+	$(LATE) do-5_1_grt
+
+$(OUT)/grt.odb: $(RESULTS)/5_1_grt.odb | $(OUT)
+	cp $< $@
+
+route: $(OUT)/routed.odb
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
+	cp $< $@
+
+# ===========================================================================
+# Final database and GDS
+# ===========================================================================
+# The kit has no metal fill rules for the flow, so the density fill step
+# copies the routed database and fill is the filler cells of routing.
+final: $(RESULTS)/6_final.odb
+
+$(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
+	$(LATE) do-finish
+
+gds: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(LATE) do-gds
+
+# ===========================================================================
 # Floorplan and scan targets
 # ===========================================================================
 CHECK_DB ?= $(firstword $(wildcard $(OUT)/placed.odb) $(OUT)/gpl.odb)
@@ -160,6 +216,11 @@ checks: $(OUT)/synth.v
 
 ci:
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/ci.sh
+
+# The whole sign-off: the sign-off command in both modes at both corners,
+# then the project's own checks on the final layout and netlist.
+signoff: $(RESULTS)/6_final.gds
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) scripts/final_checks.sh
 
 $(OUT):
 	mkdir -p $@

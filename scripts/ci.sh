@@ -11,24 +11,11 @@ OUT=$BUILD/stch
 LOGS=$BUILD/ci
 mkdir -p "$LOGS"
 
-passed=0
-failed=0
-failures=""
-
-record() {
-    if [ "$2" -eq 0 ]; then
-        passed=$((passed + 1))
-        echo "ci: $1 passed"
-    else
-        failed=$((failed + 1))
-        failures="$failures $1"
-        echo "ci: $1 FAILED (log $LOGS/$1.log)"
-        tail -n 30 "$LOGS/$1.log"
-    fi
-}
+PREFIX=ci
+source scripts/record.sh
 
 # function checks, beside the flow
-signoff run signoff/stch.toml --only lock,design,bench,mutants -j 4 \
+signoff run signoff/stch.toml --only lock,design,bench,coverage,mutants -j 4 \
     --out "$BUILD/signoff/ci-function" > "$LOGS/function.log" 2>&1 &
 function_job=$!
 
@@ -56,6 +43,10 @@ make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$OUT
     > "$LOGS/floorplan.log" 2>&1
 record floorplan $?
 
+# scan shift through all eight chains of the placed netlist
+ODB="$OUT/placed.odb" SCAN_DIR="$OUT/scan_shift" scripts/scan_shift.sh > "$LOGS/scan_shift.log" 2>&1
+record scan_shift $?
+
 # no unknown control output after reset
 XCHECK_DIR="$OUT/reset_xcheck" scripts/reset_xcheck.sh "$BUILD/orfs/results/asap7/stch/base/1_2_yosys.v" > "$LOGS/reset_xcheck.log" 2>&1
 record reset_xcheck $?
@@ -66,6 +57,4 @@ grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/function.log" || status=1
 record function $status
 grep "^PASS\|^FAIL\|^OPEN\|figures:" "$LOGS/function.log"
 
-echo "ci: failed:${failures:- none}"
-echo "$passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+summary
