@@ -38,7 +38,7 @@ SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
-CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/flow.sdc
+CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/grt_pre.tcl
 FINAL_INPUTS     = flow/late.mk flow/final_pre.tcl
 

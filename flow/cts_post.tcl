@@ -8,8 +8,16 @@
 # The port budgets count from the mean arrival at the registers, which the
 # SDC finds once the tree exists.
 set ::clock_tree_built 1
-source $::env(STCH_FLOW_SDC)
+source $::env(STCH_FUNC_SDC)
 set_propagated_clock [all_clocks]
+
+# As in flow.sdc, scan_en is left free so that repair buffers its 30,000
+# loads, here from the tree's mean arrival.  Every sign-off mode holds it by
+# case analysis, so its hold check has no meaning, and without the false
+# path hold repair would pad each scan enable against the clock's insertion.
+unset_case_analysis [get_ports scan_en]
+set_input_delay {*}[at_mean_arrival core_clk] 0 [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
 estimate_parasitics -placement
 
 # ---------------------------------------------------------------------------

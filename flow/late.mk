@@ -13,7 +13,6 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-export STCH_FLOW_SDC  = $(STCH_FLOW)/flow.sdc
 
 # ===========================================================================
 # Clock tree
