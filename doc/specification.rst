@@ -394,15 +394,27 @@ the macros' read-data pins, lens 0 toward L0.  The AXI read pins are on the
 west edge, the AXI write pins on the east edge below the keep-out, and the
 register port, clocks, resets and scan pins on the south edge.
 
-``core_clk`` enters on the south edge under the channel.  The clock tree,
-with the macros' clock pins on the register tree, is built in the next
-stage of the flow and is not yet part of this release.  In scan shift both
-clock ports are driven from one tester source at 100 MHz.  Chains cross
-between the clocks at lockup latches, so the tester must hold the skew
-between the two clock ports within half a shift period.
+``core_clk`` enters on the south edge under the channel.  The clock tree is
+built from BUFx8 and BUFx12 (LVT) with the wire estimated on M5, and is
+routed on M5 and M6.  Its trunk nets take a rule of double width and
+spacing, and the leaf nets keep the default rule because each reaches its
+registers through via stacks.  The macros' clock pins are taken off the
+clock net before the tree is built.  Each is then tapped on the register
+tree at the ungated net, driven within 30 um of the pin, whose arrival is
+closest to 50 ps ahead of the mean arrival at the registers that drive
+the macro's inputs.  This meets the macros' 50 ps hold without chains of
+hold buffers.  Timing is repaired once the constraints are read again on
+the built tree, at the slow and fast corners together.  The planned
+targets are 300 ps of insertion, 40 ps of skew and 60 ps of clock-pin slew
+at TT.
 
-7. Resets and clocks
-====================
+In scan shift both clock ports are driven from one tester source at
+100 MHz.  Chains cross between the clocks at lockup latches, so the tester
+must hold the skew between the two clock ports below half a shift period
+(5 ns).
+
+10. Resets and clocks
+=====================
 
 See the interface datasheet, section Resets, for the behaviour at the ports
 and the minimum lengths.  Each reset is asserted asynchronously into a
