@@ -15,3 +15,5 @@ place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,detailed place,-5.3,-141.3,12.5,,
 place-06,2026-12-24,15f42e5 rtl / region at 75 %,global place,failed GPL-0301,,,,,,
 flat-s2,2026-12-24,flat synthesis in the flow (branch flat),synth,,,,,,22329.8,160295
 place-07,2026-12-24,flat netlist / region per lens,global place,failed GPL-0301,,,,,,
+route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,clock tree,-5.7,-5.7,-70.3,,,28969,198994
+route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,global route,failed GRT-0229,,,,,,

@@ -1,0 +1,123 @@
+.. ===========================================================================
+.. route-01.rst : first pass through clock tree and routing
+.. ===========================================================================
+
+=========================================
+Run route-01: First Pass to Routing
+=========================================
+
+1. Result
+=========
+
+The RTL of commit 15f42e5 was synthesized, placed and given its clock tree
+from an empty build folder, with the flow of commit 051d6ee (placement on 8
+threads, the tree on 8, global routing on 12).  Placement repeated place-05
+(176,552 cells).  The table gives the figures at each stage reached, at SS
+for setup and at SS and FF together for hold, with placement parasitics.
+
+.. table:: Figures of the run
+
+   ==============================  ==================  ===============
+   Figure                          Clock tree          Global route
+   ==============================  ==================  ===============
+   Setup WNS / TNS                 -5.7 ps / -5.7 ps   not reached
+   Hold WNS                        -70.3 ps            not reached
+   Hold buffers inserted           15,005              not reached
+   Cell area (without macros)      28,969 um2          not reached
+   Cells (without taps)            198,994             not reached
+   Clock buffers, clock gates      7,343, 633          not reached
+   Insertion at TT, min/mean/max   389 / 448 / 507 ps  not reached
+   Register skew at TT             117.6 ps            not reached
+   Clock-pin slew at TT, max       186.5 ps            not reached
+   Global route overflow           not run             stopped, GRT-0229
+   ==============================  ==================  ===============
+
+The tree figures are from ``scripts/layout_metrics.tcl`` on the tree's
+database, against the plan's 300 ps, 40 ps and 60 ps.  Detailed routing,
+the final database, the GDS and the full sign-off run were not reached in
+this session, so none of the sign-off command's layout, timing or deck
+checks has run on this design yet.
+
+2. Clock tree
+=============
+
+The builder made one tree from ``core_clk`` with 633 gated branches and
+inserted 149 delay buffers to balance their latency.  Skew at the
+registers stays at 118 ps and the deepest branch reaches 507 ps.  The
+macros were tapped on the register tree by ``flow/cts_post.tcl``::
+
+   u_cache_l0/u_sram_a/u_macro on clknet_leaf_53_core_clk: drivers at 529.2 ps (260), tap driver 481.5 ps, 12.1 um away
+   u_seam_solve/u_cost_1/u_macro on u_out_pack/delaynet_40_core_clk: drivers at 513.7 ps (148), tap driver 423.3 ps, 91.9 um away
+
+The four cache macros found a tap within 30 um.  The seam macros at the
+south-east corner found none within 30 um, and cost_1 was tapped 92 um
+away, where its wire gives the worst clock-pin slew.
+
+3. Faults found
+===============
+
+The first tree run read flow.sdc, in which scan_en and scan_in count from
+the ideal clock.  Hold repair then began to pad every scan enable::
+
+   10 |  2 | 20 | 0 | +0.0% | -428.481 | -570127.562 | u_core_reset/reset$_DFF_P_/SE
+
+No sign-off mode times scan_en (it is held by case analysis in each), so
+the post-tree hook now reads func.sdc, frees scan_en from the tree's mean
+arrival and removes its hold check (commit 051d6ee).  The run was stopped
+and repeated.  An earlier attempt chose macro taps up to 220 um away,
+because the distance weighed too little; taps are now sought within 30 um
+first.
+
+Hold repair still inserted 15,005 buffers and stopped at -70 ps::
+
+   [INFO RSZ-0046] Found 13856 endpoints with hold violations.
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+   [INFO RSZ-0032] Inserted 15005 hold buffers.
+
+The worst path is a scan path between two gated branches, with no logic
+between the flops::
+
+   u_map_l0/u_poly/g_horner[0].u_mult/out_side[20]$_DFF_P_/CLK  428.1 ps (slow corner)
+   u_map_l0/u_poly/g_horner[2].p_q[17]$_SDFF_PN0_/CLK          587.9 ps
+   slack -70.25 ps (VIOLATED)
+
+Diagnosis: the chains are stitched by location only, so consecutive flops
+often sit on different gated branches whose arrivals differ by up to
+160 ps, and a scan path has only a clock-to-output delay to cover it.  The
+next pass stitches each chain branch by branch (flops behind one clock gate
+in a row) and asks the builder for tighter balancing of the gated branches,
+which also addresses the insertion and skew targets.
+
+4. Global routing
+=================
+
+Global routing stopped after pin access (7.8 minutes on 12 threads) in its
+first pass::
+
+   [INFO GRT-0019] Found 5607 clock nets.
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (268, 217) usage=3410 limit=3400
+
+The GCell is 0.57 um, so the edge lies at (152.8, 123.7) um, in the
+channel beside the L0 read-data pins.  The limit is a hundred times the
+edge's capacity.  The congestion report written before the stop lists
+about 4,000 GCell edges at 10 to 20 times their capacity across the whole
+core, most with clock nets among their sources::
+
+   comment: capacity:25 usage:407 overflow:382
+   srcs: net:clknet_0_u_point_fifo_l1\/u_queue\/entry_clk\[11\] ...
+
+The trunk rule itself is as intended (M5 width and spacing 0.048 um, M6
+0.064 um, on 1,817 nets).  The cause was not found in this session.  The
+candidates are the clock layer range of M5 and M6, which sends each of the
+5,607 clock nets to its M1 pins through via stacks, and the capacity
+reserved on M2 to M7 (35, 30 and 20 %).  Two global routes that change
+one each, without pin access, were started on the tree's database; their
+outcome is not part of this record.
+
+5. Not checked
+==============
+
+Detailed routing, antenna repair after routing, filler insertion, the
+final database and GDS, the sign-off command's full run, the scan shift
+simulation and the four-state reset simulation on the final netlist, and
+the keep-out, SLVT and region checks on a routed database.

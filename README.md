@@ -10,39 +10,60 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Placed layout of run place-05](runs/place-05/layout.png)
+![Layout after the clock tree, run route-01](runs/route-01/layout_cts.png)
 
 **The design is not signed off.**  This release holds the specification,
 the reference model, the full RTL, its testbench, the constraints of both
-modes and the flow through detailed placement.  Clock tree, routing, GDS
-and the full `signoff` run are not done yet.
+modes and the flow through the clock tree, with the routing, final and
+GDS stages and `make signoff` written.  The first pass (run route-01)
+reached the clock tree; global routing stopped (GRT-0229), and detailed
+routing, the GDS and the full `signoff` run have not been run yet.
 
 ## Targets and measured results
 
-Layout figures come from run place-05, which placed the RTL of commit
-15f42e5 with the flow of commit 6ce7c66.  Bench figures come from the
-`signoff` run on commit 15f42e5.
+Layout figures come from run route-01, which built the RTL of commit
+15f42e5 with the flow of commit 051d6ee, and from run place-05 (flow of
+commit 6ce7c66) where marked.  Bench figures come from the `signoff` run
+on commit 15f42e5.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | signoff bench | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.849 at W = 8 | cycle model | open |
-| Placed timing at SS, before the tree | WNS >= about -47 ps | -5.3 ps (TNS -141 ps); +4.6 ps after global placement | place-05 | met |
-| Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 | place-05 synthesis | open |
-| Placed cells against the estimate | about 50,000 | 176,552 | place-05 | open |
+| Placed timing at SS, before the tree | WNS >= about -47 ps | -5.3 ps (TNS -141 ps) | place-05, route-01 | met |
+| Setup at SS after the tree (placement RC) | >= 0 | -5.7 ps (scan_out[5]) | route-01 | open |
+| Hold at SS and FF after the tree | >= 0 | -70.3 ps after 15,005 hold buffers | route-01 | open |
+| Clock insertion at TT | <= 300 ps | 507 ps | route-01, layout_metrics | open |
+| Clock skew at TT (registers) | <= 40 ps | 117.6 ps | route-01, layout_metrics | open |
+| Clock-pin slew at TT | <= 60 ps | 186.5 ps | route-01, layout_metrics | open |
+| Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 (hierarchical); 149,152 flat | place-05; place-07 synthesis | open |
+| Placed cells against the estimate | about 50,000 | 176,552 | place-05, route-01 | open |
 | SLVT share | <= 35 % | 21.39 % | place-05, slvt_share | met at placement |
-| Keep-out empty (cells, M1 to M5) | empty | empty | place-05, check-floorplan | met at placement |
+| Keep-out empty (cells, M1 to M5) | empty | empty | route-01 placement, keepout_check | met at placement |
 | Region route, storage flop to filter | < 60 um | 114.32 um (placement estimate) | place-05, region_report | open |
-| Starting utilization, aspect ratio | 53 %, 1.0 to 1.2 | 52.1 %, 1.18 | place-05 | met |
+| Starting utilization, aspect ratio | 53 %, 1.0 to 1.2 | 52.3 %, 1.18 | place-05 | met |
+| Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass | scan_shift on place-05's placement | met at placement |
 | No unknown control output after reset | none | none | reset_xcheck | met |
+| Global routing | no overflow | stopped, GRT-0229 | route-01 | open |
 | Setup and hold at SS and FF, routed | >= 0 | not run | | open |
 | Static IR drop | <= 3 % | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
 
 The core is 277.452 x 234.36 um (die 279.612 x 236.52 um, 65,024 um2 of
 core), sized from the first synthesis at 53 % starting utilization.  The
-design is flat, so sign-off's own timing is its flat timing.
+design is one flat level, so the sign-off command's own timing is its flat
+timing, and no separate flat timing script exists.
+
+**RTL freeze.**  The RTL is frozen at commit 15f42e5, the last commit that
+changed rtl/.  A later RTL change needs a reason from a report, a review
+or a failing test, recorded in runs/.  For this RTL and the flow's
+hierarchical synthesis (24,858 um2 of cells, run place-05) with 9,129 um2
+of macros, 53 % starting utilization gives a core of 276.21 x 232.2 um
+(64,136 um2, 860 rows, aspect 1.19) and a die of 278.37 x 234.36 um
+(65,240 um2) with the 1.08 um margin.  With flat synthesis (22,330 um2,
+run place-07) the same rule gives a core of 59,356 um2, about 264.6 x
+224.4 um.  The outline has not yet joined the locked limits.
 
 ## Closed and open
 
@@ -53,24 +74,33 @@ overlap, register port conflicts, error responses, each reset alone and
 together at minimum length, coverage, azimuth cuts), mutants and coverage
 in `signoff`, constraints of `func` and `shift`, floorplan, power grid,
 pins, keep-out, scan swap and eight stitched chains with lockup latches,
-placement.
+placement, the clock tree stage with its macro taps, the scan shift
+simulation and the keep-out and layout metric checks (run on placed and
+tree databases only).
 
 Open, each listed in `signoff/pending` with its figure and cause:
-synthesized size over the locked ceiling, the texel region's route length,
-the cycle model's worst face at W = 8, and every check after placement.
-Mutants that survive are listed in `tb/README.rst` with the reasoning on
-each.  RTL is not frozen.
+synthesized size over the locked ceiling (flat synthesis meets it and is
+measured on the branch `flat`, not yet placed), the texel region's route
+length, the cycle model's worst face at W = 8, the clock tree's insertion,
+skew and clock-pin slew, hold after the tree, global routing (GRT-0229),
+and every check that needs the routed database, the GDS or the final
+netlist.  Mutants that survive are listed in `tb/README.rst` with the
+reasoning on each.
 
 ## Use
 
 The test command, also run by CI:
 
-    bash .ci/run        # make ci: function checks with mutants, flow through placement,
-                        # early sign-off on the global placement, own checks (about 45 min)
+    bash .ci/run        # make ci: function checks with coverage and mutants, flow through
+                        # placement, early sign-off on the global placement, own checks
+                        # including the scan shift (about 50 min)
 
 Other targets:
 
     make synth | floorplan | gpl | place      # BUILD=folder NUM_CORES=8
+    make cts | grt | route | final | gds      # clock tree, routing, final database and GDS
+    make signoff                              # rebuilds all, runs `signoff run signoff/stch.toml`
+                                              # and the own checks on the final layout
     make check-floorplan                      # floorplan and scan targets on the placed database
     make checks                               # reset_xcheck, slvt_share, region_report
     python3 model/make_cases.py               # regenerate tests/cases
