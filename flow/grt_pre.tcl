@@ -2,6 +2,16 @@
 # grt_pre.tcl : routing layers and capacity for global routing
 # ===========================================================================
 
+# With the trunk rule of cts_post.tcl on its 1,817 nets, the global router
+# stops on GRT-0229 (edge usage a hundred times the capacity) whatever the
+# layer range and capacity settings, and without it the tree routes with no
+# overflow.  The rule is taken off until the cause is found.
+foreach net [[ord::get_db_block] getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" } {
+    $net setNonDefaultRule NULL
+  }
+}
+
 # Signals use M2 to M7.  The clock tree is routed on M5 and M6, reaching the
 # register pins through via stacks.
 set_routing_layers -signal M2-M7 -clock M5-M6
