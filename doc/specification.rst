@@ -396,9 +396,11 @@ register port, clocks, resets and scan pins on the south edge.
 
 ``core_clk`` enters on the south edge under the channel.  The clock tree is
 built from BUFx8 and BUFx12 (LVT) with the wire estimated on M5, and is
-routed on M5 and M6.  Its trunk nets take a rule of double width and
-spacing, and the leaf nets keep the default rule because each reaches its
-registers through via stacks.  The macros' clock pins are taken off the
+routed on M5 and M6.  Its trunk nets are given a rule of double width and
+spacing after the tree is built, and the leaf nets keep the default rule
+because each reaches its registers through via stacks.  The global router
+stops on that rule (run route-01), so it is taken off again before global
+routing and the trunk is routed at the default width.  The macros' clock pins are taken off the
 clock net before the tree is built.  Each is then tapped on the register
 tree at the ungated net, driven within 30 um of the pin, whose arrival is
 closest to 50 ps ahead of the mean arrival at the registers that drive

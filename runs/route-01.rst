@@ -11,32 +11,39 @@ Run route-01: First Pass to Routing
 
 The RTL of commit 15f42e5 was synthesized, placed and given its clock tree
 from an empty build folder, with the flow of commit 051d6ee (placement on 8
-threads, the tree on 8, global routing on 12).  Placement repeated place-05
+threads, the tree on 8), and globally routed with the flow of commit
+6c4cc44 on 12 threads.  Placement repeated place-05
 (176,552 cells).  The table gives the figures at each stage reached, at SS
-for setup and at SS and FF together for hold, with placement parasitics.
+for setup and at SS and FF together for hold, with placement parasitics
+after the tree and global-route parasitics after global routing.
 
 .. table:: Figures of the run
 
    ==============================  ==================  ===============
    Figure                          Clock tree          Global route
    ==============================  ==================  ===============
-   Setup WNS / TNS                 -5.7 ps / -5.7 ps   not reached
-   Hold WNS                        -70.3 ps            not reached
-   Hold buffers inserted           15,005              not reached
-   Cell area (without macros)      28,969 um2          not reached
-   Cells (without taps)            198,994             not reached
-   Clock buffers, clock gates      7,343, 633          not reached
-   Insertion at TT, min/mean/max   389 / 448 / 507 ps  not reached
-   Register skew at TT             117.6 ps            not reached
-   Clock-pin slew at TT, max       186.5 ps            not reached
-   Global route overflow           not run             stopped, GRT-0229
+   Setup WNS before repair         -133 ps             -62.4 ps
+   Setup WNS / TNS after repair    -5.7 / -5.7 ps      -6.8 / -10.5 ps
+   Hold WNS before repair          -508 ps             -74.3 ps
+   Hold WNS after repair           -70.3 ps            not finished
+   Hold buffers inserted           15,005              not finished
+   Cell area (without macros)      28,969 um2          not measured
+   Cells (without taps)            198,994             not measured
+   Clock buffers, clock gates      7,343, 633          same
+   Insertion at TT, min/mean/max   389 / 448 / 507 ps  not measured
+   Register skew at TT             117.6 ps            not measured
+   Clock-pin slew at TT, max       186.5 ps            not measured
+   Global route overflow           not run             0 (21.7 % usage)
    ==============================  ==================  ===============
 
 The tree figures are from ``scripts/layout_metrics.tcl`` on the tree's
-database, against the plan's 300 ps, 40 ps and 60 ps.  Detailed routing,
-the final database, the GDS and the full sign-off run were not reached in
-this session, so none of the sign-off command's layout, timing or deck
-checks has run on this design yet.
+database, against the plan's 300 ps, 40 ps and 60 ps.  Global routing
+finished with no overflow, and its setup repair left two endpoints at
+-6.8 ps.  Its hold repair (5,139 endpoints, -74.3 ps) was still running
+at the end of the session, about two buffers an iteration, and was
+stopped.  Detailed routing, the final database, the GDS and the full
+sign-off run were not reached, so none of the sign-off command's layout,
+timing or deck checks has run on this design yet.
 
 2. Clock tree
 =============
@@ -130,7 +137,24 @@ reserve, and without it the whole design routes with no overflow
 a hundredfold was not found.  ``flow/grt_pre.tcl`` now takes the rule off
 before global routing, and the tree is routed on M5 and M6 at the default
 width and spacing, which departs from the plan.  Global routing was then
-started again with that change.
+run again with that change (commit 6c4cc44) and finished with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1146215        482237           42.07%             0 /  0 /  0
+   M3             1794830        739795           41.22%             0 /  0 /  0
+   M4             1513171        313823           20.74%             0 /  0 /  0
+   M5             1542434        187288           12.14%             0 /  0 /  0
+   M6             1220699        104916            8.59%             0 /  0 /  0
+   M7             1316828         22053            1.67%             0 /  0 /  0
+   Total          8534177       1850112           21.68%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1422715 um
+
+M2 and M3 carry two thirds of the demand while M5 to M7 stay nearly empty,
+so the next pass can move capacity reserve from the upper layers to M2
+and M3 before detailed routing.  The hold repair at global route started
+from the same scan-path misses as after the tree::
+
+   0 | +0.0% | 0 | 0 | 0 | -74.257 | -34903.488 | u_map_l0/u_poly/g_horner[2].p_q[17]$_SDFF_PN0_/SI
 
 5. Not checked
 ==============

@@ -17,3 +17,4 @@ flat-s2,2026-12-24,flat synthesis in the flow (branch flat),synth,,,,,,22329.8,1
 place-07,2026-12-24,flat netlist / region per lens,global place,failed GPL-0301,,,,,,
 route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,clock tree,-5.7,-5.7,-70.3,,,28969,198994
 route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,global route,failed GRT-0229,,,,,,
+route-01,2026-12-24,15f42e5 rtl / 6c4cc44 flow,global route (hold repair stopped),-6.8,-10.5,-74.3,0,,,

@@ -16,14 +16,16 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 the reference model, the full RTL, its testbench, the constraints of both
 modes and the flow through the clock tree, with the routing, final and
 GDS stages and `make signoff` written.  The first pass (run route-01)
-reached the clock tree; global routing stopped (GRT-0229), and detailed
-routing, the GDS and the full `signoff` run have not been run yet.
+reached global routing with no overflow, once the clock trunk's
+non-default rule was taken off; its hold repair was stopped unfinished,
+and detailed routing, the GDS and the full `signoff` run have not been
+run yet.
 
 ## Targets and measured results
 
 Layout figures come from run route-01, which built the RTL of commit
-15f42e5 with the flow of commit 051d6ee, and from run place-05 (flow of
-commit 6ce7c66) where marked.  Bench figures come from the `signoff` run
+15f42e5 with the flow of commit 051d6ee (global routing: 6c4cc44), and
+from run place-05 (flow of commit 6ce7c66) where marked.  Bench figures come from the `signoff` run
 on commit 15f42e5.
 
 | Target | Limit | Measured | Run | State |
@@ -45,7 +47,9 @@ on commit 15f42e5.
 | Starting utilization, aspect ratio | 53 %, 1.0 to 1.2 | 52.3 %, 1.18 | place-05 | met |
 | Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass | scan_shift on place-05's placement | met at placement |
 | No unknown control output after reset | none | none | reset_xcheck | met |
-| Global routing | no overflow | stopped, GRT-0229 | route-01 | open |
+| Setup at SS after global routing (global-route RC) | >= 0 | -6.8 ps (2 endpoints) | route-01 | open |
+| Global routing | no overflow | 0 (21.7 % usage), trunk rule off | route-01 | met without the trunk rule |
+| Clock trunk on M5 and M6 with a non-default rule | as planned | rule taken off before routing | route-01 | open |
 | Setup and hold at SS and FF, routed | >= 0 | not run | | open |
 | Static IR drop | <= 3 % | not run | | open |
 | DRC, LVS, antennas | clean | not run | | open |
@@ -82,7 +86,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 synthesized size over the locked ceiling (flat synthesis meets it and is
 measured on the branch `flat`, not yet placed), the texel region's route
 length, the cycle model's worst face at W = 8, the clock tree's insertion,
-skew and clock-pin slew, hold after the tree, global routing (GRT-0229),
+skew and clock-pin slew, hold after the tree and after global routing, the
+clock trunk's non-default rule (the router stops on GRT-0229 with it),
 and every check that needs the routed database, the GDS or the final
 netlist.  Mutants that survive are listed in `tb/README.rst` with the
 reasoning on each.
