@@ -98,7 +98,7 @@ The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (about 50 min)
+                        # including the scan shift (about 40 min)
 
 Other targets:
 
