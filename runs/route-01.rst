@@ -39,9 +39,10 @@ after the tree and global-route parasitics after global routing.
 The tree figures are from ``scripts/layout_metrics.tcl`` on the tree's
 database, against the plan's 300 ps, 40 ps and 60 ps.  Global routing
 finished with no overflow, and its setup repair left two endpoints at
--6.8 ps.  Its hold repair (5,139 endpoints, -74.3 ps) was still running
-at the end of the session, about two buffers an iteration, and was
-stopped.  Detailed routing, the final database, the GDS and the full
+-6.8 ps.  Its hold repair (5,139 endpoints, -74.3 ps) had inserted 2,085
+buffers in 27 minutes and stood at -50.5 ps (TNS -15,202 ps) when it was
+stopped at the end of the session, so no database of the global route was
+written.  Detailed routing, the final database, the GDS and the full
 sign-off run were not reached, so none of the sign-off command's layout,
 timing or deck checks has run on this design yet.
 
