@@ -27,10 +27,12 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS="$(DONT_USE)"
 
-# Stages from the clock tree on read flow/late.mk, which adds the corners
-# and the tree, routing and final hooks to flow/config.mk.
+# The clock tree stage reads flow/late.mk, which adds the corners and the
+# tree hooks to flow/config.mk, and later stages read flow/route.mk, which
+# adds the routing and final hooks to late.mk.
 ORFS = $(call orfs,config.mk)
 LATE = $(call orfs,late.mk)
+ROUTE = $(call orfs,route.mk)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
@@ -39,8 +41,8 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
-ROUTE_INPUTS     = flow/late.mk flow/grt_pre.tcl
-FINAL_INPUTS     = flow/late.mk flow/final_pre.tcl
+ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
 .PHONY: all synth floorplan gpl place cts grt route final gds signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
 
@@ -145,7 +147,7 @@ $(OUT)/cts.odb: $(RESULTS)/4_cts.odb | $(OUT)
 grt: $(OUT)/grt.odb
 
 $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sha1
-	$(LATE) do-5_1_grt
+	$(ROUTE) do-5_1_grt
 
 $(OUT)/grt.odb: $(RESULTS)/5_1_grt.odb | $(OUT)
 	cp $< $@
@@ -153,7 +155,7 @@ $(OUT)/grt.odb: $(RESULTS)/5_1_grt.odb | $(OUT)
 route: $(OUT)/routed.odb
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
-	$(LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
 	cp $< $@
@@ -166,12 +168,12 @@ $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
 final: $(RESULTS)/6_final.odb
 
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/final.sha1
-	$(LATE) do-finish
+	$(ROUTE) do-finish
 
 gds: $(RESULTS)/6_final.gds
 
 $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
-	$(LATE) do-gds
+	$(ROUTE) do-gds
 
 # ===========================================================================
 # Floorplan and scan targets

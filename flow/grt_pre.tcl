@@ -17,7 +17,11 @@ foreach net [[ord::get_db_block] getNets] {
 set_routing_layers -signal M2-M7 -clock M5-M6
 
 # Capacity reserved on the lower layers leaves the detailed router room for
-# pin access, where the rails and the dense cell rows take most tracks.
-set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-M7 0.20
+# pin access, where the rails and the dense cell rows take most tracks.  On
+# run route-01 (M2 0.35, M3 0.30, M4 to M7 0.20) M2 and M3 were 42 % and
+# 41 % used and M5 to M7 under 13 %, so more of M2 and M3 is reserved and
+# less of M5 to M7, to move long wires up and ease the detailed router.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4 0.20
+set_global_routing_layer_adjustment M5-M7 0.10

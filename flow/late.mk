@@ -32,13 +32,3 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
-
-# ===========================================================================
-# Routing
-# ===========================================================================
-export PRE_GLOBAL_ROUTE_TCL = $(STCH_FLOW)/grt_pre.tcl
-
-# ===========================================================================
-# Final report
-# ===========================================================================
-export PRE_FINAL_REPORT_TCL = $(STCH_FLOW)/final_pre.tcl
