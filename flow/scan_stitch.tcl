@@ -1,5 +1,5 @@
 # ===========================================================================
-# scan_stitch.tcl : eight scan chains ordered by location
+# scan_stitch.tcl : eight scan chains ordered by branch and location
 # ===========================================================================
 
 # ORFS sources this file inside a procedure.
@@ -13,15 +13,17 @@ set chain_count 8
 set band_height [expr {round(10.0 * $dbu)}]
 
 # ---------------------------------------------------------------------------
-# Clock domain of a clock pin
+# Clock domain and gate of a clock pin
 # ---------------------------------------------------------------------------
 # The clock net is traced back through buffers, inverters and clock gates
-# to its port.
-proc clock_port { iterm } {
-  set net [$iterm getNet]
+# to its port.  The first clock gate met names the flop's branch of the
+# tree, or "" for a flop on the ungated tree.
+proc clock_source { iterm } {
+  set net  [$iterm getNet]
+  set gate ""
   for { set depth 0 } { $depth < 16 && $net ne "NULL" } { incr depth } {
     foreach bterm [$net getBTerms] {
-      return [$bterm getName]
+      return [list [$bterm getName] $gate]
     }
     set driver ""
     foreach candidate [$net getITerms] {
@@ -30,19 +32,21 @@ proc clock_port { iterm } {
       }
     }
     if { $driver eq "" } {
-      return ""
+      return [list "" $gate]
     }
     set inst [$driver getInst]
     set input [$inst findITerm CLK]
     if { $input eq "NULL" } {
       set input [$inst findITerm A]
+    } elseif { $gate eq "" } {
+      set gate [$inst getName]
     }
     if { $input eq "NULL" } {
-      return ""
+      return [list "" $gate]
     }
     set net [$input getNet]
   }
-  return ""
+  return [list "" $gate]
 }
 
 proc driver_inst { net } {
@@ -58,38 +62,67 @@ proc driver_inst { net } {
 }
 
 # ---------------------------------------------------------------------------
-# Scan flops by domain, in serpentine bands
+# Scan flops by domain and branch
 # ---------------------------------------------------------------------------
-set core_flops {}
-set config_flops {}
+# The tree builder balances gated branches against each other coarsely, so
+# two flops on different branches can be clocked 160 ps apart (run
+# route-01).  A chain therefore visits the flops of one branch in a row and
+# crosses between branches only once per branch, which leaves few shift
+# paths for hold repair.
+set branches [dict create]
 foreach inst [$block getInsts] {
   if { ![string match "SDFH*" [[$inst getMaster] getName]] } {
     continue
   }
-  set port [clock_port [$inst findITerm CLK]]
-  lassign [$inst getLocation] x y
-  set band [expr {$y / $band_height}]
-  set key  [expr {$band % 2 == 0 ? $x : -$x}]
-  set entry [list $inst $band $key]
-  if { $port eq "core_clk" } {
-    lappend core_flops $entry
-  } elseif { $port eq "cfg_clk" } {
-    lappend config_flops $entry
-  } else {
+  lassign [clock_source [$inst findITerm CLK]] port gate
+  if { $port ne "core_clk" && $port ne "cfg_clk" } {
     utl::error FLW 931 "scan flop [$inst getName] has no clock port"
   }
   dict set domain_of $inst $port
+  dict lappend branches [list $port $gate] $inst
 }
 
-proc serpentine { entries } {
+# Serpentine order of points in bands of the given height
+proc serpentine { entries height } {
+  set keyed {}
+  foreach entry $entries {
+    lassign $entry item x y
+    set band [expr {int($y / $height)}]
+    lappend keyed [list $item $band [expr {$band % 2 == 0 ? $x : -$x}]]
+  }
   set ordered {}
-  foreach entry [lsort -integer -index 1 [lsort -integer -index 2 $entries]] {
+  foreach entry [lsort -real -index 1 [lsort -real -index 2 $keyed]] {
     lappend ordered [lindex $entry 0]
   }
   return $ordered
 }
 
-set order [concat [serpentine $core_flops] [serpentine $config_flops]]
+# Branches in serpentine order of their centres, flops within a branch in
+# serpentine order of their locations
+set order {}
+foreach port {core_clk cfg_clk} {
+  set centres {}
+  dict for {key flops} $branches {
+    if { [lindex $key 0] ne $port } {
+      continue
+    }
+    set points {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach flop $flops {
+      lassign [$flop getLocation] x y
+      lappend points [list $flop $x $y]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $flops]
+    lappend centres [list [serpentine $points $band_height] \
+                       [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  }
+  foreach branch [serpentine $centres [expr {3 * $band_height}]] {
+    lappend order {*}$branch
+  }
+}
 set total [llength $order]
 if { $total < $chain_count } {
   utl::error FLW 932 "only $total scan flops"
