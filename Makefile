@@ -44,7 +44,7 @@ CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
-.PHONY: all synth floorplan gpl place cts grt route final gds signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
+.PHONY: all synth floorplan gpl place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
 
 # ===========================================================================
 # Input stamps
@@ -176,6 +176,14 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 	$(ROUTE) do-gds
 
 # ===========================================================================
+# Hand-off views
+# ===========================================================================
+# LEF, netlist, SPEF, Liberty at SS and FF (each corner in its own session),
+# the mode constraints and the GDS, in build/views.
+views: $(RESULTS)/6_final.gds
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/views.sh
+
+# ===========================================================================
 # Floorplan and scan targets
 # ===========================================================================
 CHECK_DB ?= $(firstword $(wildcard $(OUT)/placed.odb) $(OUT)/gpl.odb)
@@ -228,4 +236,4 @@ $(OUT):
 	mkdir -p $@
 
 clean:
-	rm -rf $(ORFS_WORK) $(OUT)
+	rm -rf $(ORFS_WORK) $(OUT) $(BUILD_ABS)/views
