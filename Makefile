@@ -52,6 +52,8 @@ FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 # A stage is redone when the content of its inputs changes, not their dates,
 # because a new checkout gives every file a new date while the build folder
 # may be kept.  A stamp is rewritten only when the hash of its inputs moves.
+# The names are hashed relative to the checkout, so that another checkout
+# of the same commit finds the same stamps.
 STAMPS        = $(OUT)/stamps
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
@@ -61,7 +63,7 @@ INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
 $(STAMPS)/%.sha1: FORCE | $(STAMPS)
-	@{ echo $(INPUTS_$*); cat $(INPUTS_$*); } | sha1sum > $@.new
+	@{ echo $(subst $(ROOT)/,,$(INPUTS_$*)); cat $(INPUTS_$*); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(STAMPS):
