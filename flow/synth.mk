@@ -11,11 +11,10 @@ export ASAP7_USE_VT            = LVT RVT SLVT
 export ADDER_MAP_FILE          =
 export SYNTH_ARGS              = -noabc
 
-# Every module is kept, so that cell names carry the unit's instance path.
-# Constants still cross the boundaries, or tie cells drive wide fanouts.
-export SYNTH_HIERARCHICAL      = 1
-export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_OPT_HIER          = 1
+# The design is flattened, so that ABC maps across unit boundaries and
+# equal registers merge.  Only registers keep their unit's path in their
+# names, and the flow finds a unit's logic from its registers.
+export SYNTH_HIERARCHICAL      = 0
 
 # The flow constraints hold no clock of their own, so the period is given.
 export ABC_CLOCK_PERIOD_IN_PS  = 941

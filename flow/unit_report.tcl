@@ -2,14 +2,18 @@
 # unit_report.tcl : cells, area, flops and SLVT share by unit
 # ===========================================================================
 
+source [file join [file dirname [info script]] cell_units.tcl]
+
 read_db $::env(STCH_DB)
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set unit_of [cell_units $block]
 
 # ---------------------------------------------------------------------------
 # Count by top-level instance
 # ---------------------------------------------------------------------------
-# Taps, fill and macros are left out, so the figures are logic cells.
+# Taps, fill and macros are left out.  Combinational cells count with the
+# unit of their nearest driving register.
 proc value { table key } {
   if { [dict exists $table $key] } {
     return [dict get $table $key]
@@ -22,16 +26,14 @@ set cells {}
 set area_of {}
 set slvt {}
 set flops {}
+set buffers {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set master_name [$master getName]
   if { [$master getType] ne "CORE" } {
     continue
   }
-  set unit [lindex [split [$inst getName] "/."] 0]
-  if { [llength [split [$inst getName] "/."]] == 1 } {
-    set unit "(top)"
-  }
+  set unit [dict get $unit_of $inst]
   dict incr cells $unit
   dict incr cells total
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -44,6 +46,9 @@ foreach inst [$block getInsts] {
   if { [regexp {^(SDF|DFF|ASYNC_DFF)} $master_name] } {
     dict incr flops $unit
     dict incr flops total
+  }
+  if { [regexp {^(BUF|HB|TIE)} $master_name] } {
+    dict incr buffers total
   }
   if { $unit ni $units } {
     lappend units $unit
@@ -65,3 +70,5 @@ foreach unit [concat $units total] {
     [dict get $cells $unit] [dict get $area_of $unit] [value $flops $unit] \
     [expr {100.0 * [value $slvt $unit] / [dict get $cells $unit]}]]
 }
+puts [format "%-24s %8d" "buffers and ties" [value $buffers total]]
+puts [format "%-24s %8d" "logic cells" [expr {[dict get $cells total] - [value $buffers total]}]]

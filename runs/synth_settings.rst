@@ -38,3 +38,29 @@ about 22,000 inverters come from the flops alone.  The mapping pipelines
 hold 9,015 flops, the two lookahead queues 3,658 and the point buffers
 2,878.  Neither setting comes near 50,000 cells.  The planned size is
 corrected in the specification, and no function was cut.
+
+Flattened synthesis in the flow
+===============================
+
+The flow now synthesizes flat with the speed script (commit on the
+flattening of flow/synth.mk).  The netlist holds the figures below, and
+the size check of the sign-off command passes on it::
+
+   PASS  size   1.4915e+05 cells (at most 1.5e+05), buffers and ties aside
+
+.. table:: Flat synthesis in the flow
+
+   ======================  ========
+   Figure                  Value
+   ======================  ========
+   Cells                   160,295
+   Buffers and ties        11,143
+   Logic cells             149,152
+   Flops                   30,585
+   Area um2                22,330
+   SLVT share              12.3 %
+   ======================  ========
+
+The margin to the ceiling is 848 cells, about 0.6 %, so any growth of
+the RTL brings the size check back to a fail.  The figures differ from the
+earlier flat trial by 1,892 cells because of RTL changes since.
