@@ -368,13 +368,22 @@ if { $halo_violations > 0 } {
 }
 
 # ---------------------------------------------------------------------------
-# Texel region
+# Texel regions
 # ---------------------------------------------------------------------------
-set region [$block findRegion texel_region]
-if { $region eq "NULL" } {
-  fail "texel region missing"
-} else {
+# One region a lens, lens 0 above lens 1, both inside the channel and
+# together centred on the caches' read-data pins.  Cells given to a lens
+# after the floorplan (repair buffers) are counted, not judged.
+source [file join [file dirname [info script]] cell_units.tcl]
+set texel_unit [cell_units $block $texel_patterns]
+set region_box {}
+foreach lens { texel_l0 texel_l1 } {
+  set region [$block findRegion ${lens}_region]
+  if { $region eq "NULL" } {
+    fail "region ${lens}_region missing"
+    continue
+  }
   set rbox [lindex [$region getBoundaries] 0]
+  dict set region_box $lens $rbox
   set outside 0
   set members 0
   set grouped {}
@@ -390,40 +399,57 @@ if { $region eq "NULL" } {
     }
   }
   set added 0
-  foreach inst [$block getInsts] {
-    if { [regexp {^u_(texel_rf|bilinear_l0|bilinear_l1)[/.]} [$inst getName]]
-         && ![dict exists $grouped $inst] } {
+  set stray 0
+  dict for { inst unit } $texel_unit {
+    if { $unit eq $lens && ![dict exists $grouped $inst] } {
       incr added
     }
   }
-  puts [format "texel region %.2f %.2f %.2f %.2f um, %d cells, %d outside, %d added later" \
-    [um [$rbox xMin]] [um [$rbox yMin]] [um [$rbox xMax]] [um [$rbox yMax]] $members $outside $added]
+  foreach inst [dict keys $grouped] {
+    if { [dict get $texel_unit $inst] ne $lens } {
+      incr stray
+    }
+  }
+  puts [format "%s region %.2f %.2f %.2f %.2f um, %d cells, %d outside, %d added later, %d of other units" \
+    $lens [um [$rbox xMin]] [um [$rbox yMin]] [um [$rbox xMax]] [um [$rbox yMax]] \
+    $members $outside $added $stray]
   if { $members == 0 } {
-    fail "texel region holds no cells"
+    fail "$lens region holds no cells"
   }
   if { $outside > 0 } {
-    fail "$outside register file and filter cells outside the texel region"
+    fail "$outside cells of $lens outside its region"
   }
-  if { [dict size $macro_of] == 7 } {
+  if { $stray > 0 } {
+    fail "$stray cells of other units in the $lens region"
+  }
+}
+
+if { [dict size $region_box] == 2 && [dict size $macro_of] == 7 } {
+  set upper [dict get $region_box texel_l0]
+  set lower [dict get $region_box texel_l1]
+  if { [$upper yMin] < [$lower yMax] } {
+    fail "lens 0 region is not above lens 1 region"
+  }
+  foreach rbox [list $upper $lower] {
     if { [$rbox xMin] < [$l0_a xMax] || [$rbox xMax] > [$l1_a xMin] } {
       fail "texel region is not inside the channel"
     }
-    set pin_y0 1e12
-    set pin_y1 -1e12
-    foreach label { cache_l0_a cache_l0_b cache_l1_a cache_l1_b } {
-      foreach iterm [[dict get $macro_of $label] getITerms] {
-        if { [string match "rd_out*" [[$iterm getMTerm] getName]] } {
-          set pin_y0 [expr {min($pin_y0, [[$iterm getBBox] yMin])}]
-          set pin_y1 [expr {max($pin_y1, [[$iterm getBBox] yMax])}]
-        }
+  }
+  set pin_y0 1e12
+  set pin_y1 -1e12
+  foreach label { cache_l0_a cache_l0_b cache_l1_a cache_l1_b } {
+    foreach iterm [[dict get $macro_of $label] getITerms] {
+      if { [string match "rd_out*" [[$iterm getMTerm] getName]] } {
+        set pin_y0 [expr {min($pin_y0, [[$iterm getBBox] yMin])}]
+        set pin_y1 [expr {max($pin_y1, [[$iterm getBBox] yMax])}]
       }
     }
-    set offset [expr {abs(($pin_y0 + $pin_y1) / 2.0 - ([$rbox yMin] + [$rbox yMax]) / 2.0)}]
-    puts [format "read-data pins %.2f to %.2f um, region centre off by %.2f um" \
-      [um $pin_y0] [um $pin_y1] [um $offset]]
-    if { $offset > 2.0 * $dbu } {
-      fail "texel region is not centred on the read-data pins"
-    }
+  }
+  set offset [expr {abs(($pin_y0 + $pin_y1) / 2.0 - ([$lower yMin] + [$upper yMax]) / 2.0)}]
+  puts [format "read-data pins %.2f to %.2f um, texel regions' centre off by %.2f um" \
+    [um $pin_y0] [um $pin_y1] [um $offset]]
+  if { $offset > 2.0 * $dbu } {
+    fail "texel regions are not centred on the read-data pins"
   }
 }
 

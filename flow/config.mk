@@ -31,13 +31,13 @@ include $(STCH_FLOW)/synth.mk
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The first synthesis gave 25,336 um2 of cells, so the core holds
-# (25,336 + 9,129) / 0.53 = 65,028 um2.  At a width of 1.18 times the
-# height this is 868 rows (234.36 um) by 277.452 um.  The row count is 4
+# The flat synthesis gives 22,330 um2 of cells, so the core holds
+# (22,330 + 9,129) / 0.53 = 59,357 um2.  At a width of 1.19 times the
+# height this is 828 rows (223.56 um) by 265.518 um.  The row count is 4
 # modulo 8 and the core starts at 1.08 um, so that the M4 pins of macros
 # in R0 or MY, and of macros flipped in y, can all sit on M4 tracks.
-export STCH_CORE_WIDTH  ?= 277.452
-export STCH_CORE_HEIGHT ?= 234.36
+export STCH_CORE_WIDTH  ?= 265.518
+export STCH_CORE_HEIGHT ?= 223.56
 export STCH_CORE_MARGIN  = 1.08
 
 export DIE_AREA  = 0 0 $(shell echo "$(STCH_CORE_WIDTH) + 2 * $(STCH_CORE_MARGIN)" | bc) \
@@ -46,10 +46,11 @@ export CORE_AREA = $(STCH_CORE_MARGIN) $(STCH_CORE_MARGIN) \
                    $(shell echo "$(STCH_CORE_WIDTH) + $(STCH_CORE_MARGIN)" | bc) \
                    $(shell echo "$(STCH_CORE_HEIGHT) + $(STCH_CORE_MARGIN)" | bc)
 
-# The west region takes the mapping pipelines, two thirds of the logic.
-# The channel holds the 48 um wide texel region and the hold buffers of
-# the cache inputs on either side.
-export STCH_WEST_WIDTH    ?= 130.0
+# The west region takes the mapping pipelines, two thirds of the logic,
+# in the same share of the width as before the core was resized.  The
+# channel holds the 48 um wide texel regions and the hold buffers of the
+# cache inputs on either side.
+export STCH_WEST_WIDTH    ?= 124.0
 export STCH_CHANNEL_WIDTH ?= 60.0
 export STCH_KEEPOUT       = 22.0
 

@@ -110,8 +110,9 @@ foreach inst $macros {
 # ---------------------------------------------------------------------------
 # Gaps between macros
 # ---------------------------------------------------------------------------
-# A gap narrower than 14 um between two macros gets no taps, so it is
-# blocked for placement.
+# A gap narrower than 14 um between two macros gets no taps, so its rows
+# are cut.  Rows are cut rather than blocked, because the global placer
+# takes the area of every placement blockage off each texel region's room.
 proc macro_box { inst } {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set box [$inst getBBox]
@@ -119,11 +120,39 @@ proc macro_box { inst } {
                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
 }
 
-proc block_region { x0 y0 x1 y1 } {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  odb::dbBlockage_create [ord::get_db_block] \
-    [expr {round($x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
-    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+# Rows that meet the box keep only their whole sites west and east of it.
+proc cut_rows_at { x0 y0 x1 y1 } {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set x0 [expr {round($x0 * $dbu)}]
+  set y0 [expr {round($y0 * $dbu)}]
+  set x1 [expr {round($x1 * $dbu)}]
+  set y1 [expr {round($y1 * $dbu)}]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { [$box yMax] <= $y0 || [$box yMin] >= $y1 || [$box xMax] <= $x0 || [$box xMin] >= $x1 } {
+      continue
+    }
+    set site       [$row getSite]
+    set site_width [$site getWidth]
+    set name       [$row getName]
+    set origin_x   [$box xMin]
+    set origin_y   [$box yMin]
+    set end_x      [$box xMax]
+    set orient     [$row getOrient]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $origin_x) / $site_width}]
+    if { $west_sites > 0 } {
+      odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient HORIZONTAL \
+        $west_sites $site_width
+    }
+    set east_x     [expr {$origin_x + (($x1 - $origin_x + $site_width - 1) / $site_width) * $site_width}]
+    set east_sites [expr {($end_x - $east_x) / $site_width}]
+    if { $east_sites > 0 } {
+      odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient HORIZONTAL \
+        $east_sites $site_width
+    }
+  }
 }
 
 set count [llength $macros]
@@ -139,14 +168,14 @@ for { set i 0 } { $i < $count } { incr i } {
       set gap_x0 [expr {min($ax1, $bx1)}]
       set gap_x1 [expr {max($ax0, $bx0)}]
       if { $gap_x1 > $gap_x0 && $gap_x1 - $gap_x0 < 14.0 } {
-        block_region $gap_x0 $overlap_y0 $gap_x1 $overlap_y1
+        cut_rows_at $gap_x0 $overlap_y0 $gap_x1 $overlap_y1
       }
     }
     if { $overlap_x1 > $overlap_x0 } {
       set gap_y0 [expr {min($ay1, $by1)}]
       set gap_y1 [expr {max($ay0, $by0)}]
       if { $gap_y1 > $gap_y0 && $gap_y1 - $gap_y0 < 14.0 } {
-        block_region $overlap_x0 $gap_y0 $overlap_x1 $gap_y1
+        cut_rows_at $overlap_x0 $gap_y0 $overlap_x1 $gap_y1
       }
     }
   }
@@ -162,24 +191,7 @@ set keepout_x0  [expr {round(($die_x1 - $keepout) * $dbu)}]
 set keepout_y0  [expr {round(($die_y1 - $keepout) * $dbu)}]
 set keepout_x1  [expr {round($die_x1 * $dbu)}]
 set keepout_y1  [expr {round($die_y1 * $dbu)}]
-
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if { [$box yMax] <= $keepout_y0 || [$box xMax] <= $keepout_x0 || [$box xMin] >= $keepout_x1 } {
-    continue
-  }
-  set site       [$row getSite]
-  set site_width [$site getWidth]
-  set name       [$row getName]
-  set origin_x   [$box xMin]
-  set origin_y   [$box yMin]
-  set orient     [$row getOrient]
-  set sites      [expr {($keepout_x0 - $origin_x) / $site_width}]
-  odb::dbRow_destroy $row
-  if { $sites > 0 } {
-    odb::dbRow_create $block $name $site $origin_x $origin_y $orient HORIZONTAL $sites $site_width
-  }
-}
+cut_rows_at [expr {$die_x1 - $keepout}] [expr {$die_y1 - $keepout}] $die_x1 $die_y1
 
 odb::dbBlockage_create $block $keepout_x0 $keepout_y0 $keepout_x1 $keepout_y1
 set tech [ord::get_db_tech]
@@ -189,22 +201,31 @@ foreach layer { M1 M2 M3 M4 M5 } {
 }
 
 # ---------------------------------------------------------------------------
-# Texel region
+# Texel regions
 # ---------------------------------------------------------------------------
-# The register file and both filters share one region in the channel,
-# centred on the caches' read-data pins.  A margin on either side is left
-# for the hold buffers of the cache inputs.
+# Each lens's half of the register file, its read selection and its filter
+# share one region that spans the channel, lens 0 above lens 1, so that both
+# stand on the caches' read-data pins.  A region of half the cells in the
+# full width is half as tall as one region for both lenses, and every read
+# route stays inside one lens's box.  A margin on either side is left for
+# the hold buffers of the cache inputs.
+source [file join [file dirname [info script]] cell_units.tcl]
+set unit_of [cell_units $block $texel_patterns]
+
 set members {}
-set member_area 0.0
-foreach inst [$block getInsts] {
-  if { [regexp {^u_(texel_rf|bilinear_l0|bilinear_l1)[/.]} [$inst getName]] } {
-    lappend members $inst
+set member_area {texel_l0 0.0 texel_l1 0.0}
+dict for { inst unit } $unit_of {
+  if { $unit in { texel_l0 texel_l1 } } {
+    dict lappend members $unit $inst
     set master [$inst getMaster]
-    set member_area [expr {$member_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    dict set member_area $unit [expr {[dict get $member_area $unit]
+                                      + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   }
 }
-if { [llength $members] == 0 } {
-  utl::error FLW 903 "no texel register file or filter cells found"
+foreach lens { texel_l0 texel_l1 } {
+  if { ![dict exists $members $lens] } {
+    utl::error FLW 903 "no register file or filter cells of $lens found"
+  }
 }
 
 set pin_y0 1e9
@@ -223,30 +244,33 @@ set hold_margin    4.0
 set region_density 0.55
 set region_x0 [expr {$l0_x + $macro_w + $halo_x + $hold_margin}]
 set region_x1 [expr {$l1_x - $halo_x - $hold_margin}]
-set region_h  [expr {$member_area / $region_density / ($region_x1 - $region_x0)}]
-set region_h  [expr {min($region_h, $core_y1 - $core_y0)}]
 set centre_y  [expr {($pin_y0 + $pin_y1) / 2.0}]
-set region_y0 [expr {max($core_y0, $centre_y - $region_h / 2.0)}]
-set region_y1 [expr {min($core_y1, $region_y0 + $region_h)}]
+set height_l0 [expr {[dict get $member_area texel_l0] / $region_density / ($region_x1 - $region_x0)}]
+set height_l1 [expr {[dict get $member_area texel_l1] / $region_density / ($region_x1 - $region_x0)}]
 
-# The box is snapped inward to whole sites and rows, or the legalizer
-# leaves cells on its edge that the placement check rejects.
+# The boxes are snapped inward to whole sites and rows, or the legalizer
+# leaves cells on their edges that the placement check rejects.
 set row    [lindex [$block getRows] 0]
 set site_w [[$row getSite] getWidth]
 set row_h  [[$row getSite] getHeight]
 set box_x0 [expr {[$core xMin] + int(ceil(($region_x0 * $dbu - [$core xMin]) / double($site_w))) * $site_w}]
 set box_x1 [expr {[$core xMin] + int(floor(($region_x1 * $dbu - [$core xMin]) / double($site_w))) * $site_w}]
-set box_y0 [expr {[$core yMin] + int(ceil(($region_y0 * $dbu - [$core yMin]) / double($row_h))) * $row_h}]
-set box_y1 [expr {[$core yMin] + int(floor(($region_y1 * $dbu - [$core yMin]) / double($row_h))) * $row_h}]
+set split  [expr {[$core yMin] + int(round(($centre_y * $dbu - [$core yMin]) / double($row_h))) * $row_h}]
 
-set region [odb::dbRegion_create $block texel_region]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region $box_x0 $box_y0 $box_x1 $box_y1
-set group [odb::dbGroup_create $region texel_group]
-foreach inst $members {
-  $group addInst $inst
+foreach { lens y0 y1 } [list \
+    texel_l0 [expr {$split / double($dbu)}] [expr {min($core_y1, $centre_y + $height_l0)}] \
+    texel_l1 [expr {max($core_y0, $centre_y - $height_l1)}] [expr {$split / double($dbu)}]] {
+  set box_y0 [expr {[$core yMin] + int(ceil(($y0 * $dbu - [$core yMin]) / double($row_h))) * $row_h}]
+  set box_y1 [expr {[$core yMin] + int(floor(($y1 * $dbu - [$core yMin]) / double($row_h))) * $row_h}]
+  set region [odb::dbRegion_create $block ${lens}_region]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region $box_x0 $box_y0 $box_x1 $box_y1
+  set group [odb::dbGroup_create $region ${lens}_group]
+  foreach inst [dict get $members $lens] {
+    $group addInst $inst
+  }
+  utl::info FLW 904 [format "%s region %.3f %.3f %.3f %.3f, %d cells, %.0f um2" $lens \
+    [expr {$box_x0 / double($dbu)}] [expr {$box_y0 / double($dbu)}] \
+    [expr {$box_x1 / double($dbu)}] [expr {$box_y1 / double($dbu)}] \
+    [llength [dict get $members $lens]] [dict get $member_area $lens]]
 }
-
-utl::info FLW 904 [format "texel region %.3f %.3f %.3f %.3f, %d cells, %.0f um2" \
-  [expr {$box_x0 / double($dbu)}] [expr {$box_y0 / double($dbu)}] \
-  [expr {$box_x1 / double($dbu)}] [expr {$box_y1 / double($dbu)}] [llength $members] $member_area]

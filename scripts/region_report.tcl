@@ -2,6 +2,8 @@
 # region_report.tcl : texel region box and register-file read route
 # ===========================================================================
 
+source [file join [file dirname [info script]] .. flow cell_units.tcl]
+
 proc fail {message} {
     puts "region_report: FAIL $message"
     exit 1
@@ -136,11 +138,11 @@ if {[catch {read_db $::env(ODB)} message]} {
 }
 set block [ord::get_db_block]
 set dbu [[$block getTech] getDbUnitsPerMicron]
+set texel_unit [cell_units $block $texel_patterns]
 
 # ===========================================================================
 # Region cells, storage flops and filter input registers
 # ===========================================================================
-set named 0
 set unplaced 0
 set cache_pins {}
 foreach inst [$block getInsts] {
@@ -163,8 +165,6 @@ foreach inst [$block getInsts] {
         incr unplaced
         continue
     }
-    incr named
-    lappend region $inst
     if {![is_sequential $master] || [$inst findITerm D] eq "NULL"} {
         continue
     }
@@ -219,34 +219,59 @@ while {[info exists from($start)]} {
 # ===========================================================================
 # Report
 # ===========================================================================
-# Flattening leaves the read selection without hierarchical names, so the
-# cells that the walk found on a read route join the named cells.
+# The netlist is flat, so the region's logic is found from its registers:
+# every cell given to a lens's register file, read addresses or filter,
+# and every cell that the walk found on a read route.
+set lens_cells {texel_l0 {} texel_l1 {} other {}}
+dict for {inst unit} $texel_unit {
+    if {[dict exists $lens_cells $unit]} {
+        dict lappend lens_cells $unit $inst
+    }
+}
 set selection 0
 foreach inst [array names arrival] {
     if {$arrival($inst) >= 0 && ![is_sequential [$inst getMaster]]} {
-        if {![$inst isPlaced]} {
-            fail "read selection cell [$inst getName] is not placed"
-        }
         incr selection
-        lappend region $inst
+        if {[dict get $texel_unit $inst] ni {texel_l0 texel_l1}} {
+            dict lappend lens_cells other $inst
+        }
     }
 }
-set x0 Inf
-set y0 Inf
-set x1 -Inf
-set y1 -Inf
-foreach inst $region {
-    set bbox [$inst getBBox]
-    set x0 [expr {min($x0, [$bbox xMin])}]
-    set y0 [expr {min($y0, [$bbox yMin])}]
-    set x1 [expr {max($x1, [$bbox xMax])}]
-    set y1 [expr {max($y1, [$bbox yMax])}]
+
+proc cell_box {cells} {
+    set x0 Inf
+    set y0 Inf
+    set x1 -Inf
+    set y1 -Inf
+    foreach inst $cells {
+        if {![$inst isPlaced]} {
+            fail "region cell [$inst getName] is not placed"
+        }
+        set bbox [$inst getBBox]
+        set x0 [expr {min($x0, [$bbox xMin])}]
+        set y0 [expr {min($y0, [$bbox yMin])}]
+        set x1 [expr {max($x1, [$bbox xMax])}]
+        set y1 [expr {max($y1, [$bbox yMax])}]
+    }
+    list $x0 $y0 $x1 $y1
 }
 
+proc box_text {box} {
+    lassign $box x0 y0 x1 y1
+    format "(%s, %s) to (%s, %s) um, %s x %s um" [um $x0] [um $y0] [um $x1] [um $y1] \
+        [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]
+}
+
+set all_cells [concat {*}[dict values $lens_cells]]
+lassign [cell_box $all_cells] x0 y0 x1 y1
+
 puts "region_report: $::env(ODB)"
-puts [format "  %-16s %s named, %s read selection" cells $named $selection]
-puts [format "  %-16s (%s, %s) to (%s, %s) um, %s x %s um" "bounding box" \
-    [um $x0] [um $y0] [um $x1] [um $y1] [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
+puts [format "  %-16s %s, %s of them on read routes, %s of those from other units" cells \
+    [llength $all_cells] $selection [llength [dict get $lens_cells other]]]
+puts [format "  %-16s %s" "bounding box" [box_text [list $x0 $y0 $x1 $y1]]]
+foreach lens {texel_l0 texel_l1} {
+    puts [format "  %-16s %s" "$lens box" [box_text [cell_box [dict get $lens_cells $lens]]]]
+}
 
 if {$cache_pins ne {}} {
     set gap {}
