@@ -14,3 +14,4 @@ place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,global place,4.6,0.0,12.6,0.193,,
 place-05,2026-12-24,15f42e5 rtl / 6ce7c66 flow,detailed place,-5.3,-141.3,12.5,,,26694,176552
 place-06,2026-12-24,15f42e5 rtl / region at 75 %,global place,failed GPL-0301,,,,,,
 flat-s2,2026-12-24,flat synthesis in the flow (branch flat),synth,,,,,,22329.8,160295
+place-07,2026-12-24,flat netlist / region per lens,global place,failed GPL-0301,,,,,,
