@@ -30,5 +30,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -root_buf BUFx12_ASAP7_75t_L \
                   -apply_ndr none
 
+# The stock metrics report takes over ten minutes a stage at this size and
+# repeats what the hooks and the sign-off command report.
+export SKIP_REPORT_METRICS = 1
+
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
