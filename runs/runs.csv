@@ -18,3 +18,6 @@ place-07,2026-12-24,flat netlist / region per lens,global place,failed GPL-0301,
 route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,clock tree,-5.7,-5.7,-70.3,,,28969,198994
 route-01,2026-12-24,15f42e5 rtl / 051d6ee flow,global route,failed GRT-0229,,,,,,
 route-01,2026-12-24,15f42e5 rtl / 6c4cc44 flow,global route (hold repair stopped),-6.8,-10.5,-74.3,0,,,
+route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,detailed place,-142.4,-9876.9,12.2,,,24562,158508
+route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,clock tree,-40.3,,-14.2,,,26933,178779
+route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,global route (setup repair only),-52.5,-2309.4,-39.5,0,,,
