@@ -42,6 +42,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pi
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
 .PHONY: all synth floorplan gpl place cts grt route final gds signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
@@ -58,10 +59,11 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_eco       = $(ECO_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
 $(STAMPS)/%.sha1: FORCE | $(STAMPS)
-	@{ echo $(INPUTS_$*); cat $(INPUTS_$*); } | sha1sum > $@.new
+	@{ echo $(subst $(ROOT)/,,$(INPUTS_$*)); cat $(INPUTS_$*); } | sha1sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(STAMPS):
@@ -154,8 +156,17 @@ $(OUT)/grt.odb: $(RESULTS)/5_1_grt.odb | $(OUT)
 
 route: $(OUT)/routed.odb
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb
+# The routed and filled database is kept as 5_4_routed, and the hold ECO
+# (flow/eco.tcl) writes 5_route, which the final stage reads.
+$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb
 	$(ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	mv $(RESULTS)/5_route.odb $@
+	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
+	rm -f $@
+	$(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
 	cp $< $@

@@ -1,0 +1,83 @@
+# ===========================================================================
+# eco.tcl : hold repair on the routed database
+# ===========================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_routed.odb 5_4_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Extracted parasitics
+# ---------------------------------------------------------------------------
+# The kit has one extraction rules file, which serves both corners.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_routed.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ---------------------------------------------------------------------------
+# Hold repair
+# ---------------------------------------------------------------------------
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+detailed_placement
+check_placement -verbose
+
+# The nets of every new or moved cell lose their wires, so that the router
+# connects them again from new guides.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 951 "[dict size $touched] nets rerouted after the hold repair"
+global_route -end_incremental
+
+# ---------------------------------------------------------------------------
+# Detailed routing, fill
+# ---------------------------------------------------------------------------
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ---------------------------------------------------------------------------
+# Timing after the ECO
+# ---------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
