@@ -26,21 +26,39 @@ report_tns -digits 1
 # ---------------------------------------------------------------------------
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [$inst getLocation]
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The routing layers and capacity of global routing apply to the ECO too.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
 
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+
+# Only new and resized cells move, so that few routed nets lose their wires.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
+       && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# The nets of every new or moved cell lose their wires, so that the router
+# The nets of every new, moved or resized cell lose their wires, so that the router
 # connects them again from new guides.
 set touched [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [$inst getLocation] } {
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -185,8 +185,7 @@ module stch_seam_solve (
     end
 
     for (genvar g = 0; g < 4; g++) begin : g_total
-        logic        gclk_total;
-        logic [15:0] total_data [8];
+        logic gclk_total;
 
         stch_clock_gate u_gate_total (
             .clk         (clk),
@@ -196,14 +195,15 @@ module stch_seam_solve (
             .gated_clk   (gclk_total)
         );
 
-        always_ff @(posedge gclk_total) begin
-            for (int k = 0; k < 8; k++) begin
-                total_data[k] <= total_next[8*g+k];
-            end
-        end
-
+        // One register per lane, so that netlist and RTL name its bits alike
         for (genvar k = 0; k < 8; k++) begin : g_lane
-            assign total_q[8*g+k] = total_data[k];
+            logic [15:0] total_data;
+
+            always_ff @(posedge gclk_total) begin
+                total_data <= total_next[8*g+k];
+            end
+
+            assign total_q[8*g+k] = total_data;
         end
     end
 
