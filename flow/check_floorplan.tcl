@@ -133,6 +133,9 @@ proc low_layer { layer } {
 }
 
 set shapes_inside 0
+set wire_paths      [odb::dbWirePathItr]
+set wire_path       [odb::dbWirePath]
+set wire_path_shape [odb::dbWirePathShape]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
@@ -157,10 +160,14 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if { $wire ne "NULL" } {
-    foreach shape [$wire getShapes] {
-      if { [low_layer [$shape getTechLayer]]
-           && [in_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
-        incr shapes_inside
+    $wire_paths begin $wire
+    while { [$wire_paths getNextPath $wire_path] } {
+      while { [$wire_paths getNextShape $wire_path_shape] } {
+        set shape [$wire_path_shape cget -shape]
+        if { ![$shape isVia] && [low_layer [$shape getTechLayer]]
+             && [in_keepout [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
+          incr shapes_inside
+        }
       }
     }
   }
@@ -322,7 +329,7 @@ if { [dict size $macro_of] == 7 } {
   }
 
   # A stands on B.  The column spans a core of its own height, or is
-  # centred in a taller one.
+  # centred in a taller one, within a row, since it is placed on the rows.
   foreach { a b } [list $l0_a $l0_b $l1_a $l1_b] {
     set gap    [expr {[$a yMin] - [$b yMax]}]
     set north  [expr {[$core yMax] - [$a yMax]}]
@@ -330,7 +337,7 @@ if { [dict size $macro_of] == 7 } {
     if { $gap < 0 || $gap >= 14 * $dbu } {
       fail [format "cache A and B macros %.2f um apart" [um $gap]]
     }
-    if { abs($north - $south) > 0.05 * $dbu } {
+    if { abs($north - $south) > 0.27 * $dbu } {
       fail [format "cache column not centred, %.2f um north and %.2f um south" [um $north] [um $south]]
     }
   }
@@ -472,21 +479,56 @@ foreach inst [$block getInsts] {
 puts "scan flops $scan_flops, plain flops $plain_flops"
 
 # A stitched chain runs from scan_in[n] through SI and QN to scan_out[n].
-proc next_flop { net } {
+# The next chain element after a net: the scan input of a flop or the data
+# input of a lockup latch, reached directly or through buffers that hold
+# repair put on the shift path.  Buffers of the functional fanout lead to no
+# such pin and are passed over.
+proc next_flop { net { depth 0 } } {
+  if { $depth > 16 || $net eq "NULL" } {
+    return ""
+  }
+  set buffers {}
   foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] } {
-      set inst [$iterm getInst]
-      set master_name [[$inst getMaster] getName]
-      set pin [[$iterm getMTerm] getName]
-      if { [string match "SDFH*" $master_name] && $pin eq "SI" } {
-        return [list $inst QN]
-      }
-      if { [regexp {^(DLL|BUF|HB)} $master_name] && $pin in {D A} } {
-        return [list $inst [expr {$pin eq "D" ? "Q" : "Y"}]]
-      }
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if { [string match "SDFH*" $master_name] && $pin eq "SI" } {
+      return [list $inst QN]
+    }
+    if { [string match "DLL*" $master_name] && $pin eq "D" } {
+      return [list $inst Q]
+    }
+    if { [regexp {^(BUF|HB)} $master_name] && $pin eq "A" } {
+      lappend buffers $inst
+    }
+  }
+  foreach buffer $buffers {
+    set next [next_flop [[$buffer findITerm Y] getNet] [expr {$depth + 1}]]
+    if { $next ne "" } {
+      return $next
     }
   }
   return ""
+}
+
+proc reaches_port { net port { depth 0 } } {
+  if { $depth > 16 || $net eq "NULL" } {
+    return 0
+  }
+  if { [lsearch -exact [$net getBTerms] $port] >= 0 } {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if { [$iterm isInputSignal] && [regexp {^(BUF|HB)} $master_name]
+         && [reaches_port [[[$iterm getInst] findITerm Y] getNet] $port [expr {$depth + 1}]] } {
+      return 1
+    }
+  }
+  return 0
 }
 
 set stitched 0
@@ -504,7 +546,7 @@ for { set chain 0 } { $chain < 8 } { incr chain } {
   set last_flop ""
   set reached 0
   for { set step 0 } { $step < 200000 } { incr step } {
-    if { [lsearch -exact [$net getBTerms] $scan_out] >= 0 } {
+    if { [reaches_port $net $scan_out] } {
       set reached 1
       break
     }
@@ -565,10 +607,17 @@ foreach net [$block getNets] {
   if { [$net getSigType] in { POWER GROUND } || [$net getWire] eq "NULL" } {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
-    if { $layer ne "NULL" && [$layer getName] in { M8 M9 } } {
-      incr high_wires
+  $wire_paths begin [$net getWire]
+  while { [$wire_paths getNextPath $wire_path] } {
+    while { [$wire_paths getNextShape $wire_path_shape] } {
+      set shape [$wire_path_shape cget -shape]
+      if { [$shape isVia] } {
+        continue
+      }
+      set layer [$shape getTechLayer]
+      if { $layer ne "NULL" && [$layer getName] in { M8 M9 } } {
+        incr high_wires
+      }
     }
   }
 }

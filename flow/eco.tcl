@@ -75,7 +75,12 @@ foreach net [dict values $touched] {
   }
 }
 utl::info FLW 951 "[dict size $touched] nets rerouted after the hold repair"
-global_route -end_incremental
+
+# The incremental router reports overflow where the new buffers crowd the
+# rows (GRT-0116 on run route-02's database), and the detailed router is
+# left to resolve it, as the sign-off DRC judges the result.
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # ---------------------------------------------------------------------------
 # Detailed routing, fill

@@ -24,7 +24,7 @@ openroad_check() {
 }
 
 # every check of the sign-off command; only SIGNOFF PASS is signed off
-signoff run signoff/stch.toml -j "$NUM_CORES" --out "$SIGNOFF_OUT" > "$LOGS/signoff.log" 2>&1
+signoff run signoff/stch.toml -j "$NUM_CORES" --record --out "$SIGNOFF_OUT" > "$LOGS/signoff.log" 2>&1
 status=$?
 grep -q "^SIGNOFF PASS" "$LOGS/signoff.log" || status=1
 record signoff $status
