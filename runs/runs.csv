@@ -21,3 +21,6 @@ route-01,2026-12-24,15f42e5 rtl / 6c4cc44 flow,global route (hold repair stopped
 route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,detailed place,-142.4,-9876.9,12.2,,,24562,158508
 route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,clock tree,-40.3,,-14.2,,,26933,178779
 route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,global route (setup repair only),-52.5,-2309.4,-39.5,0,,,
+route-02,2026-12-24,15f42e5 rtl / 95f29df flow,global route (setup repair only),-7.2,-15.7,-75.1,0,,,
+route-02,2026-12-24,15f42e5 rtl / 1a680db flow,detailed route,,,,,0,28988,199183
+route-02,2026-12-24,15f42e5 rtl / 1a680db flow,sign-off (final),-11.1,-19.0,-264.6,,0,28988,199183

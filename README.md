@@ -10,87 +10,89 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Layout after the clock tree, run route-01](runs/route-01/layout_cts.png)
+![Final layout, run route-02](runs/route-02/layout_final.png)
 
-**The design is not signed off.**  This release holds the specification,
-the reference model, the full RTL, its testbench, the constraints of both
-modes and the flow through the clock tree, with the routing, final and
-GDS stages and `make signoff` written.  The first pass (run route-01)
-reached global routing with no overflow, once the clock trunk's
-non-default rule was taken off; its hold repair was stopped unfinished,
-and detailed routing, the GDS and the full `signoff` run have not been
-run yet.
+**The design is not signed off.**  The first full pass (run route-02) took
+the hierarchical netlist through detailed routing with no violation, fill,
+the final database and the GDS, and ran `make signoff`: SIGNOFF FAIL, with
+hold, a few setup paths, clock skew and slew, and the synthesized size
+open.  The flow now builds the flat netlist, which meets the size ceiling
+and the texel region's route length; it has been taken to global routing
+(run route-03) and misses setup there by 52.5 ps.  The hold ECO stage
+repairs hold on the routed database but has not yet finished routing.
 
 ## Targets and measured results
 
-Layout figures come from run route-01, which built the RTL of commit
-15f42e5 with the flow of commit 051d6ee (global routing: 6c4cc44), and
-from run place-05 (flow of commit 6ce7c66) where marked.  Bench figures come from the `signoff` run
-on commit 15f42e5.
+Routed figures come from run route-02 (RTL of commit 15f42e5, hierarchical
+synthesis, flow of commit 1a680db), from its `signoff` run unless marked.
+Flat figures come from run route-03 (flow of commit b60c0bd).  Bench
+figures come from the `signoff` run on commit bd5ec98.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | signoff bench | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.849 at W = 8 | cycle model | open |
-| Placed timing at SS, before the tree | WNS >= about -47 ps | -5.3 ps (TNS -141 ps) | place-05, route-01 | met |
-| Setup at SS after the tree (placement RC) | >= 0 | -5.7 ps (scan_out[5]) | route-01 | open |
-| Hold at SS and FF after the tree | >= 0 | -70.3 ps after 15,005 hold buffers | route-01 | open |
-| Clock insertion at TT | <= 300 ps | 507 ps | route-01, layout_metrics | open |
-| Clock skew at TT (registers) | <= 40 ps | 117.6 ps | route-01, layout_metrics | open |
-| Clock-pin slew at TT | <= 60 ps | 186.5 ps | route-01, layout_metrics | open |
-| Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 (hierarchical); 149,152 flat | place-05; place-07 synthesis | open |
-| Placed cells against the estimate | about 50,000 | 176,552 | place-05, route-01 | open |
-| SLVT share | <= 35 % | 21.39 % | place-05, slvt_share | met at placement |
-| Keep-out empty (cells, M1 to M5) | empty | empty | route-01 placement, keepout_check | met at placement |
-| Region route, storage flop to filter | < 60 um | 114.32 um (placement estimate) | place-05, region_report | open |
-| Starting utilization, aspect ratio | 53 %, 1.0 to 1.2 | 52.3 %, 1.18 | place-05 | met |
-| Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass | scan_shift on place-05's placement | met at placement |
-| No unknown control output after reset | none | none | reset_xcheck | met |
-| Setup at SS after global routing (global-route RC) | >= 0 | -6.8 ps (2 endpoints) | route-01 | open |
-| Global routing | no overflow | 0 (21.7 % usage), trunk rule off | route-01 | met without the trunk rule |
+| Setup at SS, routed | >= 0 | -11.1 ps (2 endpoints) | route-02 | open |
+| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps | route-02 | open |
+| Hold, shift mode, routed | >= 0 | -264.6 ps | route-02 | open |
+| Setup at SS, flat netlist, global route | >= 0 | -52.5 ps (1,165 endpoints) | route-03 | open |
+| Hold after the tree, flat netlist | >= 0 | -14.2 ps after 7,083 hold buffers | route-03 | open |
+| Clock port skew at SS | <= 47.05 ps | 67.0 ps | route-02 | open |
+| Clock-pin slew at TT | <= 60 ps | 172.5 ps | route-02 | open |
+| Clock insertion at TT | <= 300 ps | 581 ps (after the tree, placement RC) | route-03, layout_metrics | open |
+| Clock skew at TT (registers) | <= 40 ps | 117.5 ps (after the tree, placement RC) | route-03, layout_metrics | open |
+| Signal slew | <= 320 ps | 352 ps (47 pins at SS) | route-02 | open |
+| Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 hierarchical; 147,401 flat | route-02; flat synthesis of bd5ec98 | met by the flow's flat netlist |
+| Placed cells against the estimate | about 50,000 | 158,508 flat, 176,552 hierarchical | route-03, route-02 | open |
+| SLVT share | <= 35 % | 19.49 % | route-02, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | route-02, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 123.92 um routed (hierarchical); 52.60 um placed (flat) | route-02; route-03 | open |
+| Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass on the final netlist | route-02, scan_shift | met |
+| No unknown control output after reset | none | none on the final netlist | route-02, reset_xcheck | met |
+| Global routing | no overflow | 0 (21.7 % usage) | route-02 | met |
+| Detailed routing, DRC | clean | 0 router violations; signoff drc passes | route-02 | met |
+| LVS (metal traced to pins), antennas | clean | pass | route-02 | met |
+| Static IR drop | <= 3 % | pass | route-02 | met |
+| Gate-level simulation, equivalence | pass | pass | route-02 | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | rule taken off before routing | route-01 | open |
-| Setup and hold at SS and FF, routed | >= 0 | not run | | open |
-| Static IR drop | <= 3 % | not run | | open |
-| DRC, LVS, antennas | clean | not run | | open |
 
-The core is 277.452 x 234.36 um (die 279.612 x 236.52 um, 65,024 um2 of
-core), sized from the first synthesis at 53 % starting utilization.  The
-design is one flat level, so the sign-off command's own timing is its flat
-timing, and no separate flat timing script exists.
+The design is one flat level, so the sign-off command's own timing is its
+flat timing, and no separate flat timing script exists.
 
-**RTL freeze.**  The RTL is frozen at commit 15f42e5, the last commit that
-changed rtl/.  A later RTL change needs a reason from a report, a review
-or a failing test, recorded in runs/.  For this RTL and the flow's
-hierarchical synthesis (24,858 um2 of cells, run place-05) with 9,129 um2
-of macros, 53 % starting utilization gives a core of 276.21 x 232.2 um
-(64,136 um2, 860 rows, aspect 1.19) and a die of 278.37 x 234.36 um
-(65,240 um2) with the 1.08 um margin.  With flat synthesis (22,330 um2,
-run place-07) the same rule gives a core of 59,356 um2, about 264.6 x
-224.4 um.  The outline has not yet joined the locked limits.
+**RTL freeze.**  The RTL was frozen at commit 15f42e5.  One change
+followed, at commit bd5ec98 (the seam unit's totals as one register per
+lane), because the sign-off command's rtl check of run route-02 paired
+that unpacked array's bits wrongly; runs/route-02.rst gives the report.
+For this RTL and the flow's flat synthesis (22,121 um2 of cells) with
+9,129 um2 of macros, 53 % starting utilization gives 58,962 um2 of core.
+The flow's core is 265.518 x 223.56 um (59,358 um2, 828 rows, aspect
+1.19, 52.6 %) and the die 267.678 x 225.72 um (60,420 um2) with the
+1.08 um margin.  The outline has not yet joined the locked limits.
 
 ## Closed and open
 
 Closed: specification, interface datasheet, design review table, bit-exact
-reference model and test cases, full RTL at W = 8, the eleven-run bench
-(throughput, stalls, fill and load collisions, seam pass through the
-overlap, register port conflicts, error responses, each reset alone and
-together at minimum length, coverage, azimuth cuts), mutants and coverage
-in `signoff`, constraints of `func` and `shift`, floorplan, power grid,
-pins, keep-out, scan swap and eight stitched chains with lockup latches,
-placement, the clock tree stage with its macro taps, the scan shift
-simulation and the keep-out and layout metric checks (run on placed and
-tree databases only).
+reference model and test cases, full RTL at W = 8, the eleven-run bench,
+mutants and coverage in `signoff`, constraints of `func` and `shift`,
+floorplan, power grid, pins, keep-out, scan chains with lockup latches,
+placement, clock tree with macro taps, global and detailed routing with
+no violation, fill, GDS and the hand-off views target (`make views`,
+tried on a small routed design only).  On run route-02's layout the
+sign-off command passes DRC, LVS, antennas, IR drop, power, grid,
+placement, macros, routing, parasitics, corners, gate-level simulation
+and equivalence, and the own keep-out, SLVT, scan shift and reset checks
+pass.
 
-Open, each listed in `signoff/pending` with its figure and cause:
-synthesized size over the locked ceiling (flat synthesis meets it and is
-measured on the branch `flat`, not yet placed), the texel region's route
-length, the cycle model's worst face at W = 8, the clock tree's insertion,
-skew and clock-pin slew, hold after the tree and after global routing, the
-clock trunk's non-default rule (the router stops on GRT-0229 with it),
-and every check that needs the routed database, the GDS or the final
-netlist.  Mutants that survive are listed in `tb/README.rst` with the
-reasoning on each.
+Open, each listed in `signoff/pending` with its figure and cause: hold
+(func and shift) and two setup paths on the routed hierarchical netlist,
+setup of the flat netlist, clock port skew, clock-pin and signal slew,
+clock insertion and skew against the plan, the texel region's route on a
+routed layout, the rtl, structure and crossings entries added after the
+run, the sign-off record, the cycle model's worst face at W = 8 and the
+clock trunk's non-default rule.  `layout_metrics` cannot run on a routed
+database (OpenSTA stops with signal 11 in a pin arrival query).  Mutants
+that survive are listed in `tb/README.rst` with the reasoning on each.
 
 ## Use
 
@@ -103,7 +105,8 @@ The test command, also run by CI:
 Other targets:
 
     make synth | floorplan | gpl | place      # BUILD=folder NUM_CORES=8
-    make cts | grt | route | final | gds      # clock tree, routing, final database and GDS
+    make cts | grt | route | final | gds      # clock tree, routing and hold ECO, final database, GDS
+    make views                                # LEF, netlist, SPEF, Liberty at SS and FF, SDC, GDS
     make signoff                              # rebuilds all, runs `signoff run signoff/stch.toml`
                                               # and the own checks on the final layout
     make check-floorplan                      # floorplan and scan targets on the placed database
