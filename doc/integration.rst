@@ -58,3 +58,32 @@ clocks running.  In scan shift the tester drives both clock ports at 100 MHz
 from one source with ``test_mode`` and ``scan_en`` at 1, and must hold the
 skew between the two clock ports within the value stated in the floorplan
 and clocking section of the specification.
+
+5. Hand-off views
+=================
+
+``make views`` writes the views below into build/views from the final
+database.  They have been produced end to end only on a small routed
+design, and at full size only from the clock-tree database.
+
+.. table:: Hand-off views
+
+   ================================  =============================================================
+   View                              Note
+   ================================  =============================================================
+   stch.gds                          the final GDS
+   stch.lef                          M1 to M5 blocked except over the keep-out, M6 to M8 blocked,
+                                     supply pins on M9 only (the plan names the M8 and M9 straps)
+   stch.v                            flat netlist without tap, fill and decap cells and without
+                                     supply pins
+   stch_slow.spef, stch_fast.spef    the same extraction, because the kit has one rules file
+   stch_ss.lib, stch_ff.lib          one corner per OpenROAD session, from func.sdc without its
+                                     driving cells, without derates and clock uncertainty, zero
+                                     input slew, functional mode only
+   func.sdc, shift.sdc               as written; they call ``at_mean_arrival``, which the sign-off
+                                     command provides and the views do not include
+   ================================  =============================================================
+
+The macros have a typical view only, so both timing models carry the same
+macro timing.  The supply pins are on M9 only, while the plan names the M8
+and M9 straps as pins, and this difference is open.
