@@ -11,15 +11,19 @@ set block [ord::get_db_block]
 # Extracted parasitics
 # ---------------------------------------------------------------------------
 # The kit has one extraction rules file, which serves both corners.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_routed.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
+proc stch_extract { spef } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -digits 1
 }
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+
+define_process_corner -ext_model_index 0 X
+stch_extract $::env(RESULTS_DIR)/5_4_routed.spef
 
 # ---------------------------------------------------------------------------
 # Hold repair
@@ -93,14 +97,7 @@ check_placement
 # ---------------------------------------------------------------------------
 # Timing after the ECO
 # ---------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_route.spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
-}
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+stch_extract $::env(RESULTS_DIR)/5_route.spef
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
