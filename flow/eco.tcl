@@ -56,35 +56,30 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The nets of every new, moved or resized cell lose their wires, so that the router
-# connects them again from new guides.
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 951 "[dict size $touched] nets rerouted after the hold repair"
-
 # The incremental router reports overflow where the new buffers crowd the
 # rows (GRT-0116 on run route-02's database), and the detailed router is
 # left to resolve it, as the sign-off DRC judges the result.
+set touched 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
+    incr touched
+  }
+}
+utl::info FLW 951 "$touched cells new, moved or resized by the hold repair"
 global_route -end_incremental -allow_congestion \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every signal net loses its wires and keeps its new guide.  With only the
+# touched nets cleared, the detailed router found routed nets whose guides
+# the incremental router had moved (DRT "pin not visited") and crashed.
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+}
 
 # ---------------------------------------------------------------------------
 # Detailed routing, fill
