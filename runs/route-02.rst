@@ -142,8 +142,17 @@ of the area).  The first try then stopped in incremental global routing
 none of the global-route settings and detailed placement had moved cells
 all over the block.  The second try, with the settings and every
 unchanged cell locked, left 11,088 nets to route and stopped on GRT-0116
-as well.  A third try lets the detailed router resolve the overflow.  Its
-result, and a sign-off run on it, are not part of this record.
+as well.  A third try passed the overflow on to the detailed router
+(``-allow_congestion``), which then reported routed nets whose guides the
+incremental global router had moved and stopped::
+
+   Error: u_map_l1/u_azimuth/_06209_ 1 pin not visited #guides = 17
+   Error: checkConnectivity break, net net22615
+   Segmentation fault      /opt/orfs/tools/install/OpenROAD/bin/openroad -exit -no_init -threads 8 -no_splash /work/main/flow/eco.tcl
+
+The ECO now removes every signal wire and keeps the new guides, so that
+the detailed router routes the whole block again.  That fourth try, and a
+sign-off run on its result, are not part of this record.
 
 6. Not run
 ==========
