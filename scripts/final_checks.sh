@@ -36,7 +36,7 @@ openroad_check slvt_share scripts/slvt_share.tcl
 openroad_check region_report scripts/region_report.tcl
 
 # utilization and the clock tree at TT, on the extracted parasitics
-spef=$(ls "$SIGNOFF_OUT"/parasitics/*.spef 2>/dev/null | head -n 1)
+spef=$SIGNOFF_OUT/parasitics/TT.spef
 ODB=$FINAL SPEF_TYPICAL=$spef openroad -no_init -exit -threads "$NUM_CORES" \
     scripts/layout_metrics.tcl > "$LOGS/layout_metrics.log" 2>&1
 status=$?

@@ -174,6 +174,11 @@ if {$spef ne ""} {
         fail "cannot read $spef"
     }
     set parasitics "SPEF $spef"
+    # Property queries do not build the timing graph, and on a database
+    # read with a SPEF only they crashed OpenSTA (signal 11 in
+    # sta::Graph::pinVertices), so timing is updated first.  The slack it
+    # prints is at TT and no figure of this check.
+    report_worst_slack -max
 } else {
     source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
     estimate_parasitics -placement
