@@ -121,9 +121,13 @@ on an early branch.
    region_report    FAIL, 123.92 um routed against 60 um
    scan_shift       PASS, 8 chains of 3,832 flops on the final netlist
    reset_xcheck     PASS
-   layout_metrics   cannot run: OpenSTA stops with signal 11 in a pin
-                    arrival query (sta::Graph::pinVertices), with the TT
-                    and the FF extraction alike
+   layout_metrics   stopped: OpenSTA crashed with signal 11 in the first
+                    pin arrival query (sta::Graph::pinVertices), because no
+                    timing update had built the graph after read_spef;
+                    mended in a later commit, it measures at TT with the
+                    TT extraction: insertion 327 / 382 / 460 ps, register
+                    skew 132.8 ps, clock-pin slew 172.5 ps (FAIL against
+                    300, 40 and 60 ps)
    check_floorplan  stopped on ``dbWire getShapes``, missing in this
                     OpenROAD; mended in commit 43f7c32, after which it traces
                     8 chains of 3,832 flops through the hold buffers and

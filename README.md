@@ -40,8 +40,8 @@ figures come from the `signoff` run on commit bd5ec98.
 | Hold after the tree, flat netlist | >= 0 | -14.2 ps after 7,083 hold buffers | route-03 | open |
 | Clock port skew at SS | <= 47.05 ps | 67.0 ps | route-02 | open |
 | Clock-pin slew at TT | <= 60 ps | 172.5 ps | route-02 | open |
-| Clock insertion at TT | <= 300 ps | 581 ps (after the tree, placement RC) | route-03, layout_metrics | open |
-| Clock skew at TT (registers) | <= 40 ps | 117.5 ps (after the tree, placement RC) | route-03, layout_metrics | open |
+| Clock insertion at TT | <= 300 ps | 460 ps routed (hierarchical); 581 ps after the tree (flat) | route-02; route-03, layout_metrics | open |
+| Clock skew at TT (registers) | <= 40 ps | 132.8 ps routed (hierarchical); 117.5 ps after the tree (flat) | route-02; route-03, layout_metrics | open |
 | Signal slew | <= 320 ps | 352 ps (47 pins at SS) | route-02 | open |
 | Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 hierarchical; 147,401 flat | route-02; flat synthesis of bd5ec98 | met by the flow's flat netlist |
 | Placed cells against the estimate | about 50,000 | 158,508 flat, 176,552 hierarchical | route-03, route-02 | open |
@@ -90,8 +90,7 @@ setup of the flat netlist, clock port skew, clock-pin and signal slew,
 clock insertion and skew against the plan, the texel region's route on a
 routed layout, the rtl, structure and crossings entries added after the
 run, the sign-off record, the cycle model's worst face at W = 8 and the
-clock trunk's non-default rule.  `layout_metrics` cannot run on a routed
-database (OpenSTA stops with signal 11 in a pin arrival query).  Mutants
+clock trunk's non-default rule.  Mutants
 that survive are listed in `tb/README.rst` with the reasoning on each.
 
 ## Use
