@@ -155,8 +155,19 @@ incremental global router had moved and stopped::
    Segmentation fault      /opt/orfs/tools/install/OpenROAD/bin/openroad -exit -no_init -threads 8 -no_splash /work/main/flow/eco.tcl
 
 The ECO now removes every signal wire and keeps the new guides, so that
-the detailed router routes the whole block again.  That fourth try, and a
-sign-off run on its result, are not part of this record.
+the detailed router routes the whole block again.  The fourth try (commit
+c0c6ca1, 8 threads, 83 minutes) routed with no violation after the fourth
+optimization pass (57,072 violations after the first pass, 7,503 after
+the second, 135 after the fourth), and its own extraction then gave::
+
+   worst slack max -12.4
+   worst slack min -3.4
+   tns max -30.9
+
+Hold in the functional mode thus moved from -90.4 to -3.4 ps at the cost
+of 1.5 % of cell area, and setup from -11.1 to -12.4 ps in the flow's
+view.  The final database, the GDS and a sign-off run on the ECO's
+result were not run, and the shift-mode hold is not repaired by it.
 
 6. Not run
 ==========

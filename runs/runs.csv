@@ -24,3 +24,4 @@ route-03,2026-12-24,15f42e5 rtl flat / b60c0bd flow,global route (setup repair o
 route-02,2026-12-24,15f42e5 rtl / 95f29df flow,global route (setup repair only),-7.2,-15.7,-75.1,0,,,
 route-02,2026-12-24,15f42e5 rtl / 1a680db flow,detailed route,,,,,0,28988,199183
 route-02,2026-12-24,15f42e5 rtl / 1a680db flow,sign-off (final),-11.1,-19.0,-264.6,,0,28988,199183
+route-02,2026-12-24,15f42e5 rtl / c0c6ca1 flow,hold ECO (routed again),-12.4,-30.9,-3.4,,0,,

@@ -16,10 +16,12 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 the hierarchical netlist through detailed routing with no violation, fill,
 the final database and the GDS, and ran `make signoff`: SIGNOFF FAIL, with
 hold, a few setup paths, clock skew and slew, and the synthesized size
-open.  The flow now builds the flat netlist, which meets the size ceiling
-and the texel region's route length; it has been taken to global routing
-(run route-03) and misses setup there by 52.5 ps.  The hold ECO stage
-repairs hold on the routed database but has not yet finished routing.
+open.  The hold ECO stage then took route-02's routed database from
+-90.4 ps to -3.4 ps of functional hold and routed it again with no
+violation (setup -12.4 ps), with no sign-off run on that result yet.  The
+flow now builds the flat netlist, which meets the size ceiling and the
+texel region's route length; it has been taken to global routing (run
+route-03) and misses setup there by 52.5 ps.
 
 ## Targets and measured results
 
@@ -34,7 +36,7 @@ figures come from the `signoff` run on commit bd5ec98.
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.849 at W = 8 | cycle model | open |
 | Setup at SS, routed | >= 0 | -11.1 ps (2 endpoints) | route-02 | open |
-| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps | route-02 | open |
+| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps; -3.4 ps after the hold ECO (flow's view, no sign-off run) | route-02 | open |
 | Hold, shift mode, routed | >= 0 | -264.6 ps | route-02 | open |
 | Setup at SS, flat netlist, global route | >= 0 | -52.5 ps (1,165 endpoints) | route-03 | open |
 | Hold after the tree, flat netlist | >= 0 | -14.2 ps after 7,083 hold buffers | route-03 | open |
