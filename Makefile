@@ -36,10 +36,10 @@ ROUTE = $(call orfs,route.mk)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
+SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl

@@ -16,6 +16,14 @@ export SYNTH_ARGS              = -noabc
 # names, and the flow finds a unit's logic from its registers.
 export SYNTH_HIERARCHICAL      = 0
 
+# ABC maps the flat block as one network and relaxes every path up to the
+# block's slowest, which left the bilinear filters' adders 142 ps short
+# after placement.  The filters are mapped as modules of their own, with
+# constants still propagated across their ports.
+export SYNTH_CANONICALIZE_TCL  = $(STCH_FLOW)/synth_keep.tcl
+export STCH_KEEP_MODULES       = stch_bilinear
+export SYNTH_OPT_HIER          = 1
+
 # The flow constraints hold no clock of their own, so the period is given.
 export ABC_CLOCK_PERIOD_IN_PS  = 941
 export SYNTH_REPEATABLE_BUILD  = 1

@@ -29,7 +29,13 @@ puts [format "setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" \
 # Worst paths by unit
 # ---------------------------------------------------------------------------
 proc unit_of { pin } {
-  set parts [split [get_full_name $pin] "/"]
+  set name [get_full_name $pin]
+
+  # flat netlist: a register keeps its unit as a dotted prefix
+  if { [regexp {^(u_[^./]+)\.} $name -> unit] } {
+    return $unit
+  }
+  set parts [split $name "/"]
   if { [llength $parts] == 1 } {
     return "port"
   }

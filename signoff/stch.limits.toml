@@ -63,3 +63,11 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_texels_per_cycle"
 min = 0.85
+
+# Outline at RTL freeze: 53 % starting utilization of the frozen RTL's flat
+# synthesis (22,121 um2 of cells, 9,129 um2 of macros) gives 58,962 um2 of
+# core; with the aspect ratio 1.19 and the 1.08 um margin the die is
+# 267.678 x 225.72 um (60,420 um2).
+[[goal]]
+figure = "die_area_um2"
+max = 60500
