@@ -41,7 +41,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pi
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
-ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl
+ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 

@@ -25,3 +25,6 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.40
 set_global_routing_layer_adjustment M4 0.20
 set_global_routing_layer_adjustment M5-M7 0.10
+
+# Ports that reach logic straight are buffered before routing.
+source [file join [file dirname [info script]] port_buffers.tcl]

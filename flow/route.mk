@@ -13,6 +13,12 @@ export PRE_GLOBAL_ROUTE_TCL    = $(STCH_FLOW)/grt_pre.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(STCH_FLOW)/grt_post.tcl
 
+# Run route-02 met the slew limit on global-route parasitics and missed it
+# after extraction on 47 pins (scan enable and register file nets, up to
+# 352 ps against 320 ps), so the repair after global routing aims lower.
+export SLEW_MARGIN             = 20
+export CAP_MARGIN              = 10
+
 # ===========================================================================
 # Detailed routing
 # ===========================================================================
