@@ -319,12 +319,20 @@ sensor scale of s sensor texels per output texel.  The block is specified
 for s up to 0.9 along both axes, and this is an integration assumption.
 
 The cycle model of the texel path was run over all six faces at 1,920
-scale for W from 6 to 12 (run record: cycle model).  Its worst face at
-W = 8 reaches 0.849 texels per cycle and the mean 0.873.  The test
-geometry reaches s of about 1.02 near the seam, above the assumption, and
-strips along the seam of faces +y and -y run at about 0.73.  The bench's
+scale for W from 6 to 12 in two lens geometries (run record: cycle model).
+In the range geometry, whose 830-texel image circle keeps s within 0.893
+on every face, the worst face (+y) at W = 8 reaches 0.872 texels per cycle
+and the mean 0.893.  The test cases' geometry images a 950-texel circle
+and reaches s of 1.024 near the seam, beyond the specified range.  It is
+kept as a stress case, in which the worst face at W = 8 reaches 0.849 and
+the mean 0.873, and strips along the seam of faces +y and -y run at about
+0.73.  These figures follow the window controller's overwrite check, under
+which a load may go while the last two earlier users of its slot are still
+unread.  If a load had to wait until every earlier user is read, the
+range geometry's worst face at W = 8 would reach 0.839.  The bench's
 workload strip (face -x, rows 1824 to 1839, the steepest footprint motion)
-measures 0.8807 texels per cycle on the RTL.
+measures 0.8807 texels per cycle on the RTL, where the model gives 0.896,
+so the model's figures may stand about 0.015 above the RTL's.
 
 8. Size
 =======
@@ -357,11 +365,12 @@ pipelines hold 9,396, the lookahead queues 3,690 and the point buffers
    total                                184,245   24,858     31,004
    ===================================  ========  =========  ======
 
-Each further column of W adds about 850 cells.  W = 8 is built.  By the
-cycle model's worst face, W = 9 is the narrowest width that meets 0.85,
-and the plan's rule would choose it.  W = 8 was kept because the slot
-index is then three bits of the column, and because the measured workload
-strip meets the target at W = 8.  This is listed as open.
+Each further column of W adds about 850 cells.  W = 8 is built.  Within
+the specified sensor scale the cycle model's worst face meets 0.85 at
+every W from 6 to 12, and at W = 8 reaches 0.872.  In the test cases'
+geometry, beyond that scale, W = 9 is the narrowest width that meets
+0.85.  The slot index at W = 8 is three bits of the column, and the
+measured workload strip meets the target at W = 8.
 
 9. Floorplan and clocking
 =========================

@@ -18,6 +18,12 @@ FACE = 1920
 CENTER = 32 * (SENSOR - 1) // 2
 THETA_MAX_DEGREES = 97.0
 CIRCLE_RADIUS = 950.0
+
+# The test cases' circle takes s to about 1.02 near the seam. The throughput
+# model also runs this smaller circle, which stays within the 0.9 that the
+# integration notes allow.
+RANGE_CIRCLE_RADIUS = 830.0
+
 DISTORTION = (1.0, -0.012, 0.004, -0.0008)
 CALIBRATION_DEGREES = ((0.35, -0.20, 0.15), (-0.25, 0.30, -0.40))
 DIRECTION_SCALE = 1 << 29
@@ -58,19 +64,19 @@ def lens_matrix(lens):
     return rotation(*CALIBRATION_DEGREES[lens]) @ mount
 
 
-def lens_coefficients():
+def lens_coefficients(radius=CIRCLE_RADIUS):
     """K1, K3, K5, K7 register values (1/32 texel per quarter turn^n / K)."""
     tau_max = THETA_MAX_DEGREES / 90.0
     shape = sum(c * tau_max ** (2 * n + 1) for n, c in enumerate(DISTORTION))
-    scale = CIRCLE_RADIUS / shape
+    scale = radius / shape
     return tuple(int(round(c * scale * 32 / sm.CORDIC_GAIN))
                  for c in DISTORTION)
 
 
-def lens_radius(theta):
+def lens_radius(theta, radius=CIRCLE_RADIUS):
     """Ideal radius in texels for an off-axis angle in radians."""
     tau = theta / (math.pi / 2)
-    k = lens_coefficients()
+    k = lens_coefficients(radius)
     return sum(c * tau ** (2 * n + 1) for n, c in enumerate(k)) \
         * sm.CORDIC_GAIN / 32
 
@@ -167,10 +173,10 @@ def ring_vectors(segment, lens, columns=16):
 # Register sets
 # ---------------------------------------------------------------------------
 
-def lens_registers(lens):
+def lens_registers(lens, radius=CIRCLE_RADIUS):
     """Static per-lens registers as (address, value) pairs."""
     base = sm.LENS_BASE[lens]
-    k = lens_coefficients()
+    k = lens_coefficients(radius)
     values = [
         (sm.LENS_FRAME_BASE, FRAME_BASE[lens]),
         (sm.LENS_CENTER, (CENTER << 16) | CENTER),
@@ -192,7 +198,7 @@ def vector_registers(lens, vectors):
     return pairs
 
 
-def common_registers():
+def common_registers(radius=CIRCLE_RADIUS):
     pairs = [
         (sm.REG_FRAME_SIZE, (FRAME_TILES << 8) | FRAME_TILES),
         (sm.REG_OUT_BASE, OUT_BASE),
@@ -202,7 +208,7 @@ def common_registers():
         (sm.REG_FEATHER, FEATHER),
         (sm.REG_LOOP_GAIN, LOOP_GAIN),
     ]
-    return pairs + lens_registers(0) + lens_registers(1)
+    return pairs + lens_registers(0, radius) + lens_registers(1, radius)
 
 
 def face_job_registers(face, i0, j0, blocks_x, blocks_y):

@@ -31,10 +31,16 @@ per-column slope of about 850 cells stands in for them.
    12   0.864               0.884        16,471                  about 188,600
    ===  ==================  ===========  ======================  ===================
 
-By the rule, W = 9 is chosen: it is the narrowest width that meets 0.85
-on the worst face, and every width is far above 50,000 cells.  W = 8 is
-built.  Its slot index is three bits of the column, where W = 9 needs a
-modulo by 9 in the load and read address paths, and the bench's workload
-strip measures 0.8807 at W = 8.  The worst face misses by 0.001, at a
-sensor scale of about 1.02, above the 0.9 the specification assumes.  The
-choice is listed as open.
+The throughput columns are those of the test cases' lens geometry, whose
+sensor scale reaches 1.024, above the 0.9 the specification assumes.  By
+the rule applied to them, W = 9 is chosen: it is the narrowest width that
+meets 0.85 on the worst face, and every width is far above 50,000 cells.
+W = 8 is built.  Its slot index is three bits of the column, where W = 9
+needs a modulo by 9 in the load and read address paths, and the bench's
+workload strip measures 0.8807 at W = 8.
+
+The cycle model was then also run on a lens geometry within the specified
+scale (830-texel image circle, largest s 0.893).  There the worst face is
+0.860 at W = 6 and 0.872 at W = 8, so every width from 6 to 12 meets 0.85
+on the worst face, and W = 8 stands.  The cycle model's record lists both
+geometries.
