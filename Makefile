@@ -192,8 +192,11 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # Hand-off views
 # ===========================================================================
 # LEF, netlist, SPEF, Liberty at SS and FF (each corner in its own session),
-# the mode constraints and the GDS, in build/views.
-views: $(RESULTS)/6_final.gds
+# the mode constraints and the GDS, in build/views, each checked against the
+# database, its flat timing and the sign-off run.  The rule rebuilds
+# nothing, because the views must come from the database and GDS that the
+# sign-off run judged, and views.sh fails where they differ.
+views:
 	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) FLOW_HOME=$(FLOW_HOME) scripts/views.sh
 
 # ===========================================================================

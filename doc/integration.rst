@@ -9,16 +9,210 @@ Henley-STCH Integration Notes
 1. The macro
 ============
 
-Henley-STCH is delivered as one flat ASAP7 macro named ``stch`` with GDS,
-LEF, Liberty at the SS and FF corners, the netlist, SPEF and the SDC of both
-modes.  Supply pins are the M9 straps of the mesh (VDD and VSS).  Signal
-pins are on M4 and M6 on the west and east edges and on M5 and M7 on the
-south edge, grouped by interface in bus order.  A 22 x 22 um area at the
-north-east corner holds no cells and no M1 to M5 shapes, and is reserved for
-the SoC's process monitor and thermal sensor.
+Henley-STCH is the dual-fisheye-to-cubemap stitching engine, delivered as
+one flat ASAP7 macro named ``stch``.  It reads sensor tiles through an AXI4
+read master on the west edge, writes finished texels through an AXI4 write
+master on the east edge, and is set up through a register port on the south
+edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
-2. Assumptions on the system
-============================
+The design is not signed off.  Every layout figure in these notes comes
+from run route-02, the best full-size final database so far (hierarchical
+netlist, RTL of commit 15f42e5, flow of commit 1a680db, before the hold
+ECO).  Its sign-off run ended SIGNOFF FAIL.  The final layout will differ in
+outline, pins and timing, so each table names the run and the tool that
+gave its figures, and ``make views`` writes them again from the closed
+database.
+
+2. Hand-off views
+=================
+
+``make views`` writes the views below into build/views from the final
+database and checks each of them, as described in section 10.
+
+.. table:: Hand-off views
+
+   ================================  =============================================================
+   File                              Contents
+   ================================  =============================================================
+   stch.gds                          the final GDS, the same file that the sign-off run judged
+   stch.lef                          outline, signal and supply pins, obstructions
+   stch.v                            flat netlist without tap, fill and decap cells and without
+                                     supply pins
+   stch_slow.spef, stch_fast.spef    one extraction, written twice, because the kit has a single
+                                     set of extraction rules and no minimum or maximum variant
+   stch_ss.lib, stch_ff.lib          timing models at SS and FF, functional mode
+   func.sdc, shift.sdc               the constraints of each mode as written
+   ================================  =============================================================
+
+The GDS holds the seven SRAM instances as empty cells named
+``fakeram_256x128`` and ``fakeram_256x64``, because the kit gives these
+macros an abstract and timing views but no layout.  The chip's GDS must take
+their layout from the memory supplier.  The mode constraints call
+``at_mean_arrival``, which the sign-off command provides and the views do
+not include.
+
+3. Outline and signal pins
+==========================
+
+The outline of run route-02 is 279.612 x 236.52 um, with the origin at the
+south-west corner.  The flow now builds a flat netlist on a smaller
+outline, so these figures will change.  Signal pins are rectangles 0.5 um
+deep from the die edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.
+Within each interface the pins alternate between the two layers of their
+edge in bus order.  The table below gives the pins of run route-02, read
+from its database and its abstract.
+
+.. table:: Signal pins by interface and edge (run route-02)
+
+   ==========================  =====  =====  ====  =========================  ======================
+   Interface                   Edge   Layer  Pins  Range along the edge (um)  Note
+   ==========================  =====  =====  ====  =========================  ======================
+   AXI4 read master            west   M4     90    y 4.608 to 230.616
+   AXI4 read master            west   M6     90    y 5.888 to 231.904
+   AXI4 write master           east   M4     99    y 89.376 to 209.592        below the keep-out
+   AXI4 write master           east   M6     99    y 89.984 to 210.208        below the keep-out
+   register port, interrupt    south  M5     38    x 3.888 to 126.600
+   register port, interrupt    south  M7     38    x 5.568 to 128.288
+   clocks, resets, test, scan  south  M5     11    x 152.976 to 200.280       ``cfg_clk`` at x 171.888
+   clocks, resets, test, scan  south  M7     11    x 155.328 to 202.656       ``core_clk`` at x 178.944
+   ==========================  =====  =====  ====  =========================  ======================
+
+4. Supply pins
+==============
+
+The plan names the M8 and M9 straps of the mesh as the block's supply pins.
+The flow makes only the M9 straps pins, and the database of run route-02
+shows supply pins on M9 alone.  The M8 straps lie under an obstruction in
+the abstract.  Each rail has 13 straps, 1.6 um wide, running north to south
+from y 1.071 to 235.449 um, as listed below.
+
+.. table:: Supply pins on M9 (run route-02)
+
+   =====  ======  ======================================  =========
+   Net    Straps  West edge of strap k (um)               Width
+   =====  ======  ======================================  =========
+   VSS    13      4.28 + 21.6 k, k = 0 to 12              1.6 um
+   VDD    13      6.88 + 21.6 k, k = 0 to 12              1.6 um
+   =====  ======  ======================================  =========
+
+The chip's grid must join every strap along its length, because the block's
+IR drop in section 9 was computed with each strap held at the supply over
+its whole length.
+
+5. Keep-out
+===========
+
+The 22 x 22 um area at the north-east corner of the die (x 257.612 to
+279.612, y 214.52 to 236.52 um in run route-02) is reserved for the SoC's
+process monitor and thermal sensor.  The block places no cell and no M1 to
+M5 shape there, which the project's keep-out check found on the final
+layout of run route-02.  The abstract leaves M1 to M5 open over the area, so
+the SoC may place cells there and route to them on M1 to M5 from the north
+and east edges of the die.  M6 to M8 are obstructed over it, and two supply
+straps (VSS at x 263.48 and VDD at x 266.08) cross it on M9.
+
+6. Clocks
+=========
+
+``core_clk`` is constrained at 941 ps and ``cfg_clk`` at 5 ns.  They are
+asynchronous to each other, and every crossing between them is
+synchronized inside the block.  The insertion delays below run from each
+clock port to the clock pins of the block's registers.  The minimum and
+maximum come from the models of run route-02 (without derates), and the
+mean from its sign-off run (midway between early and late arrival, with
+the 5 % derates).
+
+.. table:: Clock insertion at the rising edge (run route-02)
+
+   ==========  ======  ==========  ==========  ==========
+   Clock       Corner  Minimum     Mean        Maximum
+   ==========  ======  ==========  ==========  ==========
+   core_clk    SS      374.7 ps    476.0 ps    548.7 ps
+   core_clk    FF      237.0 ps    290.7 ps    364.6 ps
+   cfg_clk     SS      130.4 ps    184.0 ps    151.1 ps
+   cfg_clk     FF      80.7 ps     102.4 ps    92.4 ps
+   ==========  ======  ==========  ==========  ==========
+
+The sign-off mean includes the BUFx4 driver that the constraints put on
+each clock port, and the models leave it out (it added 31 ps on average to
+the insertion arcs of a model written with it at SS), so the mean of
+``cfg_clk`` lies above the models' maximum.  The chip adds the delay of its
+own clock driver to the models' figures.  The minimum and maximum span every
+register of the clock, gated branches included, so the spread of
+``core_clk`` (174 ps at SS) is the tree's skew across the block and not the
+skew at the ports.
+
+The port budgets count from the mean arrival at the block's registers.  The
+chip must therefore clock the flops that face the block at that mean, for
+example by balancing its tree to the block's clock port with the mean
+insertion as the block's latency.  The port registers of ``core_clk`` spread
+67.0 ps around the mean at SS in run route-02, against the specification's
+limit of 47.05 ps, and this miss is open.
+
+7. Port timing
+==============
+
+Every AXI input is captured in a flop and every AXI output comes from a
+flop.  The budgets are the external delays of the specification, counted
+from the mean clock arrival.  The sign-off run of route-02 found the worst
+slack at the ports given below, in the functional mode with the 5 %
+derates and the clock uncertainty.
+
+.. table:: Worst port slack in the functional mode (run route-02, sign-off)
+
+   ====================  =======  ==========  ==========  ==========  ==========  ==========
+   Interface             Budget   Corner      In setup    In hold     Out setup   Out hold
+   ====================  =======  ==========  ==========  ==========  ==========  ==========
+   AXI4 read master      420 ps   SS          224.8 ps    27.0 ps     174.9 ps    123.2 ps
+   AXI4 read master      420 ps   FF          340.5 ps    8.5 ps      295.3 ps    55.1 ps
+   AXI4 write master     380 ps   SS          71.1 ps     16.1 ps     164.2 ps    52.6 ps
+   AXI4 write master     380 ps   FF          288.1 ps    -19.5 ps    321.6 ps    24.4 ps
+   register port         2.5 ns   SS          2068.7 ps   17.8 ps     2162.3 ps   91.2 ps
+   register port         2.5 ns   FF          2201.7 ps   1.3 ps      2245.8 ps   42.2 ps
+   ====================  =======  ==========  ==========  ==========  ==========  ==========
+
+The hold check of ``axi_wr_bresp[1]`` fails by 19.5 ps at FF and 5.5 ps at
+TT, which is open with the block's other hold misses.  The worst output
+setup paths of both AXI masters start at the core reset synchronizer, whose
+output gates the handshake outputs (``axi_rd_rready``, ``axi_wr_wvalid``).
+
+The models give each port's own figures.  The ranges below come from the
+flat timing of the hand-off netlist in the views check, without derates and
+clock uncertainty, at 5 fF of output load.  A Liberty arc carries one delay
+for setup and hold, so the SS model holds the latest clock-to-output and the
+FF model the earliest.  A chip that checks setup at FF or hold at SS must
+take the clock-to-output of the other column from this table.
+
+.. table:: Port figures of the models (run route-02, views check)
+
+   ==================  ======  ===========  ===========  =================  =================
+   Interface           Corner  Setup, max   Hold, max    Clock-to-output,   Clock-to-output,
+                                                         latest             earliest
+   ==================  ======  ===========  ===========  =================  =================
+   AXI4 read master    SS      -253.7 ps    385.2 ps     761.5 ps           582.7 ps
+   AXI4 read master    FF      -170.6 ps    242.0 ps     473.1 ps           343.7 ps
+   AXI4 write master   SS      -80.3 ps     382.1 ps     809.7 ps           508.8 ps
+   AXI4 write master   FF      -82.8 ps     262.5 ps     486.1 ps           311.5 ps
+   register port       SS      93.8 ps      118.5 ps     323.9 ps           243.9 ps
+   register port       FF      40.6 ps      71.6 ps      188.1 ps           139.4 ps
+   ==================  ======  ===========  ===========  =================  =================
+
+8. Resets, assumptions and firmware
+===================================
+
+``core_rst_n`` and ``cfg_rst_n`` are active low, asserted asynchronously and
+released synchronously inside the block.  ``core_rst_n`` is also the reset
+of both AXI links, so the NoC read port and the encoder ingest must be reset
+with it.  Each reset must be held low for at least 4 ``cfg_clk`` periods (20
+ns) with both clocks running.  ``cfg_rst_n`` needs 16 ``cfg_clk`` periods
+where ``core_clk`` runs below about 470 MHz.  On assertion the handshake
+outputs (``axi_rd_arvalid``, ``axi_rd_rready``, ``axi_wr_awvalid``,
+``axi_wr_wvalid``, ``axi_wr_bready`` and ``cfg_ack``) fall without a clock,
+through the reset-to-output arcs of the models.  The behaviour of each reset
+alone and in mid-transfer is given in the interface datasheet (Henley-STCH
+Interface Datasheet, section 5).  In scan shift ``test_mode`` is 1 and the
+synchronizers are bypassed.  The tester drives both clock ports at 100 MHz
+from one source and must hold their skew below half a shift period (5 ns).
 
 The block meets its throughput only where the system keeps the assumptions
 below.  Each was used to size the queues and is applied by the testbench.
@@ -29,18 +223,22 @@ below.  Each was used to size the queues and is applied by the testbench.
    Item                            Assumption
    ==============================  ==============================================================
    sensor frame layout             8 x 8 texel tiles of 256 bytes, row-major over tiles, each
-                                   tile in the beat order of the specification, section 4
+                                   tile one aligned 16-beat INCR burst in the beat order of the
+                                   specification (section 4), which the ISP must write
    read latency                    64 core cycles from address acceptance to first data, one
                                    beat a cycle, up to 16 bursts outstanding, data in order
    write response                  16 cycles after the last beat
    sensor scale                    up to 0.9 sensor texels per output texel along each axis
-   AXI links                       core_rst_n is also the reset of the NoC read port and the
-                                   encoder ingest, so bursts in flight are dropped on both sides
+   AXI links                       reset with ``core_rst_n``, so that bursts in flight are
+                                   dropped on both sides
    IDs, cache, prot, lock, QoS     not present; tied at the SoC's adapters, single ID, in order
    ==============================  ==============================================================
 
-3. Firmware conventions
-=======================
+The cycle model of the specification (section 6) reaches a sensor scale of
+about 1.02 near the seam with its test geometry, above the assumption, and
+strips along the seam of faces +y and -y then run at about 0.73 texels per
+cycle.  A lens calibration or face layout that keeps the scale at or below
+0.9 keeps the block at its throughput.
 
 Firmware folds each lens's calibration rotation into its direction vectors,
 multiplies the z components of ORIGIN, STEP_U and STEP_V by the CORDIC gain
@@ -49,41 +247,94 @@ is sixteen ring jobs, each with the vectors of its own 16-column segment
 loaded before it, and a solve job.  The affine vectors of a segment place
 each sample at the centre of its ring cell.
 
-4. Clocks, resets and test
-==========================
+9. Power and IR drop
+====================
 
-``core_clk`` is 1.0625 GHz and ``cfg_clk`` 200 MHz, asynchronous to each
-other.  Each reset must be held for at least 4 ``cfg_clk`` periods with both
-clocks running.  In scan shift the tester drives both clock ports at 100 MHz
-from one source with ``test_mode`` and ``scan_en`` at 1, and must hold the
-skew between the two clock ports within the value stated in the floorplan
-and clocking section of the specification.
+The sign-off run of route-02 found the static drop below, at SS with the
+activity of the bench's workload run (75.5 mW in all, of which the SRAMs
+take 40.8 mW), with each M9 strap held at the supply over its whole length.
 
-5. Hand-off views
-=================
+.. table:: Static IR drop of the block alone (run route-02, sign-off)
 
-``make views`` writes the views below into build/views from the final
-database.  They have been produced end to end only on a small routed
-design, and at full size only from the clock-tree database.
+   =====  =========  ================  ====================================
+   Rail   Drop       Share of 0.63 V   Worst point
+   =====  =========  ================  ====================================
+   VDD    7.24 mV    1.15 %            seam_bp macro (236.9, 109.9 um)
+   VSS    7.26 mV    1.15 %            a core_clk buffer (205.3, 149.6 um)
+   =====  =========  ================  ====================================
 
-.. table:: Hand-off views
+The specification's limit of 3 % (18.9 mV) covers the whole path from the
+chip's supply to the block's cells, and the drops of the levels add.  The
+chip's grid up to the block's M9 straps may therefore drop at most 1.85 %
+(11.6 mV) on each rail, as long as it meets the feed assumption above.  A
+grid that feeds the straps only at some points raises the block's own
+share, which must then be computed again with those points as sources.
 
-   ================================  =============================================================
-   View                              Note
-   ================================  =============================================================
-   stch.gds                          the final GDS
-   stch.lef                          M1 to M5 blocked except over the keep-out, M6 to M8 blocked,
-                                     supply pins on M9 only (the plan names the M8 and M9 straps)
-   stch.v                            flat netlist without tap, fill and decap cells and without
-                                     supply pins
-   stch_slow.spef, stch_fast.spef    the same extraction, because the kit has one rules file
-   stch_ss.lib, stch_ff.lib          one corner per OpenROAD session, from func.sdc without its
-                                     driving cells, without derates and clock uncertainty, zero
-                                     input slew, functional mode only
-   func.sdc, shift.sdc               as written; they call ``at_mean_arrival``, which the sign-off
-                                     command provides and the views do not include
-   ================================  =============================================================
+10. Checks of the views
+=======================
 
-The macros have a typical view only, so both timing models carry the same
-macro timing.  The supply pins are on M9 only, while the plan names the M8
-and M9 straps as pins, and this difference is open.
+``make views`` checks every view against the layout or the timing it came
+from, and fails on a difference.  The run on the final database of route-02
+gave the results below.
+
+.. table:: View checks (run route-02, make views)
+
+   ===========================  ============================================================  ======
+   Check                        Run on route-02                                               Result
+   ===========================  ============================================================  ======
+   abstract against database    478 pins against 478 ports by name, direction, use, layer     pass
+                                and rectangle; M1 to M7 obstructed over the die except the
+                                keep-out on M1 to M5, which is free and matches the
+                                database's placement and routing blockages
+   SS model against flat        379 setup, 374 hold, 448 clock-to-output (latest), 6          pass
+   timing                       reset-to-output and 8 insertion arcs, worst difference
+                                0.00 ps
+   FF model against flat        as at SS, clock-to-output as the earliest arrival, worst      pass
+   timing                       difference 0.01 ps
+   GDS against sign-off         SHA-256 of the GDS and of the database equal to the files     pass
+                                that the sign-off run of route-02 judged; top cell ``stch``,
+                                bounding box equal to the die
+   ===========================  ============================================================  ======
+
+The tolerance of the model check is 2 ps.  The models and the flat timing
+come from the same delay calculator and parasitics, and the models' output
+tables are read at the constraints' own load, so the two should agree to
+rounding.  2 ps is a quarter of the 8 ps hold uncertainty, which is the
+smallest margin at the ports.  The SS model written with the driving cells
+of the constraints differed from the flat timing by more than 2 ps on
+1,022 arcs (up to 43 ps), and OpenSTA's own output tables on 449 arcs (up
+to 91.8 ps), so the tolerance separates a sound model from these.
+
+The models carry no derate and no clock uncertainty, and take the port
+delays as their own variables, so the chip applies its own OCV derate and
+uncertainty to them.  They are written from the functional constraints
+without ``set_driving_cell``, because the timer would otherwise count the
+port driver into every arc (about 25 ps) while the chip adds its own driver
+in front of the model.  Each corner is written in a session of its own,
+because with both corners loaded the fast model takes the slow
+clock-to-output.  OpenSTA writes an output table from the port's driver
+cell alone and leaves out the wire to the port, which moved clock-to-output
+by up to 91.8 ps at SS on the scan outputs, so each output table is shifted
+to pass through the flat arrival at 5 fF.  The output transition tables and
+the input capacitances are left as OpenSTA writes them and are not checked.
+The models cover the functional mode only.
+
+11. Estimates
+=============
+
+The figures below rest on estimates and will move with the real memories.
+
+.. table:: Figures that rest on estimates
+
+   =================================  ==================================================================
+   Figure                             Estimate behind it
+   =================================  ==================================================================
+   every path through an SRAM         the kit's SRAM timing views are typical only, and the same view
+                                      serves SS and FF; the constraints give the SRAMs 10 % derates in
+                                      place of 5 %
+   SRAM power, IR drop                3.0 mW per 256x128 macro and 1.8 mW per 256x64 macro, as the
+                                      requirements state them; sign-off adds them to the macros' own
+                                      clock power (about 2.9 mW at this clock), so the IR figure of
+                                      section 9 is pessimistic
+   SRAM layout                        none in the GDS (section 2)
+   =================================  ==================================================================

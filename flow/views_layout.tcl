@@ -129,6 +129,34 @@ if { $master eq "NULL" || [llength [$master getMTerms]] != [llength [$block getB
 }
 
 # ---------------------------------------------------------------------------
+# Ports and blockages for the abstract check
+# ---------------------------------------------------------------------------
+set file [open $::env(STCH_PORTS) w]
+puts $file "units $dbu"
+puts $file "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+foreach blockage [$block getBlockages] {
+  if { [$blockage getInstance] eq "NULL" && ![$blockage isSoft] } {
+    set box [$blockage getBBox]
+    puts $file "blockage [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach obstruction [$block getObstructions] {
+  if { [$obstruction getInstance] eq "NULL" } {
+    set box [$obstruction getBBox]
+    puts $file "obstruction [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      puts $file [join [list port [$bterm getName] [$bterm getIoType] [$bterm getSigType] \
+        [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+    }
+  }
+}
+close $file
+
+# ---------------------------------------------------------------------------
 # Netlist
 # ---------------------------------------------------------------------------
 # Cells without signal pins (taps, fillers, decaps) are left out.  Supply

@@ -26,11 +26,13 @@ database=${VIEWS_ODB:-$results/6_final.odb}
 gds=${VIEWS_GDS:-$results/6_final.gds}
 func_sdc=${VIEWS_SDC:-constraints/func.sdc}
 mode_sdc=$(ls constraints/*.sdc)
+signoff_report=${VIEWS_SIGNOFF_REPORT:-$BUILD/signoff/$top/report.json}
+python=${PYTHON_EXE:-python3}
 
-for input in "$database" "$gds" "$func_sdc" $mode_sdc; do
+for input in "$database" "$gds" "$func_sdc" $mode_sdc "$signoff_report"; do
     [ -s "$input" ] || fail "missing input $input"
 done
-for tool in openroad sta make /usr/bin/time; do
+for tool in openroad sta make python3 "$python" /usr/bin/time; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 
@@ -55,16 +57,21 @@ for lib in $slow_libs $fast_libs; do
     [ -s "$lib" ] || fail "missing library $lib"
 done
 
-openroad_step() {
-    local name=$1 script=$2
+# Each step keeps its log, run time and peak memory in the work folder.
+step() {
+    local name=$1
+    shift
     echo "views: $name"
-    /usr/bin/time -f "views: $name took %e s, %M kB" \
-        openroad -no_init -threads "$NUM_CORES" -exit "$script" > "$work/$name.log" 2>&1 \
+    /usr/bin/time -o "$work/$name.time" -f "views: $name took %e s, %M kB" "$@" > "$work/$name.log" 2>&1 \
         || { tail -n 20 "$work/$name.log" >&2; fail "$name, see $work/$name.log"; }
-    tail -n 1 "$work/$name.log"
+    cat "$work/$name.time"
     if grep -n "not found" "$work/$name.log" >&2; then
         fail "$name names objects that are not in the design"
     fi
+}
+
+openroad_step() {
+    step "$1" openroad -no_init -threads "$NUM_CORES" -exit "$2"
 }
 
 # ---------------------------------------------------------------------------
@@ -72,8 +79,15 @@ openroad_step() {
 # ---------------------------------------------------------------------------
 export STCH_VIEWS=$partial
 export STCH_SPEF=$work/$top.spef
+export STCH_PORTS=$work/ports.txt
 openroad_step layout flow/views_layout.tcl
 [ -s "$STCH_SPEF" ] && grep -q "^\*D_NET" "$STCH_SPEF" || fail "extraction found no routed net"
+
+# The abstract's pins must be the database's ports, by name, direction,
+# layer and place, and its obstructions must leave exactly the keep-out
+# open on M1 to M5.
+step lef_check python3 scripts/views_lef_check.py --top "$top" "$partial/$top.lef" "$STCH_PORTS"
+grep "^views_lef_check" "$work/lef_check.log"
 
 # OpenRCX writes the flat instance names with bare slashes, which the
 # database session reads as they are.  The hand-off copy escapes them,
@@ -99,10 +113,11 @@ fi
 
 # Each corner is modelled in a session of its own.  With both corners loaded
 # the fast model takes the slow clock-to-output times and hides hold misses.
+# The output side is explained in views_model.tcl.
 for corner in ss ff; do
     case $corner in
-        ss) export STCH_LIBS=$slow_libs ;;
-        ff) export STCH_LIBS=$fast_libs ;;
+        ss) export STCH_LIBS=$slow_libs STCH_OUTPUT_SIDE=max ;;
+        ff) export STCH_LIBS=$fast_libs STCH_OUTPUT_SIDE=min ;;
     esac
     export STCH_LIBRARY=${top}_$corner
     export STCH_LIBERTY=$partial/${top}_$corner.lib
@@ -116,18 +131,32 @@ cp $mode_sdc "$partial/"
 cp "$gds" "$partial/$top.gds"
 
 # ---------------------------------------------------------------------------
-# Read-back
+# Models against flat timing
 # ---------------------------------------------------------------------------
-# The netlist, the hand-off SPEF and both models are read by OpenSTA alone,
-# as the chip's timer will read them.
-export STCH_LIBS=$slow_libs
-echo "views: check"
-STCH_TOP=$top sta -no_init -exit flow/views_check.tcl > "$work/check.log" 2>&1 \
-    || { tail -n 20 "$work/check.log" >&2; fail "read-back, see $work/check.log"; }
-if grep -n "not found" "$work/check.log" >&2; then
-    fail "the hand-off SPEF names nets that are not in the netlist"
-fi
-grep "^views_check" "$work/check.log"
+# OpenSTA alone reads the hand-off netlist and SPEF, as the chip's timer
+# will, and times every port of the model flat at the model's corner, each
+# corner in a session of its own.  The tolerance is explained in
+# views_liberty_check.py.
+export STCH_TOP=$top
+for corner in ss ff; do
+    case $corner in
+        ss) export STCH_LIBS=$slow_libs STCH_SPEF=$partial/${top}_slow.spef STCH_OUTPUT_SIDE=max ;;
+        ff) export STCH_LIBS=$fast_libs STCH_SPEF=$partial/${top}_fast.spef STCH_OUTPUT_SIDE=min ;;
+    esac
+    export STCH_CORNER=$corner STCH_FLAT=$work/flat_$corner.txt
+    step check_$corner sta -no_init -exit flow/views_check.tcl
+    grep "^views_check" "$work/check_$corner.log"
+    step liberty_check_$corner python3 scripts/views_liberty_check.py \
+        --clock-to-output "$STCH_OUTPUT_SIDE" "$partial/${top}_$corner.lib" "$STCH_FLAT"
+    grep "^views_liberty_check" "$work/liberty_check_$corner.log"
+done
+
+# ---------------------------------------------------------------------------
+# Layout against the sign-off run
+# ---------------------------------------------------------------------------
+step gds_check "$python" scripts/views_gds_check.py --top "$top" --report "$signoff_report" \
+    "$partial/$top.gds" "$database" "$STCH_PORTS"
+grep "^views_gds_check" "$work/gds_check.log"
 
 for file in "$partial"/*; do
     [ -s "$file" ] || fail "empty view $file"
