@@ -35,6 +35,9 @@ openroad_check keepout_check scripts/keepout_check.tcl
 openroad_check slvt_share scripts/slvt_share.tcl
 openroad_check region_report scripts/region_report.tcl
 
+# structure behind the shift-mode hold exceptions
+openroad_check shift_exceptions_check scripts/shift_exceptions_check.tcl
+
 # utilization and the clock tree at TT, on the extracted parasitics
 spef=$SIGNOFF_OUT/parasitics/TT.spef
 ODB=$FINAL SPEF_TYPICAL=$spef openroad -no_init -exit -threads "$NUM_CORES" \
