@@ -40,7 +40,8 @@ SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk flow/synt
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/place_repair.tcl
-CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl $(STCH_SDC)
+CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shift.tcl \
+                   flow/flow_shift.sdc constraints/shift.sdc $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl

@@ -2,12 +2,14 @@
 # grt_pre.tcl : routing layers and capacity for global routing
 # ===========================================================================
 
-# With the trunk rule of cts_post.tcl on its 1,817 nets, the global router
-# stops on GRT-0229 (edge usage a hundred times the capacity) whatever the
-# layer range and capacity settings, and without it the tree routes with no
-# overflow.  The rule is taken off until the cause is found.
+# The tree builder's own rule (-apply_ndr half: double spacing on the root
+# and its first levels, on M5 and M6) routes with no overflow.  The rule of
+# create_ndr at double width and spacing on all 1,817 trunk nets stopped
+# the global router on GRT-0229 (run route-01), so any rule but the
+# builder's is taken off.
 foreach net [[ord::get_db_block] getNets] {
-  if { [$net getNonDefaultRule] ne "NULL" } {
+  set rule [$net getNonDefaultRule]
+  if { $rule ne "NULL" && ![string match "CTS_NDR_*" [$rule getName]] } {
     $net setNonDefaultRule NULL
   }
 }

@@ -23,12 +23,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(STCH_FLOW)/cts_pre.tcl
 export POST_CTS_TCL           = $(STCH_FLOW)/cts_post.tcl
 
-# The builder's own rule is left off, because cts_post.tcl gives the trunk
-# nets a rule on M5 and M6 and the leaves stay at the default width.
+# cts_pre.tcl adds the nets to build and the grouping of the leaf drivers,
+# which it derives from their count and the free core area.  The builder's
+# own rule (double spacing on M5 and M6) covers the root and the upper half
+# of the levels, which global routing took with no overflow.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-                  -root_buf BUFx12_ASAP7_75t_L \
-                  -apply_ndr none
+                  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
+                  -root_buf BUFx12_ASAP7_75t_SL \
+                  -apply_ndr half
 
 # The stock metrics report takes over ten minutes a stage at this size and
 # repeats what the hooks and the sign-off command report.
