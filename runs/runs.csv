@@ -25,3 +25,7 @@ route-02,2026-12-24,15f42e5 rtl / 95f29df flow,global route (setup repair only),
 route-02,2026-12-24,15f42e5 rtl / 1a680db flow,detailed route,,,,,0,28988,199183
 route-02,2026-12-24,15f42e5 rtl / 1a680db flow,sign-off (final),-11.1,-19.0,-264.6,,0,28988,199183
 route-02,2026-12-24,15f42e5 rtl / c0c6ca1 flow,hold ECO (routed again),-12.4,-30.9,-3.4,,0,,
+route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow (filters kept as modules),synth,,,,,,22349.6,160443
+route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow,detailed place (setup repaired on global placement),-7.1,-12.3,12.4,,,26613,160485
+route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow (branch balance still in),clock tree,-52.7,-1768.7,-41.0,,,26909,
+route-04,2026-12-25,bd5ec98 rtl / 9fd042c flow (branch balance still in),global route (stopped in setup repair),-78.8,-21732.8,,0,,,

@@ -1,0 +1,103 @@
+.. ===========================================================================
+.. route-04.rst : flat netlist, filters mapped alone, setup repaired placed
+.. ===========================================================================
+
+=================================================
+Run route-04: Flat Netlist Closed at Placement
+=================================================
+
+1. Slow adders of the flat netlist
+==================================
+
+Run route-03 placed the flat netlist with 330 endpoints failing setup at
+SS (-142.4 ps, TNS -9,877 ps).  Grouped by unit with
+``flow/timing_report.tcl``, the failures lay in the mapping pipelines
+(124 endpoints, CORDIC steps, -93.3 ps), the tag stages (77, -60.9 ps),
+the bilinear filters (57, -142.4 ps), the seam unit (23), the gain and
+blend unit (20), the windows (11) and the direction generator (10).
+
+The bilinear filter of one lens, synthesized alone with the flow's
+script and timed without wires, has its worst path at 514 ps (14 cells,
++409 ps of slack).  Inside the flat block the same function took 24 cells
+and arrived at 957 ps after placement::
+
+   Startpoint: u_bilinear_l1.in_fx[0]$_DFF_P_
+   Endpoint: u_bilinear_l1.row_bottom[0][13]$_DFF_P_
+     4    4.79   27.41   36.63  722.97 v _174719_/Y (MAJx2_ASAP7_75t_SL)
+     2    4.76   31.82   33.30  957.87 ^ _174862_/Y (MAJx2_ASAP7_75t_SL)
+                               -142.36   slack (VIOLATED)
+
+The flow's ABC script has no delay target of its own (Yosys fills ``-D``
+only into its default scripts), so ABC maps for the least delay of the
+whole network and then recovers area on every path up to that delay.
+Mapped as one flat network, every unit is relaxed to the block's slowest
+path.  Timed without wires, the flat netlist's units all sit within 40 to
+90 ps of the period, and placement wires then push the longest of them
+over.
+
+2. Fix
+======
+
+Three settings were synthesized from the RTL of commit bd5ec98 and timed
+without wires, worst slack by unit (ps), beside run route-03's flat
+netlist (RTL of commit 15f42e5, which differs only in the seam unit):
+
+.. table:: Synthesis with some units mapped as modules of their own
+
+   ====================================  ===========  ========  =====  =====  ======
+   Units kept as modules                 Logic cells  bilinear  map    tag    seam
+   ====================================  ===========  ========  =====  =====  ======
+   none (run route-03)                   149,152      +65.4     +39.8  +53.6  -6.1
+   filters, CORDIC rotation, tag stages  156,138      +315.9    -51.5  +74.7  -61.1
+   the same, constants across ports      153,799      n/a       n/a    n/a    n/a
+   filters, constants across ports       149,147      +242.7    -38.0  -7.8   -3.1
+   ====================================  ===========  ========  =====  =====  ======
+
+Keeping a unit as a module costs cells, because flat synthesis removes
+logic across unit boundaries (the CORDIC rotation's registers that merge
+with equal ones outside it, and point buffer bits that no later unit
+reads).  Only the filters fit under the ceiling of 150,000 logic cells.
+The flow now keeps ``stch_bilinear`` as a module (``flow/synth_keep.tcl``)
+with constants propagated across its ports (``SYNTH_OPT_HIER``), and
+repairs setup on the global placement before legalization
+(``flow/place_repair.tcl``, 15 ps margin), so that the tree starts from a
+placement that meets timing with ideal clocks.
+
+.. table:: Placement of the flat netlist before and after
+
+   =================================  =================  ==================
+   Figure                             route-03           route-04
+   =================================  =================  ==================
+   Logic cells (synthesis)            149,152            149,147
+   Setup WNS / TNS before repair      n/a                -123.2 / -27,046 ps
+   Setup WNS / TNS, legal placement   -142.4 / -9,877 ps -7.1 / -12.3 ps
+   Failing endpoints, placed          330                2 (CORDIC vectoring)
+   Placed cells                       158,508            160,485
+   SLVT share, placed                 n/a                9.18 %
+   Region route (placement estimate)  52.60 um           48.01 um
+   =================================  =================  ==================
+
+The repair on the global placement took 265 s at 6 threads; legalization
+then lost a few ps, which the repair after the tree takes up.  The two
+remaining endpoints are CORDIC vectoring steps of the mapping pipelines.
+
+3. The old tree on the new placement
+====================================
+
+The placement was first given the tree of the previous flow (branch
+balance in ``flow/cts_post.tcl``, commit 44396a5), as a fallback while the
+tree was redesigned.  The balance added 3,729 buffers and 149 group
+drivers, and ``layout_metrics`` on the result (TT, placement parasitics)
+read insertion 452.6 / 500.8 / 578.9 ps, register skew 126.3 ps and
+clock-pin slew 241.9 ps.  Setup repair left -52.7 ps (16 endpoints), and
+5,692 hold buffers left -41.0 ps after legalization.  The worst path is a
+vectoring CORDIC step of lens 1 whose capture clock reaches its gate 141 ps
+before the launch clock does::
+
+   u_map_l1.u_azimuth.g_step[1].x_q[1]$_DFF_P_/CLK    596.9 (launch)
+   u_map_l1.u_azimuth.g_step[2].g_next.y_q[21]$_DFF_P_/CLK  455.6 (capture, +941)
+                             -52.7   slack (VIOLATED)
+
+Global routing of that database started its setup repair at -78.8 ps on
+1,045 endpoints and was stopped, because the tree was the cause and
+detailed routing would not have started from it.
