@@ -27,28 +27,40 @@ record model $?
 make gpl BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
 record gpl $?
 
+# The checks below read finished stages only, so each starts as soon as its
+# stage is written and runs beside the rest of the flow.
+early() {
+    signoff run signoff/stch.toml --early "$OUT/gpl.odb" -j 4 \
+        --out "$BUILD/signoff/ci-early" > "$LOGS/early.log" 2>&1
+    status=$?
+    grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/early.log" || status=1
+    return $status
+}
+early &
+early_job=$!
+
+XCHECK_DIR="$OUT/reset_xcheck" scripts/reset_xcheck.sh "$BUILD/orfs/results/asap7/stch/base/1_2_yosys.v" \
+    > "$LOGS/reset_xcheck.log" 2>&1 &
+xcheck_job=$!
+
 # legal placement, on which the floorplan and scan targets are judged
 make place BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/place.log" 2>&1
 record place $?
 
-# constraints and taps of the global placement
-signoff run signoff/stch.toml --early "$OUT/gpl.odb" -j 4 \
-    --out "$BUILD/signoff/ci-early" > "$LOGS/early.log" 2>&1
-status=$?
-grep -q "^SIGNOFF \(PARTIAL\|OPEN\)" "$LOGS/early.log" || status=1
-record early $status
-
 # floorplan and scan targets
 make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$OUT/placed.odb" \
-    > "$LOGS/floorplan.log" 2>&1
-record floorplan $?
+    > "$LOGS/floorplan.log" 2>&1 &
+floorplan_job=$!
 
 # scan shift through all eight chains of the placed netlist
 ODB="$OUT/placed.odb" SCAN_DIR="$OUT/scan_shift" scripts/scan_shift.sh > "$LOGS/scan_shift.log" 2>&1
 record scan_shift $?
 
-# no unknown control output after reset
-XCHECK_DIR="$OUT/reset_xcheck" scripts/reset_xcheck.sh "$BUILD/orfs/results/asap7/stch/base/1_2_yosys.v" > "$LOGS/reset_xcheck.log" 2>&1
+wait "$floorplan_job"
+record floorplan $?
+wait "$early_job"
+record early $?
+wait "$xcheck_job"
 record reset_xcheck $?
 
 wait "$function_job"
