@@ -219,6 +219,9 @@ layout-image:
 	STCH_DB=$(CHECK_DB) STCH_IMAGE=$(OUT)/layout_full.png \
 	    xvfb-run -a openroad -gui -no_init flow/layout_image.tcl
 	convert $(OUT)/layout_full.png -resize 700x -colors 64 PNG8:$(OUT)/layout.png
+	STCH_DB=$(CHECK_DB) STCH_IMAGE=$(OUT)/tree_full.png STCH_CLOCK_IMAGE=1 \
+	    xvfb-run -a openroad -gui -no_init flow/layout_image.tcl
+	convert $(OUT)/tree_full.png -resize 700x -colors 64 PNG8:$(OUT)/tree.png
 
 # ===========================================================================
 # Timing at placement
