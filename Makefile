@@ -43,7 +43,7 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/plac
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shift.tcl \
                    flow/flow_shift.sdc constraints/shift.sdc $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
-ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl
+ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
 .PHONY: all synth floorplan gpl place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
@@ -160,15 +160,25 @@ $(OUT)/grt.odb: $(RESULTS)/5_1_grt.odb | $(OUT)
 route: $(OUT)/routed.odb
 
 # The routed and filled database is kept as 5_4_routed, and the hold ECO
-# (flow/eco.tcl) writes 5_route, which the final stage reads.
+# (flow/eco.tcl, in three sessions) writes 5_route, which the final stage
+# reads.  The ECO also repairs shift-mode hold when STCH_ECO_SHIFT_SDC names
+# its constraints, and routes the whole block again when
+# STCH_ECO_FULL_REROUTE is 1.
+STCH_ECO_SHIFT_SDC ?= flow/flow_shift.sdc
+ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_SDC))) \
+      STCH_SHIFT_SDC=$(ROOT)/constraints/shift.sdc \
+      $(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
+
 $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb
 	$(ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
 	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
-	rm -f $@
-	$(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb
+	$(ECO) STCH_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
+	$(ECO) STCH_ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair
+	$(ECO) STCH_ECO_STEP=route RUN_LOG_NAME_STEM=5_4_eco_route
 	test -s $@
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)

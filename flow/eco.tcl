@@ -2,97 +2,369 @@
 # eco.tcl : hold repair on the routed database
 # ===========================================================================
 
+# The ECO runs in three sessions, which STCH_ECO_STEP selects: extract, repair
+# and route.  OpenRCX rewrites the wires it extracts, and the detailed router
+# then finds untouched nets broken ("pin not visited", DRT-0206), so the
+# routed database is extracted in a session of its own.  The router gets one
+# too, because the repair session holds about 9 GB of timing and global-route
+# data that routing does not need.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_routed.odb 5_4_routed.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+set step $::env(STCH_ECO_STEP)
+if { $step ni {extract repair route} } {
+  error "STCH_ECO_STEP is $step, not extract, repair or route"
+}
 
-# ---------------------------------------------------------------------------
-# Extracted parasitics
-# ---------------------------------------------------------------------------
-# The kit has one extraction rules file, which serves both corners.
-proc stch_extract { spef } {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
+proc stch_report { } {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
 }
 
-define_process_corner -ext_model_index 0 X
-stch_extract $::env(RESULTS_DIR)/5_4_routed.spef
+proc stch_clear_wires { nets } {
+  set count 0
+  foreach net $nets {
+    if { [$net isSpecial] || [$net getWire] eq "NULL" } {
+      continue
+    }
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
 
-# ---------------------------------------------------------------------------
+# ===========================================================================
+# Extraction
+# ===========================================================================
+# The kit has one extraction rules file, which serves both corners.
+if { $step eq "extract" } {
+  load_design 5_4_routed.odb 5_4_routed.sdc
+  define_process_corner -ext_model_index 0 X
+  log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/5_4_routed.spef
+  exit
+}
+
+# ===========================================================================
 # Hold repair
-# ---------------------------------------------------------------------------
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# The routing layers and capacity of global routing apply to the ECO too.
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-
-remove_fillers
-global_route -start_incremental
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
-
-# Only new and resized cells move, so that few routed nets lose their wires.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $before $name] && [$inst getPlacementStatus] eq "PLACED"
-       && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# ===========================================================================
+if { $step eq "repair" } {
+  load_design 5_4_routed.odb 5_4_routed.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  foreach corner $::env(CORNERS) {
+    log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed.spef
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
+  stch_report
 
-# The incremental router reports overflow where the new buffers crowd the
-# rows (GRT-0116 on run route-02's database), and the detailed router is
-# left to resolve it, as the sign-off DRC judges the result.
-set touched 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { ![dict exists $before $name] || [dict get $before $name] ne $now } {
-    incr touched
+  # -------------------------------------------------------------------------
+  # Placement and guides before the repair
+  # -------------------------------------------------------------------------
+  proc stch_placement { block } {
+    set placement [dict create]
+    foreach inst [$block getInsts] {
+      dict set placement [$inst getName] \
+        [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    }
+    return $placement
   }
-}
-utl::info FLW 951 "$touched cells new, moved or resized by the hold repair"
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+  remove_fillers
+  set before [stch_placement $block]
 
-# Every signal net loses its wires and keeps its new guide.  With only the
-# touched nets cleared, the detailed router found routed nets whose guides
-# the incremental router had moved (DRT "pin not visited") and crashed.
+  proc stch_guides { block } {
+    set guides [dict create]
+    foreach net [$block getNets] {
+      set boxes {}
+      foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        lappend boxes [[$guide getLayer] getName] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+      }
+      dict set guides [$net getName] $boxes
+    }
+    return $guides
+  }
+  set guides_before [stch_guides $block]
+
+  # Cells that the repair left unchanged are locked, so that only new and
+  # resized cells move.
+  proc stch_legalize { block placement } {
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if { [dict exists $placement $name] && [$inst getPlacementStatus] eq "PLACED"
+           && [lindex [dict get $placement $name] 2] eq [[$inst getMaster] getName] } {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+
+    # Where the rows near a new cell are full, its neighbours must move, and
+    # their nets are then routed again as well.
+    if { [catch { log_cmd detailed_placement } message] } {
+      utl::warn FLW 956 "legalization around locked cells failed, neighbours may move: $message"
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set locked {}
+      log_cmd detailed_placement
+    }
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+  }
+
+  # -------------------------------------------------------------------------
+  # Functional mode
+  # -------------------------------------------------------------------------
+  # The routing layers and capacity of global routing apply to the ECO too.
+  source $::env(PRE_GLOBAL_ROUTE_TCL)
+  global_route -start_incremental
+
+  # The hook can add and legalize cells before the incremental router starts
+  # (port buffers, on a database routed before the flow had them).  Each cell
+  # it changed is moved one site away and back, so that the router sees its
+  # nets and routes them again.
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $site}] $y
+    $inst setLocation $x $y
+  }
+
+  # The repair runs without the flow's dont-use list, as it did before.  With
+  # the list it stalled at -66.6 ps on run route-02's database, where it
+  # reached +5.0 ps without it.
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+  stch_legalize $block $before
+
+  # Where the new buffers crowd the rows the incremental router can end with
+  # overflow (GRT-0116 on run route-02's database).  The detailed router is
+  # left to resolve it, as it has the real tracks.
+  log_cmd global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+  # -------------------------------------------------------------------------
+  # Shift mode
+  # -------------------------------------------------------------------------
+  # The timer's second mode does not switch back reliably, so the constraints
+  # are replaced.  That drops the parasitics as well, and the shift repair
+  # works on global-route estimates, made again after the SDC because of its
+  # port loads.
+  if { [env_var_exists_and_non_empty STCH_ECO_SHIFT_SDC] } {
+    sta::clear_sta
+    estimate_parasitics -global_routing
+
+    # The functional SDC enables the clear-to-output arcs, a session setting
+    # that clearing keeps, and shift times the reset through its bypass.
+    set ::sta_preset_clear_arcs_enabled 0
+    set ::clock_tree_built 1
+    read_sdc $::env(STCH_ECO_SHIFT_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    report_worst_slack -min -digits 1
+
+    set placement [stch_placement $block]
+    global_route -start_incremental
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
+    stch_legalize $block $placement
+    log_cmd global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_shift.rpt
+  } else {
+    utl::info FLW 950 "STCH_ECO_SHIFT_SDC is not set, so shift-mode hold is not repaired"
+  }
+
+  # -------------------------------------------------------------------------
+  # Wires to route again
+  # -------------------------------------------------------------------------
+  # The repair and the global router already remove the wires of the nets
+  # they change, so the counts below are mostly of nets without wires.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  utl::info FLW 951 "$changed cells new, moved or resized, on [dict size $touched] nets"
+
+  # A net whose guides moved is routed again as well, so that no routed net
+  # keeps wires outside its new guides.
+  set moved 0
+  dict for {name boxes} [stch_guides $block] {
+    if { [dict exists $touched $name] } {
+      continue
+    }
+    if { ![dict exists $guides_before $name] || [dict get $guides_before $name] ne $boxes } {
+      dict set touched $name [$block findNet $name]
+      incr moved
+    }
+  }
+  utl::info FLW 952 "$moved further nets with new guides"
+
+  # STCH_ECO_FULL_REROUTE=1 clears every signal wire and keeps the guides, as
+  # the ECO did before it routed incrementally.  Run route-02's database was
+  # routed clean that way in 83 minutes and 35 GB on 8 threads, so it is the
+  # fallback for an incremental route that does not converge.
+  if { [env_var_equals STCH_ECO_FULL_REROUTE 1] } {
+    set cleared [stch_clear_wires [$block getNets]]
+  } else {
+    set cleared [stch_clear_wires [dict values $touched]]
+  }
+  utl::info FLW 953 "$cleared routed nets lose their wires here"
+
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  exit
+}
+
+# ===========================================================================
+# Detailed routing
+# ===========================================================================
+load_design 5_4_eco.odb 5_4_routed.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Pin access is computed once here, and the router takes it from the
+# database.  A routed net with a pin that a new neighbour leaves without an
+# access point stops the router when it routes that net again (DRT-1231),
+# so such a net loses its wires too.
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+log_cmd pin_access {*}$access_args
+
+set blocked {}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] eq "NULL" } {
     continue
   }
-  odb::dbWire_destroy [$net getWire]
+  foreach iterm [$net getITerms] {
+    if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+      lappend blocked $net
+      break
+    }
+  }
+}
+utl::info FLW 958 "[stch_clear_wires $blocked] routed nets with a pin without access lose their wires"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] eq "NULL"
+       && [$net getITermCount] + [$net getBTermCount] > 1 } {
+    incr unrouted
+  }
+}
+utl::info FLW 957 "$unrouted nets to route"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# The router still stops on such pins in later passes (DRT-1231 twice on
+# run route-02's database, in the first and in the third pass), and loses
+# its work.  The error itself carries only its number, so the nets of the
+# pins that the log names lose their wires and the route runs again.  After
+# two such stops the whole block is routed again, as the full reroute does.
+proc stch_unreachable { block } {
+  set nets {}
+  if { ![env_var_exists_and_non_empty RUN_LOG_NAME_STEM] } {
+    return $nets
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  foreach line [split [read $log] "\n"] {
+    if { ![string match "*DRT-1231*" $line] } {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s(),']+} $line] {
+      set iterm [$block findITerm $word]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  close $log
+  return [lsort -unique $nets]
+}
+
+set stops 0
+while { [catch { log_cmd detailed_route {*}$route_args -no_pin_access } message] } {
+  incr stops
+  set cleared 0
+  if { [string match "*DRT-1231*" $message] && $stops < 3 } {
+    set cleared [stch_clear_wires [stch_unreachable $block]]
+    utl::warn FLW 954 "$cleared nets without pin access lose their wires"
+  }
+  if { $cleared == 0 } {
+    set cleared [stch_clear_wires [$block getNets]]
+    if { $cleared == 0 } {
+      error $message
+    }
+    utl::warn FLW 959 "$cleared routed nets lose their wires, and the whole block is routed again"
+  }
 }
 
 # ---------------------------------------------------------------------------
-# Detailed routing, fill
+# Antennas
 # ---------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
-filler_placement $::env(FILL_CELLS)
+if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+     && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
+  set iteration 1
+  if { [repair_antennas] } {
+    log_cmd detailed_route {*}$route_args
+  }
+  while { [check_antennas] && $iteration < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) } {
+    repair_antennas
+    log_cmd detailed_route {*}$route_args
+    incr iteration
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+set violations [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if { $violations > 0 } {
+  utl::warn FLW 955 "$violations detailed routing violations are left"
+}
+
+# ---------------------------------------------------------------------------
+# Fill
+# ---------------------------------------------------------------------------
+log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
 # ---------------------------------------------------------------------------
 # Timing after the ECO
 # ---------------------------------------------------------------------------
-stch_extract $::env(RESULTS_DIR)/5_route.spef
+define_process_corner -ext_model_index 0 X
+log_cmd extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_route.spef
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
+}
+stch_report
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
