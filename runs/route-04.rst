@@ -101,3 +101,60 @@ before the launch clock does::
 Global routing of that database started its setup repair at -78.8 ps on
 1,045 endpoints and was stopped, because the tree was the cause and
 detailed routing would not have started from it.
+
+4. The new tree on the new placement
+====================================
+
+The tree of run tree-01 (commit 07dd882, with the shift-mode hold repair
+added after the functional one) was built on the same placement::
+
+   [INFO FLW-0933] leaf drivers: 635 clock gates placed among their registers, 2604 clones, 156 buffers
+   [INFO FLW-0937] tree: 30501 registers, insertion 321.5 / 355.4 / 395.7 ps, skew 74.2 ps, clock-pin slew 56.4 ps
+   [INFO RSZ-0032] Inserted 2003 hold buffers.
+   [INFO RSZ-0032] Inserted 31 hold buffers.
+   worst slack max -15.36
+   worst slack min 1.94
+
+(FLW-0937 is at SS with placement parasitics and clock wires on M5.)
+Global routing then gave no overflow over 1,311,887 um (22.35 % of the
+capacity), with the builder's rule kept on the upper tree levels.  The
+setup repair after it (19 minutes) took 864 failing endpoints to 14, all
+in one vectoring CORDIC step of lens 1 (``u_map_l1.u_azimuth.g_step[2]``),
+whose adder flat mapping relaxed to 845 ps of logic::
+
+   final |  20 |  1732 |  670 |  4 |  753 | +0.2% | -37.995 | -748.0 | -283.2 | 14 | u_map_l1.u_azimuth.g_step\[2\].g_...
+   worst slack max -38.3
+   worst slack min -0.9
+
+.. table:: Tree and timing of route-04, old and new tree
+
+   ==================================  ====================  ====================
+   Figure                              old tree (fallback)   new tree
+   ==================================  ====================  ====================
+   Insertion at SS (FLW-0937)          n/a                   321.5 / 355.4 / 395.7
+   Insertion at TT (layout_metrics)    452.6 / 500.8 / 578.9 298.5 / 335.7 / 416.8
+   Register skew at TT                 126.3 ps              118.3 ps
+   Register skew at SS (FLW-0937)      n/a                   74.2 ps
+   Clock-pin slew at TT                241.9 ps              54.5 ps
+   Hold buffers after the tree         5,692                 2,003 + 31 (shift)
+   Setup WNS after the tree            -52.7 ps              -15.4 ps
+   Hold WNS after the tree             -41.0 ps              +1.9 ps
+   Setup WNS at global route           -78.8 ps (stopped)    -38.3 ps (14 ep.)
+   SLVT share after the tree           n/a                   11.42 %
+   ==================================  ====================  ====================
+
+``layout_metrics`` estimates clock wires with the platform's average wire
+(51 ohm/um), where the tree is routed on M5 (19 ohm/um), so its TT figures
+lie above the tree stage's own; the routed figures below settle both.
+
+Detailed routing was started at -38.3 ps, above the 20 ps that the run
+discipline allows, because the 14 endpoints lie in one adder of one unit
+whose cause is the mapping, not the wires, and the session's time left
+no room for another synthesis and placement.  The first detailed route
+(10 threads) was killed by the kernel's out-of-memory killer at 20 % of
+its first pass, at 39.5 GB, while an ECO test on route-02's database
+held 10 GB::
+
+   Out of memory: Killed process 16963 (openroad.bin) total-vm:40387688kB, anon-rss:39494020kB
+
+It was started again on 8 threads with the machine otherwise free.

@@ -29,3 +29,5 @@ route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow (filters kept as modules),synth,,
 route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow,detailed place (setup repaired on global placement),-7.1,-12.3,12.4,,,26613,160485
 route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow (branch balance still in),clock tree,-52.7,-1768.7,-41.0,,,26909,
 route-04,2026-12-25,bd5ec98 rtl / 9fd042c flow (branch balance still in),global route (stopped in setup repair),-78.8,-21732.8,,0,,,
+route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow (new tree),clock tree,-15.4,,1.9,,,,166279
+route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,global route (setup repair only),-38.3,-319.0,-0.9,0,,,
