@@ -158,3 +158,13 @@ held 10 GB::
    Out of memory: Killed process 16963 (openroad.bin) total-vm:40387688kB, anon-rss:39494020kB
 
 It was started again on 8 threads with the machine otherwise free.
+
+The second try, on 8 threads with nothing else running, was killed the
+same way at 70 % of the first pass, at 49.0 GB, with 15,580 violations
+open::
+
+   Out of memory: Killed process 20967 (openroad.bin) total-vm:49720256kB, anon-rss:48991616kB
+
+Route-02's detailed route peaked at 30.3 GB on 8 threads.  This layout
+needs more: it was at 35 GB after 3 minutes on 10 threads and 38.9 GB at
+40 % on 8.  A third try runs on 4 threads.

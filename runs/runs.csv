@@ -31,3 +31,5 @@ route-04,2026-12-25,bd5ec98 rtl / 44396a5 flow (branch balance still in),clock t
 route-04,2026-12-25,bd5ec98 rtl / 9fd042c flow (branch balance still in),global route (stopped in setup repair),-78.8,-21732.8,,0,,,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow (new tree),clock tree,-15.4,,1.9,,,,166279
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,global route (setup repair only),-38.3,-319.0,-0.9,0,,,
+route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (10 threads; killed out of memory at 39.5 GB),,,,,,,
+route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (8 threads; killed out of memory at 49.0 GB),,,,,,,
