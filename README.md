@@ -10,54 +10,60 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Final layout, run route-02](runs/route-02/layout_final.png)
+![Placement of run route-04 at global route, flat netlist](runs/route-04/layout_grt.png)
 
-**The design is not signed off.**  The first full pass (run route-02) took
-the hierarchical netlist through detailed routing with no violation, fill,
-the final database and the GDS, and ran `make signoff`: SIGNOFF FAIL, with
-hold, a few setup paths, clock skew and slew, and the synthesized size
-open.  The hold ECO stage then took route-02's routed database from
--90.4 ps to -3.4 ps of functional hold and routed it again with no
-violation (setup -12.4 ps), with no sign-off run on that result yet.  The
-flow now builds the flat netlist, which meets the size ceiling and the
-texel region's route length; it has been taken to global routing (run
-route-03) and misses setup there by 52.5 ps.
+**The design is not signed off.**  The flat netlist is now the one built
+and closed.  Run route-04 (RTL of commit bd5ec98, flow of commit 07dd882)
+meets setup at placement within 7.1 ps, carries the redesigned clock tree
+(register skew 74.2 ps at SS, clock-pin slew 54.5 ps, 2,034 hold buffers
+in both modes) and routes globally with no overflow, but misses setup
+there by 38.3 ps in one CORDIC adder.  Its detailed route was stopped
+twice by the machine's out-of-memory killer (39.5 GB on 10 threads,
+49.0 GB on 8), so no routed flat layout and no sign-off run on the flat
+netlist exist yet.  The last full pass to GDS and `make signoff` is run
+route-02 (hierarchical netlist, which exceeds the size ceiling): SIGNOFF
+FAIL, with its misses in `signoff/pending`.
 
 ## Targets and measured results
 
-Routed figures come from run route-02 (RTL of commit 15f42e5, hierarchical
-synthesis, flow of commit 1a680db), from its `signoff` run unless marked.
-Flat figures come from run route-03 (flow of commit b60c0bd).  Bench
-figures come from the `signoff` run on commit bd5ec98.
+Figures of run route-04 come from the flow's own reports and the
+project's scripts at the stage named.  Routed figures come from run
+route-02 (RTL of commit 15f42e5, hierarchical synthesis, flow of commit
+1a680db), from its `signoff` run unless marked, and do not describe the
+flat netlist.  Bench figures come from the `signoff` run on commit
+bd5ec98, the cycle model from commit 56b4d7f.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
 | Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | signoff bench | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Setup at SS, routed | >= 0 | -11.1 ps (2 endpoints) | route-02 | open |
-| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps; -3.4 ps after the hold ECO (flow's view, no sign-off run) | route-02 | open |
-| Hold, shift mode, routed | >= 0 | -264.6 ps | route-02 | open |
-| Setup at SS, flat netlist, global route | >= 0 | -52.5 ps (1,165 endpoints) | route-03 | open |
-| Hold after the tree, flat netlist | >= 0 | -14.2 ps after 7,083 hold buffers | route-03 | open |
-| Clock port skew at SS | <= 47.05 ps | 67.0 ps | route-02 | open |
-| Clock-pin slew at TT | <= 60 ps | 172.5 ps | route-02 | open |
-| Clock insertion at TT | <= 300 ps | 460 ps routed (hierarchical); 581 ps after the tree (flat) | route-02; route-03, layout_metrics | open |
-| Clock skew at TT (registers) | <= 40 ps | 132.8 ps routed (hierarchical); 117.5 ps after the tree (flat) | route-02; route-03, layout_metrics | open |
-| Signal slew | <= 320 ps | 352 ps (47 pins at SS) | route-02 | open |
-| Synthesized logic cells | <= 150,000 (1.5 x 100,000) | 170,564 hierarchical; 147,401 flat | route-02; flat synthesis of bd5ec98 | met by the flow's flat netlist |
-| Placed cells against the estimate | about 50,000 | 158,508 flat, 176,552 hierarchical | route-03, route-02 | open |
-| SLVT share | <= 35 % | 19.49 % | route-02, slvt_share | met |
+| Synthesized logic cells | <= 150,000 | 149,147 (filters mapped as modules of their own) | route-04, signoff size | met |
+| Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-04 | met |
+| Setup at SS, placed, ideal clocks | >= 0 | -7.1 ps (2 endpoints, TNS -12.3 ps) | route-04, timing_report | open |
+| Setup at SS, after the tree | >= 0 | -15.4 ps | route-04, tree stage | open |
+| Setup at SS, global route | >= 0 | -38.3 ps (14 endpoints, one CORDIC step) | route-04 | open |
+| Setup at SS, routed | >= 0 | -11.1 ps (hierarchical) | route-02 | open |
+| Hold, after the tree, func and shift | >= 0 | +1.9 ps (2,003 + 31 hold buffers) | route-04 | met before routing |
+| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps (hierarchical) | route-02 | open |
+| Hold, shift mode, routed | >= 0 | -84.0 ps chain paths (hierarchical, with the constraints of commit 656aee1; -264.6 ps before) | route-02, OpenSTA | open |
+| Clock insertion | <= 300 ps | 321.5 / 355.4 / 395.7 ps at SS, placement parasitics | route-04, tree stage | open |
+| Clock skew (registers) | <= 40 ps | 74.2 ps at SS, placement parasitics; 36 ps from the 1st to the 99th percentile at global route (tree-01) | route-04; tree-01 | open |
+| Clock-pin slew at TT | <= 60 ps | 54.5 ps registers; 81.1 ps at one seam macro (tree-01, global route) | route-04, layout_metrics; tree-01 | open |
+| Clock port skew at SS | <= 47.05 ps | 67.0 ps routed (hierarchical); 26.0 ps on tree-01 at global route (own script) | route-02; tree-01 | open |
+| Signal slew | <= 320 ps | 352 ps (47 pins, hierarchical); repair now keeps a 20 % margin | route-02 | open |
+| SLVT share | <= 35 % | 11.42 % after the tree | route-04, slvt_share | met |
 | Keep-out empty (cells, M1 to M5) | empty | empty | route-02, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 123.92 um routed (hierarchical); 52.60 um placed (flat) | route-02; route-03 | open |
+| Region route, storage flop to filter | < 60 um | 48.01 um placed (estimate); 123.92 um routed (hierarchical) | route-04; route-02 | open |
 | Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass on the final netlist | route-02, scan_shift | met |
 | No unknown control output after reset | none | none on the final netlist | route-02, reset_xcheck | met |
-| Global routing | no overflow | 0 (21.7 % usage) | route-02 | met |
-| Detailed routing, DRC | clean | 0 router violations; signoff drc passes | route-02 | met |
-| LVS (metal traced to pins), antennas | clean | pass | route-02 | met |
-| Static IR drop | <= 3 % | pass | route-02 | met |
-| Gate-level simulation, equivalence | pass | pass | route-02 | met |
-| Clock trunk on M5 and M6 with a non-default rule | as planned | rule taken off before routing | route-01 | open |
+| Global routing | no overflow | 0 (22.35 % usage, 1,311,887 um) | route-04 | met |
+| Detailed routing, DRC | clean | not reached on the flat netlist; 0 violations (hierarchical) | route-04; route-02 | open |
+| LVS (metal traced to pins), antennas | clean | pass (hierarchical) | route-02 | open for the flat netlist |
+| Static IR drop | <= 3 % | pass (hierarchical) | route-02 | open for the flat netlist |
+| Gate-level simulation, equivalence | pass | pass (hierarchical) | route-02 | open for the flat netlist |
+| Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels, no overflow at global route | route-04 | met at global route |
+| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF, GDS checks pass | route-02, make views | met for route-02 |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -66,34 +72,37 @@ flat timing, and no separate flat timing script exists.
 followed, at commit bd5ec98 (the seam unit's totals as one register per
 lane), because the sign-off command's rtl check of run route-02 paired
 that unpacked array's bits wrongly; runs/route-02.rst gives the report.
-For this RTL and the flow's flat synthesis (22,121 um2 of cells) with
-9,129 um2 of macros, 53 % starting utilization gives 58,962 um2 of core.
-The flow's core is 265.518 x 223.56 um (59,358 um2, 828 rows, aspect
-1.19, 52.6 %) and the die 267.678 x 225.72 um (60,420 um2) with the
-1.08 um margin.  The outline has not yet joined the locked limits.
+The outline joined the locked limits at RTL freeze (die area at most
+60,500 um2): the core is 265.518 x 223.56 um (828 rows, aspect 1.19) and
+the die 267.678 x 225.72 um with the 1.08 um margin.
 
 ## Closed and open
 
 Closed: specification, interface datasheet, design review table, bit-exact
 reference model and test cases, full RTL at W = 8, the eleven-run bench,
-mutants and coverage in `signoff`, constraints of `func` and `shift`,
+mutants and coverage in `signoff`, constraints of `func` and `shift` with
+each shift-mode hold exception backed by `scripts/shift_exceptions_check.tcl`,
 floorplan, power grid, pins, keep-out, scan chains with lockup latches,
-placement, clock tree with macro taps, global and detailed routing with
-no violation, fill, GDS and the hand-off views target (`make views`,
-tried on a small routed design only).  On run route-02's layout the
-sign-off command passes DRC, LVS, antennas, IR drop, power, grid,
-placement, macros, routing, parasitics, corners, gate-level simulation
-and equivalence, and the own keep-out, SLVT, scan shift and reset checks
-pass.
+the flat netlist under the size ceiling with setup met at placement
+within 7.1 ps, the clock tree of leaf drivers beside their registers with
+macro taps beside the pins, hold after the tree in both modes, global
+routing with no overflow, and the hand-off views with their checks
+(`make views`, run at full size on route-02's database).  Three of the
+four mutants that survive `signoff` are proved equivalent by
+`tb/formal/prove.sh` under stated conditions (`tb/README.rst`).
 
-Open, each listed in `signoff/pending` with its figure and cause: hold
-(func and shift) and two setup paths on the routed hierarchical netlist,
-setup of the flat netlist, clock port skew, clock-pin and signal slew,
-clock insertion and skew against the plan, the texel region's route on a
-routed layout, the rtl, structure and crossings entries added after the
-run, the sign-off record, the cycle model's worst face at W = 8 and the
-clock trunk's non-default rule.  Mutants
-that survive are listed in `tb/README.rst` with the reasoning on each.
+Open, each listed in `signoff/pending` with its figure and cause: the
+detailed route of the flat netlist (out of memory at 8 and 10 threads; a
+4-thread try was running at the time of writing), and so every routed
+check on it: setup (-38.3 ps at global route in one CORDIC step, whose
+adder flat mapping relaxes), hold after routing, DRC, LVS, IR, slew, port
+skew, the region route, the rtl, structure and crossings entries and the
+sign-off record.  Register skew (74.2 ps) and maximum insertion
+(395.7 ps) miss the plan's 40 ps and 300 ps, and one seam macro's clock
+pin slew misses 60 ps because its tap buffer could not stand at the pin.
+The incremental hold ECO (`flow/eco.tcl`) repaired route-02's database
+but its detailed route stopped on DRT-1231, so it has not yet routed
+clean at size.  The reset synchronizer mutant stays a survivor.
 
 ## Use
 
@@ -101,7 +110,7 @@ The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (about 40 min)
+                        # including the scan shift (about 30 min on 8 threads)
 
 Other targets:
 
