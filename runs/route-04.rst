@@ -168,3 +168,11 @@ open::
 Route-02's detailed route peaked at 30.3 GB on 8 threads.  This layout
 needs more: it was at 35 GB after 3 minutes on 10 threads and 38.9 GB at
 40 % on 8.  A third try runs on 4 threads.
+
+The third try, on 4 threads, reached 33.0 GB of resident memory at 10 %
+of the first pass (the router's own count: 20.6 GB), so the memory does
+not come from the threads.  It was stopped there, because it would not
+have finished inside the session.  The cause of the growth against
+route-02 (30.3 GB peak on 8 threads) is not yet known; candidates are the
+2,604 clock gate clones and the rule on the upper tree levels, neither of
+which route-02 had.

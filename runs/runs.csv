@@ -33,3 +33,4 @@ route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow (new tree),clock tree,-15.4,,1.9,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,global route (setup repair only),-38.3,-319.0,-0.9,0,,,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (10 threads; killed out of memory at 39.5 GB),,,,,,,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (8 threads; killed out of memory at 49.0 GB),,,,,,,
+route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (4 threads; stopped at 10 % of pass 0 at 33.0 GB),,,,,,,
