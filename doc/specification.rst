@@ -403,21 +403,26 @@ the macros' read-data pins, lens 0 toward L0.  The AXI read pins are on the
 west edge, the AXI write pins on the east edge below the keep-out, and the
 register port, clocks, resets and scan pins on the south edge.
 
-``core_clk`` enters on the south edge under the channel.  The clock tree is
-built from BUFx8 and BUFx12 (LVT) with the wire estimated on M5, and is
-routed on M5 and M6.  Its trunk nets are given a rule of double width and
-spacing after the tree is built, and the leaf nets keep the default rule
-because each reaches its registers through via stacks.  The global router
-stops on that rule (run route-01), so it is taken off again before global
-routing and the trunk is routed at the default width.  The macros' clock pins are taken off the
-clock net before the tree is built.  Each is then tapped on the register
-tree at the ungated net, driven within 30 um of the pin, whose arrival is
-closest to 50 ps ahead of the mean arrival at the registers that drive
-the macro's inputs.  This meets the macros' 50 ps hold without chains of
-hold buffers.  Timing is repaired once the constraints are read again on
-the built tree, at the slow and fast corners together.  The planned
-targets are 300 ps of insertion, 40 ps of skew and 60 ps of clock-pin slew
-at TT.
+``core_clk`` enters on the south edge under the channel.  Two locked
+BUFx16f buffers carry it up the channel to the centre of the leaf
+drivers, where the tree builder starts.  The leaf drivers are built first:
+each clock gate's registers are split into groups of at most 16 within
+20 um, the gate (ICGx4) is placed at the centre of its first group and
+cloned for each further group, and ungated registers get a BUFx4f in the
+same way.  The builder then joins the leaf drivers in groups of 8 within
+22 um with SLVT BUFx8 and BUFx12, the wire estimated on M5, and gives the
+root and upper levels its own rule of double spacing on M5 and M6.  Each
+macro's clock pin is driven by a tap buffer 3 um outside the macro, fed
+from a driver further up its branch chosen for a 50 ps lead on the
+registers that drive the macro's inputs, which meets the macros' 50 ps
+hold without chains of hold buffers.  Group buffers and leaf drivers are
+resized one step toward the mean arrival.  Timing is repaired once the
+constraints are read again on the built tree, at the slow and fast corners
+together, and hold in scan shift as well.  The planned targets are 300 ps
+of insertion, 40 ps of skew and 60 ps of clock-pin slew at TT.  On run
+route-04's placement the tree reached insertion 321.5 / 355.4 / 395.7 ps
+(min / mean / max), register skew 74.2 ps and clock-pin slew 56.4 ps at SS
+with placement parasitics, so insertion and skew still miss the plan.
 
 In scan shift both clock ports are driven from one tester source at
 100 MHz.  Chains cross between the clocks at lockup latches, so the tester
