@@ -375,12 +375,13 @@ measured workload strip meets the target at W = 8.
 9. Floorplan and clocking
 =========================
 
-The core is sized from the synthesis of run place-03 at 53 % starting utilization:
-24,762 um2 of cells and 9,129 um2 of macros over 0.53 give 63,950 um2.  The
-core is 277.452 x 234.36 um (aspect 1.18), inside a die with a 1.08 um
-margin, which gives 52.1 % at the start.  The cache columns (two 84 um
-macros each) no longer span the core's height, so they stand in the middle
-of it with 31 um of rows above and below, and each A macro stands on its B macro with a 3.72 um blocked gap.
+The core is sized from the flat synthesis at 53 % starting utilization:
+22,330 um2 of cells and 9,129 um2 of macros over 0.53 give 59,357 um2.  The
+core is 265.518 x 223.56 um (828 rows, aspect 1.19), inside a die of
+267.678 x 225.72 um (60,420 um2, under the locked 60,500 um2) with a
+1.08 um margin.  The cache columns (two 84 um macros each) do not span the
+core's height, so they stand in the middle of it with rows above and
+below, and each A macro stands on its B macro with a 3.72 um blocked gap.
 
 .. table:: Macro placement
 
@@ -396,10 +397,11 @@ of it with 31 um of rows above and below, and each A macro stands on its B macro
    seam_bp     R180         above cost_0
    ==========  ===========  ==============================================
 
-The mapping pipelines and the direction generator take the west 130 um.
-The 60 um channel between the cache columns holds the texel region (the
-register file, both filters and the read-address registers), centred on
-the macros' read-data pins, lens 0 toward L0.  The AXI read pins are on the
+The mapping pipelines and the direction generator take the west 124 um.
+The 60 um channel between the cache columns holds one texel region per
+lens (that lens's half of the register file, its bilinear filter and the
+read-address registers), lens 0 above lens 1, centred on the macros'
+read-data pins.  The AXI read pins are on the
 west edge, the AXI write pins on the east edge below the keep-out, and the
 register port, clocks, resets and scan pins on the south edge.
 
