@@ -104,13 +104,20 @@ The incremental hold ECO (`flow/eco.tcl`) repaired route-02's database
 but its detailed route stopped on DRT-1231, so it has not yet routed
 clean at size.  The reset synchronizer mutant stays a survivor.
 
+CI aims at 20 minutes.  A fresh clone with an empty home folder passed
+`.ci/run` in 28 minutes on 4 threads (commit db31d97), the checks that
+read finished stages running beside the flow.  The excess comes from the
+flow branch (synthesis, placement with its setup repair, about 25
+minutes) and from the mutants (1,050 s) on the function branch, each of
+which the requirements keep in CI.
+
 ## Use
 
 The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (about 30 min on 8 threads)
+                        # including the scan shift (28 min on 4 threads)
 
 Other targets:
 
