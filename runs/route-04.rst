@@ -176,3 +176,18 @@ have finished inside the session.  The cause of the growth against
 route-02 (30.3 GB peak on 8 threads) is not yet known; candidates are the
 2,604 clock gate clones and the rule on the upper tree levels, neither of
 which route-02 had.
+
+Against route-02 on 8 threads, the first pass of route-04 held more
+memory with fewer violations open: 21.3 GB against 13.1 GB at 10 %, and
+7,640 against 10,008 violations at 30 %.  Route-04 has fewer components
+(174,518 against 207,456) and fewer nets over 100 pins (2 against 6), so
+neither the netlist's size nor its large nets explain it.
+
+5. Not run
+==========
+
+Detailed routing, the hold ECO, the final database, the GDS, the
+sign-off command and the project's checks on a routed layout were not
+reached on the flat netlist.  The placed database passed
+``check_floorplan`` and the scan shift (8 chains of 3,822 and 3,823
+flops).
