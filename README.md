@@ -12,8 +12,7 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 
 ![Placement of run route-04 at global route, flat netlist](runs/route-04/layout_grt.png)
 
-**The design is not signed off.**  The flat netlist is now the one built
-and closed.  Run route-04 (RTL of commit bd5ec98, flow of commit 07dd882)
+**The design is not signed off.**  The flat netlist is now the one built.  Run route-04 (RTL of commit bd5ec98, flow of commit 07dd882)
 meets setup at placement within 7.1 ps, carries the redesigned clock tree
 (register skew 74.2 ps at SS, clock-pin slew 54.5 ps, 2,034 hold buffers
 in both modes) and routes globally with no overflow, but misses setup
@@ -93,7 +92,7 @@ four mutants that survive `signoff` are proved equivalent by
 
 Open, each listed in `signoff/pending` with its figure and cause: the
 detailed route of the flat netlist (out of memory at 8 and 10 threads; a
-4-thread try was running at the time of writing), and so every routed
+4-thread try held 33 GB at 10 % of its first pass and was stopped), and so every routed
 check on it: setup (-38.3 ps at global route in one CORDIC step, whose
 adder flat mapping relaxes), hold after routing, DRC, LVS, IR, slew, port
 skew, the region route, the rtl, structure and crossings entries and the
