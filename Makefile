@@ -169,8 +169,26 @@ ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_S
       STCH_SHIFT_SDC=$(ROOT)/constraints/shift.sdc \
       $(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 
-$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb
-	$(ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# The router keeps every worker of a batch until the batch ends, so its
+# memory climbs through each quarter of a pass.  Pin access runs in a
+# session of its own (flow/pin_access.tcl gives the reason), and the router
+# runs under jemalloc, which hands each batch's memory back at its end.  Run
+# route-04 peaked at 46.6 GB on 8 threads that way, so the machine needs
+# swap beside its 47 GB.  The kit has no antenna diode, so the antenna
+# rounds, which route the whole block again, are off and the antenna check
+# reports what is left.
+JEMALLOC   ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+DRT_ARGS    = -no_pin_access -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+
+$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb flow/pin_access.tcl
+	test -f $(JEMALLOC)
+	rm -f $(RESULTS)/5_1_access.odb
+	$(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access
+	test -s $(RESULTS)/5_1_access.odb
+	mv $(RESULTS)/5_1_access.odb $(RESULTS)/5_1_grt.odb
+	LD_PRELOAD=$(JEMALLOC) $(ROUTE) do-5_2_route DETAILED_ROUTE_ARGS="$(DRT_ARGS)" \
+	    MAX_REPAIR_ANTENNAS_ITER_DRT=
+	$(ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 	mv $(RESULTS)/5_route.odb $@
 	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc
 
@@ -178,7 +196,7 @@ $(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
 	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb
 	$(ECO) STCH_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO) STCH_ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ECO) STCH_ECO_STEP=route RUN_LOG_NAME_STEM=5_4_eco_route
+	LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=route RUN_LOG_NAME_STEM=5_4_eco_route
 	test -s $@
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
