@@ -164,9 +164,17 @@ route: $(OUT)/routed.odb
 # reads.  The ECO also repairs shift-mode hold when STCH_ECO_SHIFT_SDC names
 # its constraints, and routes the whole block again when
 # STCH_ECO_FULL_REROUTE is 1.
-STCH_ECO_SHIFT_SDC ?= flow/flow_shift.sdc
+#
+# The whole block is routed again by default.  Pin access computed on the
+# routed database of run route-04 found no access point on a flop's D pin
+# whose neighbours the ECO had not moved, because the wires already there
+# block it, and the incremental route stopped on DRT-1231 as it had on run
+# route-02.
+STCH_ECO_SHIFT_SDC    ?= flow/flow_shift.sdc
+STCH_ECO_FULL_REROUTE ?= 1
 ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_SDC))) \
       STCH_SHIFT_SDC=$(ROOT)/constraints/shift.sdc \
+      STCH_ECO_FULL_REROUTE=$(STCH_ECO_FULL_REROUTE) \
       $(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 
 # The router keeps every worker of a batch until the batch ends, so its
