@@ -183,6 +183,85 @@ memory with fewer violations open: 21.3 GB against 13.1 GB at 10 %, and
 (174,518 against 207,456) and fewer nets over 100 pins (2 against 6), so
 neither the netlist's size nor its large nets explain it.
 
+5. Detailed route
+=================
+
+Three short tries on the global-route database settled the cause of the
+memory.  Each ran the router on 4 threads in the first pass, from a
+database whose pin access had been computed in a session of its own, and
+was stopped near 10 % of that pass:
+
+.. table:: Router memory in the first pass, 4 threads
+
+   ==========================================  =================================
+   Try                                          resident memory
+   ==========================================  =================================
+   Pin access in the routing session (above)    33.0 GB at 10 % (router: 20.6 GB)
+   Pin access apart, C library allocator        15.2 GB, stopped before 10 %
+   Pin access apart, jemalloc                   16.3 GB at the same moment;
+                                                20.4 GB at 10 % (router: 18.3 GB)
+   Pin access apart, the 10 rule nets cleared   19.2 GB, stopped before 10 %
+   ==========================================  =================================
+
+The rule on the upper tree levels (10 nets) is not the cause, and the
+threads are not either.  The memory climbs through each quarter of a
+pass and falls at its end under jemalloc, which fits a router that keeps
+every worker of a batch until the batch ends (the router's source was
+not read).  Under the C library's allocator the ECO's route below held
+44.0 to 47.2 GB across its batch ends, where jemalloc gave the memory
+back::
+
+   06:01:42 rss=35773 avail=11673
+   06:02:12 rss=6668 avail=40973
+
+The route was run that way (commit 9433860): pin access in its own
+session (11 minutes), then the router on 8 threads under jemalloc, with
+the antenna rounds off because the kit has no antenna diode.  A 32 GB
+swap file was added to the machine before the first batch end, and
+2 GB of it was used::
+
+   [INFO DRT-0199]   Number of violations = 48115.
+   [INFO DRT-0199]   Number of violations = 5468.
+   [INFO DRT-0199]   Number of violations = 3371.
+   [INFO DRT-0199]   Number of violations = 54.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   5_2_route                       4489          46598 6e5d1143ab3fb59cea52
+
+The block routed clean in 75 minutes with a peak of 46.6 GB.  Extracted,
+it gave setup -17.6 ps (TNS -57.2 ps) and hold -2.1 ps at SS in the
+functional mode, so global routing had overstated the setup miss by
+20.7 ps.
+
+6. Hold ECO
+===========
+
+The repair (commit e8cac86) inserted 260 hold buffers in the functional
+mode, to +5.0 ps on the extracted parasitics, and resized 3 cells in the
+shift mode, to +1.6 ps on global-route estimates::
+
+   [INFO RSZ-0032] Inserted 260 hold buffers.
+   final |  3 |  0 |  0 | +0.1% | 1.561 | 0.000 | u_join.g_entry[5].data_l0[38]$_DFF_P_/SI
+   [INFO FLW-0951] 447 cells new, moved or resized, on 894 nets
+   [INFO FLW-0952] 697 further nets with new guides
+
+The incremental route then stopped as it had on route-02, but in the
+first pass::
+
+   [INFO FLW-0958] 1446 routed nets with a pin without access lose their wires
+   [ERROR DRT-1231] Pin u_point_fifo_l0.u_queue.g_entry\[11\].data\[56\]$_DFF_P_/D does not have access point
+
+That flop and its neighbours (an OR4x1 and another flop, 1.35 um apart)
+are where the main route left them, and the main route reached the pin.
+Pin access in the ECO runs on the routed database, whose wires block
+access points that it found on the unrouted one, so clearing the net of
+the pin cannot help.  The ECO now routes the whole block again by
+default (commit 57df70e).  On this run the repaired database of the
+stopped ECO had its signal wires cleared (167,420 nets) and the ECO's
+route step was started on it, which is what the repair step does with
+the full reroute set, without repeating the 25-minute extraction and
+repair.
+
 5. Not run
 ==========
 

@@ -34,3 +34,9 @@ route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,global route (setup repair only),
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (10 threads; killed out of memory at 39.5 GB),,,,,,,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (8 threads; killed out of memory at 49.0 GB),,,,,,,
 route-04,2026-12-25,bd5ec98 rtl / 07dd882 flow,detailed route (4 threads; stopped at 10 % of pass 0 at 33.0 GB),,,,,,,
+route-04,2026-12-25,bd5ec98 rtl / 9433860 flow (pin access apart; jemalloc),detailed route (8 threads; 0 violations; peak 46.6 GB),-17.6,-57.2,-2.1,,0,35410,
+route-04,2026-12-25,bd5ec98 rtl / e8cac86 ECO,hold ECO incremental route (stopped on DRT-1231 in pass 0),,,,,,,
+route-05,2026-12-25,bd5ec98 rtl / f471d2a flow (azimuth CORDICs kept as modules),synth,,,,,,,149888 logic
+route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,detailed place (setup repaired on global placement),8.0,,,,,34103,
+route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,clock tree,-8.4,,1.8,,,,
+route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,global route (setup repair only),-31.8,-280.7,0.9,0,,,
