@@ -138,7 +138,14 @@ a link to a folder elsewhere.
 `signoff` (the sign-off command of this machine; only SIGNOFF PASS is
 signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform
 asap7), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-Python 3 with NumPy, gcc, GNU make, and xvfb-run for the layout picture.
+Python 3 with NumPy, gcc, GNU make, jemalloc (Debian's `libjemalloc2`,
+which the detailed router runs under), and xvfb-run for the layout
+picture.
+
+The detailed route of the block (`make route`, and the ECO's full
+reroute) peaks at 46.6 GB on 8 threads (run route-04).  On a machine with
+48 GB of memory it needs swap beside it; run route-04 had a 32 GB swap
+file and used 2 GB of it.  CI stops before routing.
 
 ## Documents
 
