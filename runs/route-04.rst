@@ -262,6 +262,68 @@ route step was started on it, which is what the repair step does with
 the full reroute set, without repeating the 25-minute extraction and
 repair.
 
+7. Final database and sign-off
+==============================
+
+The full reroute of the ECO routed clean in 65 minutes (8 threads, jemalloc)::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -18.1
+   worst slack min 3.7
+   tns max -77.2
+
+The final stage and the GDS were then built with the flow's own targets
+and ``scripts/final_checks.sh`` ran the sign-off command (12 jobs) and the
+project's checks.  A first ``make signoff`` had started synthesis again,
+because the checkout already carried commit f471d2a (route-05's mapping),
+and was stopped; it had deleted the synthesis results, and the
+synthesized netlist was restored from the copy that the flow keeps
+(``build/stch/synth.v``, written by route-04's synthesis).
+
+The sign-off command gave SIGNOFF FAIL.  Setup, the scan-enable slew,
+the kit's DRC and the GDS's wires fail on their own; the rtl, structure,
+crossings and clocks checks failed only because their pending rows, from
+route-02, no longer had anything to cover, and those rows were removed.
+Hold is met in both modes at every corner::
+
+   OPEN  slack        41 of 42 items passed
+         fail setup/func/SS: -0.018066 ns (at least 0), u_map_l1.u_azimuth.g_step[1].x_q[2]$_DFF_P_/QN to u_map_l1.u_azimuth.g_step[2].g_next.y_q[21]$_DFF_P_/D; 9 of 65291 endpoints miss, by 0.07718 ns in all
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 101 pins over; worst u_offset_table.g_group[22].group_data[11]$_DFF_P_/SE 0.3895 ns (at most 0.32)
+   FAIL  drc          2 of 8 items passed
+         fail rule/V1.M2.EN.2: 40548 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   FAIL  lvs          6 of 7 items passed
+         fail gds/wires: 25 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 8.757 um, ...
+
+The DRC markers lie in every one of the 125 windows that the deck drew,
+so they are systematic, not local to the texel region.  Route-02's layout
+had none.  Two differences from route-02's routing were tested on the
+flow's small gcd design: pin access in a session of its own with
+``-no_pin_access``, and the router under jemalloc.  Each gave routes
+identical (DEF nets section) to the stock flow's, so neither is shown to
+be the cause on this evidence, and the cause is open.
+
+.. table:: Sign-off of route-04 against route-02 (open: failing and listed as pending)
+
+   ===========================  ==========================  ==========================
+   Check                        route-02 (hierarchical)     route-04 (flat)
+   ===========================  ==========================  ==========================
+   size                         open (over the ceiling)     pass
+   rtl, structure, crossings    open                        pass
+   equiv, gatesim               pass                        pass
+   bench, coverage, mutants     pass                        pass
+   placement, macros, grid      pass                        pass
+   power, ir, corners           pass                        pass
+   parasitics                   pass                        pass
+   sdc, constrained, exceptions pass                        pass
+   clocks                       open (port skew 67.0 ps)    pass
+   slack                        open (hold -90.4 ps)        open (setup -18.1 ps)
+   electrical                   open (47 pins, SS)          open (101 pins, SS)
+   drc                          pass                        fail (5 rules)
+   lvs                          pass                        fail (25 shapes)
+   routing                      pass                        not finished when written
+   ===========================  ==========================  ==========================
+
 5. Not run
 ==========
 

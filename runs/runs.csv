@@ -40,3 +40,5 @@ route-05,2026-12-25,bd5ec98 rtl / f471d2a flow (azimuth CORDICs kept as modules)
 route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,detailed place (setup repaired on global placement),8.0,,,,,34103,
 route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,clock tree,-8.4,,1.8,,,,
 route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,global route (setup repair only),-31.8,-280.7,0.9,0,,,
+route-04,2026-12-25,bd5ec98 rtl / 57df70e ECO (full reroute),hold ECO and full reroute (0 router violations),-18.1,-77.2,3.7,,0,,
+route-04,2026-12-25,bd5ec98 rtl / 57df70e flow,sign-off (SIGNOFF FAIL: slack electrical drc lvs),-18.1,-77.2,,,kit deck 43432 markers in 125 windows,,

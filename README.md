@@ -10,59 +10,56 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Placement of run route-04 at global route, flat netlist](runs/route-04/layout_grt.png)
+![Final layout of run route-04, flat netlist](runs/route-04/layout_final.png)
 
-**The design is not signed off.**  The flat netlist is now the one built.  Run route-04 (RTL of commit bd5ec98, flow of commit 07dd882)
-meets setup at placement within 7.1 ps, carries the redesigned clock tree
-(register skew 74.2 ps at SS, clock-pin slew 54.5 ps, 2,034 hold buffers
-in both modes) and routes globally with no overflow, but misses setup
-there by 38.3 ps in one CORDIC adder.  Its detailed route was stopped
-twice by the machine's out-of-memory killer (39.5 GB on 10 threads,
-49.0 GB on 8), so no routed flat layout and no sign-off run on the flat
-netlist exist yet.  The last full pass to GDS and `make signoff` is run
-route-02 (hierarchical netlist, which exceeds the size ceiling): SIGNOFF
-FAIL, with its misses in `signoff/pending`.
+**The design is not signed off.**  Run route-04 (RTL of commit bd5ec98,
+flow of commit 07dd882 to global routing, routing and ECO as of commit
+57df70e) is the first routed flat layout.  It routes clean in the router,
+meets hold in both modes at all three corners, and passes the rtl,
+structure, crossings, equivalence and gate-level checks, but the
+sign-off command (`make signoff`'s `scripts/final_checks.sh`) fails: setup misses by 18.1 ps at SS in one CORDIC adder, the
+kit's DRC deck finds via-enclosure and corner-spacing faults across the
+die that the router did not see, 25 database wires are missing from the
+GDS, the scan-enable nets miss the slew limit, and the clock tree misses
+the plan's skew and insertion.  Each open item is listed in
+`signoff/pending` with its figure and cause.  The checkout's flow
+(commit f471d2a on) maps the azimuth CORDICs alone as well, which meets
+setup at placement (run route-05, +8.0 ps) but has not been routed.
 
 ## Targets and measured results
 
-Figures of run route-04 come from the flow's own reports and the
-project's scripts at the stage named.  Routed figures come from run
-route-02 (RTL of commit 15f42e5, hierarchical synthesis, flow of commit
-1a680db), from its `signoff` run unless marked, and do not describe the
-flat netlist.  Bench figures come from the `signoff` run on commit
-bd5ec98, the cycle model from commit 56b4d7f.
+Routed figures come from the sign-off run of route-04 on its final
+database (SS, TT and FF with extracted parasitics) unless marked; the
+own checks come from `scripts/final_checks.sh` on the same database.
+Bench figures come from that sign-off run, the cycle model from commit
+56b4d7f.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | signoff bench | met |
-| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | signoff bench, workload | met |
+| Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | route-04, signoff bench | met |
+| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-04, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 149,147 (filters mapped as modules of their own) | route-04, signoff size | met |
+| Synthesized logic cells | <= 150,000 | 149,147 (route-04); 149,888 with the azimuth CORDICs mapped alone (route-05) | route-04, route-05 | met |
 | Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-04 | met |
-| Setup at SS, placed, ideal clocks | >= 0 | -7.1 ps (2 endpoints, TNS -12.3 ps) | route-04, timing_report | open |
-| Setup at SS, after the tree | >= 0 | -15.4 ps | route-04, tree stage | open |
-| Setup at SS, global route | >= 0 | -38.3 ps (14 endpoints, one CORDIC step) | route-04 | open |
-| Setup at SS, routed | >= 0 | -11.1 ps (hierarchical) | route-02 | open |
-| Hold, after the tree, func and shift | >= 0 | +1.9 ps (2,003 + 31 hold buffers) | route-04 | met before routing |
-| Hold at SS / TT / FF, routed, func | >= 0 | -84.0 / -89.9 / -90.4 ps (hierarchical) | route-02 | open |
-| Hold, shift mode, routed | >= 0 | -84.0 ps chain paths (hierarchical, with the constraints of commit 656aee1; -264.6 ps before) | route-02, OpenSTA | open |
-| Clock insertion | <= 300 ps | 321.5 / 355.4 / 395.7 ps at SS, placement parasitics | route-04, tree stage | open |
-| Clock skew (registers) | <= 40 ps | 74.2 ps at SS, placement parasitics; 36 ps from the 1st to the 99th percentile at global route (tree-01) | route-04; tree-01 | open |
-| Clock-pin slew at TT | <= 60 ps | 54.5 ps registers; 81.1 ps at one seam macro (tree-01, global route) | route-04, layout_metrics; tree-01 | open |
-| Clock port skew at SS | <= 47.05 ps | 67.0 ps routed (hierarchical); 26.0 ps on tree-01 at global route (own script) | route-02; tree-01 | open |
-| Signal slew | <= 320 ps | 352 ps (47 pins, hierarchical); repair now keeps a 20 % margin | route-02 | open |
-| SLVT share | <= 35 % | 11.42 % after the tree | route-04, slvt_share | met |
-| Keep-out empty (cells, M1 to M5) | empty | empty | route-02, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 48.01 um placed (estimate); 123.92 um routed (hierarchical) | route-04; route-02 | open |
-| Scan shift, eight chains | pattern back on every chain | 8 x 3,832 flops, pass on the final netlist | route-02, scan_shift | met |
-| No unknown control output after reset | none | none on the final netlist | route-02, reset_xcheck | met |
-| Global routing | no overflow | 0 (22.35 % usage, 1,311,887 um) | route-04 | met |
-| Detailed routing, DRC | clean | not reached on the flat netlist; 0 violations (hierarchical) | route-04; route-02 | open |
-| LVS (metal traced to pins), antennas | clean | pass (hierarchical) | route-02 | open for the flat netlist |
-| Static IR drop | <= 3 % | pass (hierarchical) | route-02 | open for the flat netlist |
-| Gate-level simulation, equivalence | pass | pass (hierarchical) | route-02 | open for the flat netlist |
-| Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels, no overflow at global route | route-04 | met at global route |
-| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF, GDS checks pass | route-02, make views | met for route-02 |
+| Setup at SS, placed, ideal clocks | >= 0 | -3.2 ps (route-04); +8.0 ps (route-05) | placement stage | met on route-05 |
+| Setup at SS, global route | >= 0 | -38.3 ps (route-04); -31.8 ps (route-05) | global route stage | open |
+| Setup at SS, routed | >= 0 | -18.1 ps, 9 endpoints, TNS -77.2 ps, one azimuth CORDIC step | route-04, signoff slack | open |
+| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere (260 hold buffers in the ECO) | route-04, signoff slack | met |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | sign-off clock checks pass (clock-pin slew, port register skew); the plan's own targets of 300 ps insertion and 40 ps register skew were met by neither tree stage (route-04: 321.5 / 355.4 / 395.7 ps, 74.2 ps at SS, placement parasitics) | route-04, signoff clocks | sign-off met; plan open |
+| Signal slew | <= 320 ps | 101 / 81 / 96 pins over at SS / TT / FF, worst 389.5 ps at SS on scan-enable pins of the offset table | route-04, signoff electrical | open |
+| SLVT share | <= 35 % | 11.42 % after the tree; final layout: see own checks | route-04, slvt_share | met after the tree |
+| Keep-out empty (cells, M1 to M5) | empty | empty on route-02; final layout of route-04: see own checks | route-04, keepout_check | open for route-04 |
+| Region route, storage flop to filter | < 60 um | 48.01 um placed (estimate); routed figure of route-04: see own checks | route-04, region_report | open |
+| Scan shift, eight chains | pattern back on every chain | pass on route-02's final netlist and route-04's placement | route-04, scan_shift | open for route-04's final netlist |
+| No unknown control output after reset | none | none on route-02's final netlist | route-04, reset_xcheck | open for route-04's final netlist |
+| Global routing | no overflow | 0 (1,311,887 um) | route-04 | met |
+| Detailed routing | no violation | 0 in the router; 0 after the ECO's full reroute | route-04 | met |
+| DRC (kit deck) | clean | V1.M2.EN.2 40,548, M3.S.6 2,468, M2.S.6 395, V1.S.3 20, M2.S.2 1 markers in 125 sampled windows | route-04, signoff drc | open |
+| LVS (metal traced to pins) | clean | 25 database wires, vias or pins missing from the GDS | route-04, signoff lvs | open |
+| Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-04, signoff ir | met |
+| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass | route-04, signoff | met |
+| Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
+| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF, GDS checks pass on route-02; not yet rebuilt from route-04 | route-02, make views | open for route-04 |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -70,10 +67,16 @@ flat timing, and no separate flat timing script exists.
 **RTL freeze.**  The RTL was frozen at commit 15f42e5.  One change
 followed, at commit bd5ec98 (the seam unit's totals as one register per
 lane), because the sign-off command's rtl check of run route-02 paired
-that unpacked array's bits wrongly; runs/route-02.rst gives the report.
+that unpacked array's bits wrongly; on route-04 the rtl check passes.
 The outline joined the locked limits at RTL freeze (die area at most
 60,500 um2): the core is 265.518 x 223.56 um (828 rows, aspect 1.19) and
 the die 267.678 x 225.72 um with the 1.08 um margin.
+
+**Release.**  Release 1.0 is not made.  It needs a `make signoff` from a
+clean checkout of the release commit, which takes about six hours here
+(synthesis to GDS, two full detailed routes of 75 and 65 minutes, and a
+sign-off run of about an hour), and a design that the sign-off command
+passes.
 
 ## Closed and open
 
@@ -82,26 +85,26 @@ reference model and test cases, full RTL at W = 8, the eleven-run bench,
 mutants and coverage in `signoff`, constraints of `func` and `shift` with
 each shift-mode hold exception backed by `scripts/shift_exceptions_check.tcl`,
 floorplan, power grid, pins, keep-out, scan chains with lockup latches,
-the flat netlist under the size ceiling with setup met at placement
-within 7.1 ps, the clock tree of leaf drivers beside their registers with
-macro taps beside the pins, hold after the tree in both modes, global
-routing with no overflow, and the hand-off views with their checks
-(`make views`, run at full size on route-02's database).  Three of the
-four mutants that survive `signoff` are proved equivalent by
+the flat netlist under the size ceiling, the clock tree of leaf drivers
+beside their registers with macro taps beside the pins, a detailed route
+of the flat block that fits the machine (pin access in its own session,
+the router under jemalloc), the hold ECO in both modes (full reroute),
+hold at every corner in both modes, and the rtl, structure, crossings,
+equivalence and gate-level checks on the routed flat netlist.  Three of
+the four mutants that survive `signoff` are proved equivalent by
 `tb/formal/prove.sh` under stated conditions (`tb/README.rst`).
 
-Open, each listed in `signoff/pending` with its figure and cause: the
-detailed route of the flat netlist (out of memory at 8 and 10 threads; a
-4-thread try held 33 GB at 10 % of its first pass and was stopped), and so every routed
-check on it: setup (-38.3 ps at global route in one CORDIC step, whose
-adder flat mapping relaxes), hold after routing, DRC, LVS, IR, slew, port
-skew, the region route, the rtl, structure and crossings entries and the
-sign-off record.  Register skew (74.2 ps) and maximum insertion
-(395.7 ps) miss the plan's 40 ps and 300 ps, and one seam macro's clock
-pin slew misses 60 ps because its tap buffer could not stand at the pin.
-The incremental hold ECO (`flow/eco.tcl`) repaired route-02's database
-but its detailed route stopped on DRT-1231, so it has not yet routed
-clean at size.  The reset synchronizer mutant stays a survivor.
+Open, each listed in `signoff/pending` with its figure and cause: setup
+at SS (-18.1 ps routed in one azimuth CORDIC step; route-05's mapping
+moves the limit to the axis and rotation CORDICs, not yet routed), the
+kit DRC faults and the wires missing from the GDS (cause not found; pin
+access in its own session and jemalloc give the stock flow's routes on
+a small design, so neither is established), the scan-enable slew, the
+clock tree's skew and insertion, and the sign-off record.  The
+incremental ECO route stops on DRT-1231, because pin access on the
+routed database finds no access point where the wires block it, so the
+ECO routes the whole block again (65 minutes).  The reset synchronizer
+mutant stays a survivor.
 
 CI aims at 20 minutes.  A fresh clone with an empty home folder passed
 `.ci/run` in 28 minutes on 4 threads (commit db31d97), the checks that
