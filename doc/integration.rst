@@ -15,13 +15,15 @@ read master on the west edge, writes finished texels through an AXI4 write
 master on the east edge, and is set up through a register port on the south
 edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
-The design is not signed off.  Every layout figure in these notes comes
-from run route-02, the best full-size final database so far (hierarchical
-netlist, RTL of commit 15f42e5, flow of commit 1a680db, before the hold
-ECO).  Its sign-off run ended SIGNOFF FAIL.  The final layout will differ in
-outline, pins and timing, so each table names the run and the tool that
-gave its figures, and ``make views`` writes them again from the closed
-database.
+The design is not signed off.  The layout figures in these notes come from
+run route-04, the final database of the flat netlist (RTL of commit
+bd5ec98, routed and repaired for hold by the flow of commit 57df70e),
+except where a table names run route-02 and the text gives the reason.  The
+sign-off run of route-04 had not finished when these notes were written.
+Among the checks that had reported, DRC and LVS failed and setup at SS
+missed by 18.1 ps, so it cannot end in a pass.  Later layouts can differ in
+pins and timing, so each table names the run and the tool that gave its
+figures, and ``make views`` writes them again from the closed database.
 
 2. Hand-off views
 =================
@@ -54,45 +56,48 @@ not include.
 3. Outline and signal pins
 ==========================
 
-The outline of run route-02 is 279.612 x 236.52 um, with the origin at the
-south-west corner.  The flow now builds a flat netlist on a smaller
-outline, so these figures will change.  Signal pins are rectangles 0.5 um
-deep from the die edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.
-Within each interface the pins alternate between the two layers of their
-edge in bus order.  The table below gives the pins of run route-02, read
-from its database and its abstract.
+The outline of run route-04 is 267.678 x 225.72 um, with the origin at the
+south-west corner.  Signal pins are rectangles 0.5 um deep from the die
+edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.  Within each
+interface the pins alternate between the two layers of their edge in bus
+order.  The table below gives the pins of run route-04, read from its final
+database.  An abstract written from that database by the first step of
+``make views`` held the same 478 pins, and its check against the database
+passed (section 10).
 
-.. table:: Signal pins by interface and edge (run route-02)
+.. table:: Signal pins by interface and edge (run route-04)
 
    ==========================  =====  =====  ====  =========================  ======================
    Interface                   Edge   Layer  Pins  Range along the edge (um)  Note
    ==========================  =====  =====  ====  =========================  ======================
-   AXI4 read master            west   M4     90    y 4.608 to 230.616
-   AXI4 read master            west   M6     90    y 5.888 to 231.904
-   AXI4 write master           east   M4     99    y 89.376 to 209.592        below the keep-out
-   AXI4 write master           east   M6     99    y 89.984 to 210.208        below the keep-out
-   register port, interrupt    south  M5     38    x 3.888 to 126.600
-   register port, interrupt    south  M7     38    x 5.568 to 128.288
-   clocks, resets, test, scan  south  M5     11    x 152.976 to 200.280       ``cfg_clk`` at x 171.888
-   clocks, resets, test, scan  south  M7     11    x 155.328 to 202.656       ``core_clk`` at x 178.944
+   AXI4 read master            west   M4     90    y 4.608 to 219.912
+   AXI4 read master            west   M6     90    y 5.824 to 221.152
+   AXI4 write master           east   M4     99    y 89.328 to 198.888        below the keep-out
+   AXI4 write master           east   M6     99    y 89.920 to 199.456        below the keep-out
+   register port, interrupt    south  M5     38    x 3.840 to 120.744
+   register port, interrupt    south  M7     38    x 5.440 to 122.336
+   clocks, resets, test, scan  south  M5     11    x 146.976 to 194.280       ``cfg_clk`` at x 165.888
+   clocks, resets, test, scan  south  M7     11    x 149.312 to 196.640       ``core_clk`` at x 172.992
    ==========================  =====  =====  ====  =========================  ======================
 
 4. Supply pins
 ==============
 
 The plan names the M8 and M9 straps of the mesh as the block's supply pins.
-The flow makes only the M9 straps pins, and the database of run route-02
+The flow makes only the M9 straps pins, and the database of run route-04
 shows supply pins on M9 alone.  The M8 straps lie under an obstruction in
-the abstract.  Each rail has 13 straps, 1.6 um wide, running north to south
-from y 1.071 to 235.449 um, as listed below.
+the abstract.  VSS has 13 straps and VDD 12, each 1.6 um wide and running
+north to south from y 1.071 to 224.649 um, as listed below.  A thirteenth
+VDD strap at x 266.08 um would reach past the east edge of the die
+(267.678 um), and the grid has none there.
 
-.. table:: Supply pins on M9 (run route-02)
+.. table:: Supply pins on M9 (run route-04)
 
    =====  ======  ======================================  =========
    Net    Straps  West edge of strap k (um)               Width
    =====  ======  ======================================  =========
    VSS    13      4.28 + 21.6 k, k = 0 to 12              1.6 um
-   VDD    13      6.88 + 21.6 k, k = 0 to 12              1.6 um
+   VDD    12      6.88 + 21.6 k, k = 0 to 11              1.6 um
    =====  ======  ======================================  =========
 
 The chip's grid must join every strap along its length, because the block's
@@ -102,14 +107,16 @@ its whole length.
 5. Keep-out
 ===========
 
-The 22 x 22 um area at the north-east corner of the die (x 257.612 to
-279.612, y 214.52 to 236.52 um in run route-02) is reserved for the SoC's
+The 22 x 22 um area at the north-east corner of the die (x 245.678 to
+267.678, y 203.72 to 225.72 um in run route-04) is reserved for the SoC's
 process monitor and thermal sensor.  The block places no cell and no M1 to
 M5 shape there, which the project's keep-out check found on the final
-layout of run route-02.  The abstract leaves M1 to M5 open over the area, so
+layout of run route-04.  The abstract leaves M1 to M5 open over the area, so
 the SoC may place cells there and route to them on M1 to M5 from the north
-and east edges of the die.  M6 to M8 are obstructed over it, and two supply
-straps (VSS at x 263.48 and VDD at x 266.08) cross it on M9.
+and east edges of the die.  M6 to M8 are obstructed over it, and the grid's
+M6, M7 and M8 straps pass over it.  On M9 the VSS strap at x 263.48 um
+crosses it, and the VDD strap at x 244.48 to 246.08 um overlaps its west
+edge by 0.402 um.
 
 6. Clocks
 =========
@@ -118,9 +125,12 @@ straps (VSS at x 263.48 and VDD at x 266.08) cross it on M9.
 asynchronous to each other, and every crossing between them is
 synchronized inside the block.  The insertion delays below run from each
 clock port to the clock pins of the block's registers.  The minimum and
-maximum come from the models of run route-02 (without derates), and the
-mean from its sign-off run (midway between early and late arrival, with
-the 5 % derates).
+maximum come from the timing models of the hand-off views (without
+derates), and the mean from the sign-off run (midway between early and late
+arrival, with the 5 % derates).  Neither the views of route-04 nor the
+report of its sign-off run existed when these notes were written, so every
+figure of this table is still from run route-02, whose hierarchical
+netlist, tree and outline differ from route-04.
 
 .. table:: Clock insertion at the rising edge (run route-02)
 
@@ -134,54 +144,64 @@ the 5 % derates).
    ==========  ======  ==========  ==========  ==========
 
 The sign-off mean includes the BUFx4 driver that the constraints put on
-each clock port, and the models leave it out (it added 31 ps on average to
-the insertion arcs of a model written with it at SS), so the mean of
-``cfg_clk`` lies above the models' maximum.  The chip adds the delay of its
-own clock driver to the models' figures.  The minimum and maximum span every
-register of the clock, gated branches included, so the spread of
-``core_clk`` (174 ps at SS) is the tree's skew across the block and not the
-skew at the ports.
+each clock port, and the models leave it out.  In a trial model of route-04
+written with the driver at SS, it added 15.0 ps on average to the insertion
+arcs (7.7 to 9.4 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
+chip adds the delay of its own clock driver to the models' figures.  The
+minimum and maximum span every register of the clock, gated branches
+included, so their spread (174 ps on ``core_clk`` at SS in run route-02) is
+the tree's skew across the block and not the skew at the ports.
 
 The port budgets count from the mean arrival at the block's registers.  The
 chip must therefore clock the flops that face the block at that mean, for
 example by balancing its tree to the block's clock port with the mean
-insertion as the block's latency.  The port registers of ``core_clk`` spread
-67.0 ps around the mean at SS in run route-02, against the specification's
-limit of 47.05 ps, and this miss is open.
+insertion as the block's latency.  In the sign-off run of route-04 every
+port skew item of the clock check passed at SS, TT and FF in both modes,
+among them the specification's limit of 47.05 ps around the mean on
+``core_clk`` in the functional mode, and the clock-pin slew item passed
+too.  The skew figures themselves were not in hand when these notes were
+written.
 
 7. Port timing
 ==============
 
 Every AXI input is captured in a flop and every AXI output comes from a
 flop.  The budgets are the external delays of the specification, counted
-from the mean clock arrival.  The sign-off run of route-02 found the worst
+from the mean clock arrival.  The sign-off run of route-04 found the worst
 slack at the ports given below, in the functional mode with the 5 %
 derates and the clock uncertainty.
 
-.. table:: Worst port slack in the functional mode (run route-02, sign-off)
+.. table:: Worst port slack in the functional mode (run route-04, sign-off)
 
    ====================  =======  ==========  ==========  ==========  ==========  ==========
    Interface             Budget   Corner      In setup    In hold     Out setup   Out hold
    ====================  =======  ==========  ==========  ==========  ==========  ==========
-   AXI4 read master      420 ps   SS          224.8 ps    27.0 ps     174.9 ps    123.2 ps
-   AXI4 read master      420 ps   FF          340.5 ps    8.5 ps      295.3 ps    55.1 ps
-   AXI4 write master     380 ps   SS          71.1 ps     16.1 ps     164.2 ps    52.6 ps
-   AXI4 write master     380 ps   FF          288.1 ps    -19.5 ps    321.6 ps    24.4 ps
-   register port         2.5 ns   SS          2068.7 ps   17.8 ps     2162.3 ps   91.2 ps
-   register port         2.5 ns   FF          2201.7 ps   1.3 ps      2245.8 ps   42.2 ps
+   AXI4 read master      420 ps   SS          168.6 ps    30.7 ps     92.4 ps     114.2 ps
+   AXI4 read master      420 ps   FF          320.9 ps    4.0 ps      247.9 ps    50.2 ps
+   AXI4 write master     380 ps   SS          51.6 ps     79.2 ps     122.0 ps    95.1 ps
+   AXI4 write master     380 ps   FF          276.0 ps    17.4 ps     308.2 ps    45.6 ps
+   register port         2.5 ns   SS          2137.6 ps   31.5 ps     2095.3 ps   85.9 ps
+   register port         2.5 ns   FF          2248.1 ps   6.0 ps      2213.1 ps   38.1 ps
    ====================  =======  ==========  ==========  ==========  ==========  ==========
 
-The hold check of ``axi_wr_bresp[1]`` fails by 19.5 ps at FF and 5.5 ps at
-TT, which is open with the block's other hold misses.  The worst output
-setup paths of both AXI masters start at the core reset synchronizer, whose
-output gates the handshake outputs (``axi_rd_rready``, ``axi_wr_wvalid``).
+Every port meets setup and hold in the functional mode at SS, TT and FF.
+The smallest hold slack is 4.0 ps at FF, on ``axi_rd_rdata[33]``.  The write
+response inputs hold by 53.5 ps at FF (``axi_wr_bresp[1]``).  The worst
+output setup paths of both AXI masters start at the core reset
+synchronizer, whose output gates the handshake outputs (``axi_rd_rready``,
+``axi_wr_awvalid``).  The paths from the reset ports straight to the
+handshake outputs are left out of the table, and their smallest slack is
+102.8 ps at SS (``core_rst_n`` to ``axi_rd_rready``).
 
 The models give each port's own figures.  The ranges below come from the
 flat timing of the hand-off netlist in the views check, without derates and
 clock uncertainty, at 5 fF of output load.  A Liberty arc carries one delay
 for setup and hold, so the SS model holds the latest clock-to-output and the
 FF model the earliest.  A chip that checks setup at FF or hold at SS must
-take the clock-to-output of the other column from this table.
+take the clock-to-output of the other column from this table.  The views of
+route-04 had not been built when these notes were written, so the figures
+below are still those of run route-02 and do not describe the route-04
+layout.
 
 .. table:: Port figures of the models (run route-02, views check)
 
@@ -250,32 +270,40 @@ each sample at the centre of its ring cell.
 9. Power and IR drop
 ====================
 
-The sign-off run of route-02 found the static drop below, at SS with the
-activity of the bench's workload run (75.5 mW in all, of which the SRAMs
-take 40.8 mW), with each M9 strap held at the supply over its whole length.
+The sign-off run of route-04 found the static drop below, at SS with the
+activity of the bench's workload run (75.8 mW in all), with each M9 strap
+held at the supply over its whole length.  The figures come from the
+logs of its IR check, which passed, because its report had not been
+written when these notes were.
 
-.. table:: Static IR drop of the block alone (run route-02, sign-off)
+.. table:: Static IR drop of the block alone (run route-04, sign-off)
 
-   =====  =========  ================  ====================================
+   =====  =========  ================  ========================================
    Rail   Drop       Share of 0.63 V   Worst point
-   =====  =========  ================  ====================================
-   VDD    7.24 mV    1.15 %            seam_bp macro (236.9, 109.9 um)
-   VSS    7.26 mV    1.15 %            a core_clk buffer (205.3, 149.6 um)
-   =====  =========  ================  ====================================
+   =====  =========  ================  ========================================
+   VDD    10.03 mV   1.59 %            cost_1 macro (258.2, 43.2 um)
+   VSS    7.59 mV    1.20 %            seam_bp macro (230.9, 110.3 um)
+   =====  =========  ================  ========================================
 
 The specification's limit of 3 % (18.9 mV) covers the whole path from the
 chip's supply to the block's cells, and the drops of the levels add.  The
-chip's grid up to the block's M9 straps may therefore drop at most 1.85 %
-(11.6 mV) on each rail, as long as it meets the feed assumption above.  A
-grid that feeds the straps only at some points raises the block's own
-share, which must then be computed again with those points as sources.
+chip's grid up to the block's M9 straps may therefore drop at most 1.41 %
+(8.87 mV) on VDD and 1.80 % (11.31 mV) on VSS, as long as it meets the feed
+assumption above.  A grid that feeds the straps only at some points raises
+the block's own share, which must then be computed again with those points
+as sources.
 
 10. Checks of the views
 =======================
 
 ``make views`` checks every view against the layout or the timing it came
-from, and fails on a difference.  The run on the final database of route-02
-gave the results below.
+from, and fails on a difference.  It had not been run on the final database
+of route-04 when these notes were written, so the results below are those
+of run route-02, and the check must pass on route-04 before its views are
+handed over.  Only its first step was run on route-04: the abstract held
+478 pins against 478 ports, with M1 to M5 open over the keep-out from
+(245.678, 203.72) to (267.678, 225.72) um and M6 to M8 obstructed over the
+die, and its check passed.
 
 .. table:: View checks (run route-02, make views)
 
@@ -300,10 +328,10 @@ The tolerance of the model check is 2 ps.  The models and the flat timing
 come from the same delay calculator and parasitics, and the models' output
 tables are read at the constraints' own load, so the two should agree to
 rounding.  2 ps is a quarter of the 8 ps hold uncertainty, which is the
-smallest margin at the ports.  The SS model written with the driving cells
-of the constraints differed from the flat timing by more than 2 ps on
-1,022 arcs (up to 43 ps), and OpenSTA's own output tables on 449 arcs (up
-to 91.8 ps), so the tolerance separates a sound model from these.
+smallest margin at the ports.  In run route-02 the SS model written with the
+driving cells of the constraints differed from the flat timing by more than
+2 ps on 1,022 arcs (up to 43 ps), and OpenSTA's own output tables on 449
+arcs (up to 91.8 ps), so the tolerance separates a sound model from these.
 
 The models carry no derate and no clock uncertainty, and take the port
 delays as their own variables, so the chip applies its own OCV derate and
@@ -312,12 +340,12 @@ without ``set_driving_cell``, because the timer would otherwise count the
 port driver into every arc (about 25 ps) while the chip adds its own driver
 in front of the model.  Each corner is written in a session of its own,
 because with both corners loaded the fast model takes the slow
-clock-to-output.  OpenSTA writes an output table from the port's driver
-cell alone and leaves out the wire to the port, which moved clock-to-output
-by up to 91.8 ps at SS on the scan outputs, so each output table is shifted
-to pass through the flat arrival at 5 fF.  The output transition tables and
-the input capacitances are left as OpenSTA writes them and are not checked.
-The models cover the functional mode only.
+clock-to-output.  OpenSTA writes an output table from the port's driver cell
+alone and leaves out the wire to the port, which moved clock-to-output by
+up to 91.8 ps at SS on the scan outputs of route-02, so each output table
+is shifted to pass through the flat arrival at 5 fF.  The output transition
+tables and the input capacitances are left as OpenSTA writes them and are
+not checked.  The models cover the functional mode only.
 
 11. Estimates
 =============
