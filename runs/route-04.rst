@@ -295,6 +295,16 @@ Hold is met in both modes at every corner::
    FAIL  lvs          6 of 7 items passed
          fail gds/wires: 25 wires, vias or pins of the database are missing from the GDS: on M2 at 60.996 8.757 um, ...
 
+The sign-off routing check, which reads the final database's wires back
+and runs the router's own rules, finds Min_Area on M2 (28,709) and corner
+spacing on M2 to M6 (1,392 / 9,795 / 2,508 / 81 / 10), where the router's
+last pass reported none.  Min-area faults of that count would follow from
+losing the router's patch shapes on the way to the database, which was
+not checked.  The project's own checks gave: keep-out empty (pass), SLVT
+12.12 % (pass), and the texel read route 108.11 um against 60 um (fail,
+register file bank to the lens-0 filter over 5 nets; 48.01 um was the
+placement estimate).
+
 The DRC markers lie in every one of the 125 windows that the deck drew,
 so they are systematic, not local to the texel region.  Route-02's layout
 had none.  Two differences from route-02's routing were tested on the
@@ -321,7 +331,7 @@ be the cause on this evidence, and the cause is open.
    electrical                   open (47 pins, SS)          open (101 pins, SS)
    drc                          pass                        fail (5 rules)
    lvs                          pass                        fail (25 shapes)
-   routing                      pass                        not finished when written
+   routing                      pass                        fail (min area, corners)
    ===========================  ==========================  ==========================
 
 5. Not run

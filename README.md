@@ -20,8 +20,10 @@ structure, crossings, equivalence and gate-level checks, but the
 sign-off command (`make signoff`'s `scripts/final_checks.sh`) fails: setup misses by 18.1 ps at SS in one CORDIC adder, the
 kit's DRC deck finds via-enclosure and corner-spacing faults across the
 die that the router did not see, 25 database wires are missing from the
-GDS, the scan-enable nets miss the slew limit, and the clock tree misses
-the plan's skew and insertion.  Each open item is listed in
+GDS, the sign-off routing check finds min-area and corner-spacing faults
+that the router's last pass did not report, the scan-enable nets miss the
+slew limit, the texel read route is 108 um against 60 um, and the clock
+tree misses the plan's own skew and insertion targets.  Each open item is listed in
 `signoff/pending` with its figure and cause.  The checkout's flow
 (commit f471d2a on) maps the azimuth CORDICs alone as well, which meets
 setup at placement (run route-05, +8.0 ps) but has not been routed.
@@ -47,13 +49,13 @@ Bench figures come from that sign-off run, the cycle model from commit
 | Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere (260 hold buffers in the ECO) | route-04, signoff slack | met |
 | Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | sign-off clock checks pass (clock-pin slew, port register skew); the plan's own targets of 300 ps insertion and 40 ps register skew were met by neither tree stage (route-04: 321.5 / 355.4 / 395.7 ps, 74.2 ps at SS, placement parasitics) | route-04, signoff clocks | sign-off met; plan open |
 | Signal slew | <= 320 ps | 101 / 81 / 96 pins over at SS / TT / FF, worst 389.5 ps at SS on scan-enable pins of the offset table | route-04, signoff electrical | open |
-| SLVT share | <= 35 % | 11.42 % after the tree; final layout: see own checks | route-04, slvt_share | met after the tree |
-| Keep-out empty (cells, M1 to M5) | empty | empty on route-02; final layout of route-04: see own checks | route-04, keepout_check | open for route-04 |
-| Region route, storage flop to filter | < 60 um | 48.01 um placed (estimate); routed figure of route-04: see own checks | route-04, region_report | open |
+| SLVT share | <= 35 % | 12.12 % on the final layout | route-04, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | route-04, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 108.11 um routed (register file bank to bilinear filter of lens 0, 5 nets); 48.01 um was the placement estimate | route-04, region_report | open |
 | Scan shift, eight chains | pattern back on every chain | pass on route-02's final netlist and route-04's placement | route-04, scan_shift | open for route-04's final netlist |
 | No unknown control output after reset | none | none on route-02's final netlist | route-04, reset_xcheck | open for route-04's final netlist |
 | Global routing | no overflow | 0 (1,311,887 um) | route-04 | met |
-| Detailed routing | no violation | 0 in the router; 0 after the ECO's full reroute | route-04 | met |
+| Detailed routing | no violation | 0 in the router's last pass; the sign-off routing check finds Min_Area on M2 (28,709) and corner spacing on M2 to M6 (13,786) on the final layout | route-04, signoff routing | open |
 | DRC (kit deck) | clean | V1.M2.EN.2 40,548, M3.S.6 2,468, M2.S.6 395, V1.S.3 20, M2.S.2 1 markers in 125 sampled windows | route-04, signoff drc | open |
 | LVS (metal traced to pins) | clean | 25 database wires, vias or pins missing from the GDS | route-04, signoff lvs | open |
 | Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-04, signoff ir | met |
@@ -97,10 +99,14 @@ the four mutants that survive `signoff` are proved equivalent by
 Open, each listed in `signoff/pending` with its figure and cause: setup
 at SS (-18.1 ps routed in one azimuth CORDIC step; route-05's mapping
 moves the limit to the axis and rotation CORDICs, not yet routed), the
-kit DRC faults and the wires missing from the GDS (cause not found; pin
+kit DRC and sign-off routing faults and the wires missing from the GDS
+(cause not found; pin
 access in its own session and jemalloc give the stock flow's routes on
 a small design, so neither is established), the scan-enable slew, the
-clock tree's skew and insertion, and the sign-off record.  The
+texel read route (108.11 um routed), and the clock tree's skew and
+insertion against the plan.  The own checks on the final layout after
+the region report (shift exceptions, layout metrics, floorplan, scan
+shift, reset X-check) had not finished at this commit.  The
 incremental ECO route stops on DRT-1231, because pin access on the
 routed database finds no access point where the wires block it, so the
 ECO routes the whole block again (65 minutes).  The reset synchronizer
