@@ -311,7 +311,24 @@ had none.  Two differences from route-02's routing were tested on the
 flow's small gcd design: pin access in a session of its own with
 ``-no_pin_access``, and the router under jemalloc.  Each gave routes
 identical (DEF nets section) to the stock flow's, so neither is shown to
-be the cause on this evidence, and the cause is open.
+be the cause on this evidence.
+
+The router's own ``check_drc`` over one box of 15 x 10 um (x 0 to 15, y
+15 to 25 um) then located the step that brings the faults in::
+
+   database                      markers in the box
+   5_2_route (main route)        0
+   6_final (after the ECO)       10,168  (2,153 Min Area, 519 Metal Spacing,
+                                          443 EOL keep-out, 208 EOL spacing,
+                                          126 corner spacing, 2 enclosure)
+
+The main detailed route is clean there, and the faults come in with the
+ECO's route step, whose router reported 0 violations at its end.  That
+step differs from the main route in running ``pin_access`` in the same
+session before ``detailed_route -no_pin_access`` (the main route ran pin
+access in a process of its own, and route-02's ECO let the router find
+its own access), and in placing fill after the route.  Which of the two
+does it was not tested in the session.
 
 .. table:: Sign-off of route-04 against route-02 (open: failing and listed as pending)
 

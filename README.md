@@ -100,9 +100,9 @@ Open, each listed in `signoff/pending` with its figure and cause: setup
 at SS (-18.1 ps routed in one azimuth CORDIC step; route-05's mapping
 moves the limit to the axis and rotation CORDICs, not yet routed), the
 kit DRC and sign-off routing faults and the wires missing from the GDS
-(cause not found; pin
-access in its own session and jemalloc give the stock flow's routes on
-a small design, so neither is established), the scan-enable slew, the
+(the router's own check finds none on the main detailed route and
+10,168 in one 150 um2 box of the final layout, so they come in with the
+ECO's route step, whose cause is not yet isolated), the scan-enable slew, the
 texel read route (108.11 um routed), and the clock tree's skew and
 insertion against the plan.  The own checks on the final layout after
 the region report (shift exceptions, layout metrics, floorplan, scan
