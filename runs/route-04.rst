@@ -303,7 +303,11 @@ losing the router's patch shapes on the way to the database, which was
 not checked.  The project's own checks gave: keep-out empty (pass), SLVT
 12.12 % (pass), and the texel read route 108.11 um against 60 um (fail,
 register file bank to the lens-0 filter over 5 nets; 48.01 um was the
-placement estimate).
+placement estimate), the shift exceptions check (pass), and the layout
+metrics at TT on the extracted layout (insertion 235.2 / 259.8 / 298.3 ps,
+register skew 63.1 ps against 40 ps, clock-pin slew 54.8 ps, fail on skew
+alone).  The floorplan check stopped with an iostream error, because the
+stopped ``make signoff`` had deleted ``1_synth.odb``, which it reads.
 
 The DRC markers lie in every one of the 125 windows that the deck drew,
 so they are systematic, not local to the texel region.  Route-02's layout

@@ -47,7 +47,7 @@ Bench figures come from that sign-off run, the cycle model from commit
 | Setup at SS, global route | >= 0 | -38.3 ps (route-04); -31.8 ps (route-05) | global route stage | open |
 | Setup at SS, routed | >= 0 | -18.1 ps, 9 endpoints, TNS -77.2 ps, one azimuth CORDIC step | route-04, signoff slack | open |
 | Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere (260 hold buffers in the ECO) | route-04, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | sign-off clock checks pass (clock-pin slew, port register skew); the plan's own targets of 300 ps insertion and 40 ps register skew were met by neither tree stage (route-04: 321.5 / 355.4 / 395.7 ps, 74.2 ps at SS, placement parasitics) | route-04, signoff clocks | sign-off met; plan open |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 235.2 / 259.8 / 298.3 ps, register skew 63.1 ps, clock-pin slew 54.8 ps; the sign-off clock checks (clock-pin slew, port register skew) pass | route-04, layout_metrics and signoff clocks | skew open |
 | Signal slew | <= 320 ps | 101 / 81 / 96 pins over at SS / TT / FF, worst 389.5 ps at SS on scan-enable pins of the offset table | route-04, signoff electrical | open |
 | SLVT share | <= 35 % | 12.12 % on the final layout | route-04, slvt_share | met |
 | Keep-out empty (cells, M1 to M5) | empty | empty | route-04, keepout_check | met |
@@ -104,9 +104,10 @@ kit DRC and sign-off routing faults and the wires missing from the GDS
 10,168 in one 150 um2 box of the final layout, so they come in with the
 ECO's route step, whose cause is not yet isolated), the scan-enable slew, the
 texel read route (108.11 um routed), and the clock tree's skew and
-insertion against the plan.  The own checks on the final layout after
-the region report (shift exceptions, layout metrics, floorplan, scan
-shift, reset X-check) had not finished at this commit.  The
+insertion against the plan.  On the final layout the shift exceptions check passed, layout_metrics
+failed on skew alone, the floorplan check did not run (its synthesized
+database had been deleted, see runs/route-04.rst), and the scan shift and
+reset X-check had not finished at this commit.  The
 incremental ECO route stops on DRT-1231, because pin access on the
 routed database finds no access point where the wires block it, so the
 ECO routes the whole block again (65 minutes).  The reset synchronizer
