@@ -14,19 +14,20 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 
 **The design is not signed off.**  Run route-04 (RTL of commit bd5ec98,
 flow of commit 07dd882 to global routing, routing and ECO as of commit
-57df70e) is the first routed flat layout.  It routes clean in the router,
-meets hold in both modes at all three corners, and passes the rtl,
-structure, crossings, equivalence and gate-level checks, but the
-sign-off command (`make signoff`'s `scripts/final_checks.sh`) fails: setup misses by 18.1 ps at SS in one CORDIC adder, the
-kit's DRC deck finds via-enclosure and corner-spacing faults across the
-die that the router did not see, 25 database wires are missing from the
-GDS, the sign-off routing check finds min-area and corner-spacing faults
-that the router's last pass did not report, the scan-enable nets miss the
-slew limit, the texel read route is 108 um against 60 um, and the clock
-tree misses the plan's own skew and insertion targets.  Each open item is listed in
-`signoff/pending` with its figure and cause.  The checkout's flow
-(commit f471d2a on) maps the azimuth CORDICs alone as well, which meets
-setup at placement (run route-05, +8.0 ps) but has not been routed.
+57df70e) is the first routed flat layout.  It meets hold in both modes
+at all three corners, and passes the rtl, structure, crossings,
+equivalence, gate-level, IR and clock checks of the sign-off command, but
+`make signoff` (`scripts/final_checks.sh`) gives SIGNOFF FAIL.  Setup
+misses by 18.1 ps at SS in one CORDIC adder.  The ECO's route step left
+faults that its router did not report: the kit's DRC deck finds
+via-enclosure and corner-spacing faults across the die, the routing check
+finds min-area and spacing faults, and 25 wires are missing from the
+GDS.  The scan-enable nets miss the slew limit, the texel read route is
+108 um against 60 um, and the register skew is 63.1 ps against the plan's
+40 ps.  Each open item is listed in `signoff/pending` with its figure
+and cause.  The checkout's flow (commit f471d2a on) maps the azimuth
+CORDICs alone as well, which meets setup at placement (run route-05,
++8.0 ps) but has not been routed.
 
 ## Targets and measured results
 
