@@ -112,7 +112,10 @@ reset X-check had not finished at this commit.  The
 incremental ECO route stops on DRT-1231, because pin access on the
 routed database finds no access point where the wires block it, so the
 ECO routes the whole block again (65 minutes).  The reset synchronizer
-mutant stays a survivor.
+mutant stays a survivor.  The VDD mesh has 12 M9 straps against 13 for
+VSS, none east of x 246 um, where the worst VDD drop lies (1.59 %, under
+the 3 % limit), and one M9 VDD strap overlaps the keep-out's west edge by
+0.4 um (`doc/integration.rst`).
 
 CI aims at 20 minutes.  A fresh clone with an empty home folder passed
 `.ci/run` in 28 minutes on 4 threads (commit db31d97), the checks that
