@@ -307,7 +307,9 @@ placement estimate), the shift exceptions check (pass), and the layout
 metrics at TT on the extracted layout (insertion 235.2 / 259.8 / 298.3 ps,
 register skew 63.1 ps against 40 ps, clock-pin slew 54.8 ps, fail on skew
 alone).  The floorplan check stopped with an iostream error, because the
-stopped ``make signoff`` had deleted ``1_synth.odb``, which it reads.
+stopped ``make signoff`` had deleted ``1_synth.odb``, which it reads.  The scan shift
+(8 chains of 3,822 and 3,823 flops) and the reset X-check passed on the
+final netlist; the own checks ended 5 passed, 4 failed.
 
 The DRC markers lie in every one of the 125 windows that the deck drew,
 so they are systematic, not local to the texel region.  Route-02's layout

@@ -53,8 +53,8 @@ Bench figures come from that sign-off run, the cycle model from commit
 | SLVT share | <= 35 % | 12.12 % on the final layout | route-04, slvt_share | met |
 | Keep-out empty (cells, M1 to M5) | empty | empty | route-04, keepout_check | met |
 | Region route, storage flop to filter | < 60 um | 108.11 um routed (register file bank to bilinear filter of lens 0, 5 nets); 48.01 um was the placement estimate | route-04, region_report | open |
-| Scan shift, eight chains | pattern back on every chain | pass on route-02's final netlist and route-04's placement | route-04, scan_shift | open for route-04's final netlist |
-| No unknown control output after reset | none | none on route-02's final netlist | route-04, reset_xcheck | open for route-04's final netlist |
+| Scan shift, eight chains | pattern back on every chain | pass on the final netlist, 8 chains of 3,822 and 3,823 flops (30,581 scan flops) | route-04, scan_shift | met |
+| No unknown control output after reset | none | none on the final netlist | route-04, reset_xcheck | met |
 | Global routing | no overflow | 0 (1,311,887 um) | route-04 | met |
 | Detailed routing | no violation | 0 in the router's last pass; the sign-off routing check finds Min_Area on M2 (28,709) and corner spacing on M2 to M6 (13,786) on the final layout | route-04, signoff routing | open |
 | DRC (kit deck) | clean | V1.M2.EN.2 40,548, M3.S.6 2,468, M2.S.6 395, V1.S.3 20, M2.S.2 1 markers in 125 sampled windows | route-04, signoff drc | open |
@@ -108,7 +108,7 @@ texel read route (108.11 um routed), and the clock tree's skew and
 insertion against the plan.  On the final layout the shift exceptions check passed, layout_metrics
 failed on skew alone, the floorplan check did not run (its synthesized
 database had been deleted, see runs/route-04.rst), and the scan shift and
-reset X-check had not finished at this commit.  The
+reset X-check passed.  The
 incremental ECO route stops on DRT-1231, because pin access on the
 routed database finds no access point where the wires block it, so the
 ECO routes the whole block again (65 minutes).  The reset synchronizer
