@@ -62,7 +62,7 @@ Bench figures come from that sign-off run, the cycle model from commit
 | Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-04, signoff ir | met |
 | rtl, structure, crossings, equivalence, gate-level simulation | pass | pass | route-04, signoff | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF, GDS checks pass on route-02; not yet rebuilt from route-04 | route-02, make views | open for route-04 |
+| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-04's final database (make views, 18 minutes) | route-04, make views | met |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
