@@ -17,13 +17,15 @@ edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
 The design is not signed off.  The layout figures in these notes come from
 run route-04, the final database of the flat netlist (RTL of commit
-bd5ec98, routed and repaired for hold by the flow of commit 57df70e),
-except where a table names run route-02 and the text gives the reason.  The
-sign-off run of route-04 had not finished when these notes were written.
-Among the checks that had reported, DRC and LVS failed and setup at SS
-missed by 18.1 ps, so it cannot end in a pass.  Later layouts can differ in
-pins and timing, so each table names the run and the tool that gave its
-figures, and ``make views`` writes them again from the closed database.
+bd5ec98, routed and repaired for hold by the flow of commit 57df70e).  The
+sign-off run of route-04 ended in SIGNOFF FAIL, and its report is
+build/signoff/stch/report.json.  Its routing, DRC and LVS checks failed,
+and the rtl, structure, crossings, clocks and record checks failed only on
+pending rows that no longer had anything to cover.  Setup at SS, with a
+slack of -18.1 ps, and the signal slew of the electrical check remain open.
+Later layouts can differ in pins and timing, so each table names the run and
+the tool that gave its figures, and ``make views`` writes them again from
+the closed database.
 
 2. Hand-off views
 =================
@@ -61,9 +63,9 @@ south-west corner.  Signal pins are rectangles 0.5 um deep from the die
 edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.  Within each
 interface the pins alternate between the two layers of their edge in bus
 order.  The table below gives the pins of run route-04, read from its final
-database.  An abstract written from that database by the first step of
-``make views`` held the same 478 pins, and its check against the database
-passed (section 10).
+database.  The abstract of the hand-off views of route-04
+(build/views/stch.lef) holds the same 478 pins, and its check against the
+database passed (section 10).
 
 .. table:: Signal pins by interface and edge (run route-04)
 
@@ -125,42 +127,53 @@ edge by 0.402 um.
 asynchronous to each other, and every crossing between them is
 synchronized inside the block.  The insertion delays below run from each
 clock port to the clock pins of the block's registers.  The minimum and
-maximum come from the timing models of the hand-off views (without
-derates), and the mean from the sign-off run (midway between early and late
-arrival, with the 5 % derates).  Neither the views of route-04 nor the
-report of its sign-off run existed when these notes were written, so every
-figure of this table is still from run route-02, whose hierarchical
-netlist, tree and outline differ from route-04.
+maximum are the clock tree arcs of the hand-off models of run route-04
+(build/views/stch_ss.lib and build/views/stch_ff.lib), without derates.
+The mean is the clock arrival in the functional mode from the sign-off run
+of route-04 (build/signoff/stch/report.json), midway between early and late
+arrival and with the 5 % derates.
 
-.. table:: Clock insertion at the rising edge (run route-02)
+.. table:: Clock insertion at the rising edge (run route-04)
 
    ==========  ======  ==========  ==========  ==========
    Clock       Corner  Minimum     Mean        Maximum
    ==========  ======  ==========  ==========  ==========
-   core_clk    SS      374.7 ps    476.0 ps    548.7 ps
-   core_clk    FF      237.0 ps    290.7 ps    364.6 ps
-   cfg_clk     SS      130.4 ps    184.0 ps    151.1 ps
-   cfg_clk     FF      80.7 ps     102.4 ps    92.4 ps
+   core_clk    SS      241.4 ps    308.6 ps    346.4 ps
+   core_clk    FF      165.4 ps    206.8 ps    242.5 ps
+   cfg_clk     SS      70.1 ps     104.1 ps    92.2 ps
+   cfg_clk     FF      47.2 ps     64.0 ps     61.7 ps
    ==========  ======  ==========  ==========  ==========
 
 The sign-off mean includes the BUFx4 driver that the constraints put on
-each clock port, and the models leave it out.  In a trial model of route-04
+each clock port, and the models leave it out, which puts the mean of
+``cfg_clk`` above the models' maximum.  In a trial model of route-04
 written with the driver at SS, it added 15.0 ps on average to the insertion
-arcs (7.7 to 9.4 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
+arcs (7.7 to 9.6 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
 chip adds the delay of its own clock driver to the models' figures.  The
 minimum and maximum span every register of the clock, gated branches
-included, so their spread (174 ps on ``core_clk`` at SS in run route-02) is
-the tree's skew across the block and not the skew at the ports.
+included, so their spread (105.0 ps on ``core_clk`` at SS in run route-04)
+is the tree's skew across the block and not the skew at the ports.
 
 The port budgets count from the mean arrival at the block's registers.  The
 chip must therefore clock the flops that face the block at that mean, for
 example by balancing its tree to the block's clock port with the mean
-insertion as the block's latency.  In the sign-off run of route-04 every
-port skew item of the clock check passed at SS, TT and FF in both modes,
-among them the specification's limit of 47.05 ps around the mean on
-``core_clk`` in the functional mode, and the clock-pin slew item passed
-too.  The skew figures themselves were not in hand when these notes were
-written.
+insertion as the block's latency.  The clock check of the sign-off run of
+route-04 (build/signoff/stch/report.json) measured the port skew below as
+the largest distance of a port register's clock arrival from the mean, and
+every item passed.  The limit of 47.05 ps on ``core_clk`` in the functional
+mode is the specification's.  The clock-pin slew item passed too, with
+43.8 ps at TT against 60 ps in both modes.
+
+.. table:: Port register skew around the mean (run route-04, sign-off)
+
+   ==========  ==========  =========  =========  ========  ========  ========
+   Clock       Mode        Limit      Registers  SS        TT        FF
+   ==========  ==========  =========  =========  ========  ========  ========
+   core_clk    functional  47.05 ps   340        36.6 ps   32.3 ps   31.3 ps
+   cfg_clk     functional  250 ps     77         7.9 ps    6.6 ps    6.1 ps
+   core_clk    scan shift  500 ps     349        36.6 ps   32.3 ps   31.3 ps
+   cfg_clk     scan shift  500 ps     80         10.5 ps   8.2 ps    7.1 ps
+   ==========  ==========  =========  =========  ========  ========  ========
 
 7. Port timing
 ==============
@@ -194,27 +207,25 @@ handshake outputs are left out of the table, and their smallest slack is
 102.8 ps at SS (``core_rst_n`` to ``axi_rd_rready``).
 
 The models give each port's own figures.  The ranges below come from the
-flat timing of the hand-off netlist in the views check, without derates and
-clock uncertainty, at 5 fF of output load.  A Liberty arc carries one delay
-for setup and hold, so the SS model holds the latest clock-to-output and the
-FF model the earliest.  A chip that checks setup at FF or hold at SS must
-take the clock-to-output of the other column from this table.  The views of
-route-04 had not been built when these notes were written, so the figures
-below are still those of run route-02 and do not describe the route-04
-layout.
+flat timing of the hand-off netlist in the views check of run route-04
+(build/stch/views/flat_ss.txt and flat_ff.txt), without derates and clock
+uncertainty, at 5 fF of output load.  A Liberty arc carries one delay for
+setup and hold, so the SS model holds the latest clock-to-output and the FF
+model the earliest.  A chip that checks setup at FF or hold at SS must take
+the clock-to-output of the other column from this table.
 
-.. table:: Port figures of the models (run route-02, views check)
+.. table:: Port figures of the models (run route-04, views check)
 
    ==================  ======  ===========  ===========  =================  =================
    Interface           Corner  Setup, max   Hold, max    Clock-to-output,   Clock-to-output,
                                                          latest             earliest
    ==================  ======  ===========  ===========  =================  =================
-   AXI4 read master    SS      -253.7 ps    385.2 ps     761.5 ps           582.7 ps
-   AXI4 read master    FF      -170.6 ps    242.0 ps     473.1 ps           343.7 ps
-   AXI4 write master   SS      -80.3 ps     382.1 ps     809.7 ps           508.8 ps
-   AXI4 write master   FF      -82.8 ps     262.5 ps     486.1 ps           311.5 ps
-   register port       SS      93.8 ps      118.5 ps     323.9 ps           243.9 ps
-   register port       FF      40.6 ps      71.6 ps      188.1 ps           139.4 ps
+   AXI4 read master    SS      -33.5 ps     233.2 ps     685.9 ps           421.5 ps
+   AXI4 read master    FF      -65.9 ps     170.0 ps     437.9 ps           259.8 ps
+   AXI4 write master   SS      114.4 ps     170.4 ps     695.9 ps           401.4 ps
+   AXI4 write master   FF      16.5 ps      149.5 ps     418.6 ps           255.0 ps
+   register port       SS      102.8 ps     38.2 ps      327.5 ps           178.3 ps
+   register port       FF      32.1 ps      37.1 ps      187.3 ps           102.2 ps
    ==================  ======  ===========  ===========  =================  =================
 
 8. Resets, assumptions and firmware
@@ -272,9 +283,8 @@ each sample at the centre of its ring cell.
 
 The sign-off run of route-04 found the static drop below, at SS with the
 activity of the bench's workload run (75.8 mW in all), with each M9 strap
-held at the supply over its whole length.  The figures come from the
-logs of its IR check, which passed, because its report had not been
-written when these notes were.
+held at the supply over its whole length.  The figures come from the IR
+check of its report (build/signoff/stch/report.json), which passed.
 
 .. table:: Static IR drop of the block alone (run route-04, sign-off)
 
@@ -282,13 +292,13 @@ written when these notes were.
    Rail   Drop       Share of 0.63 V   Worst point
    =====  =========  ================  ========================================
    VDD    10.03 mV   1.59 %            cost_1 macro (258.2, 43.2 um)
-   VSS    7.59 mV    1.20 %            seam_bp macro (230.9, 110.3 um)
+   VSS    7.59 mV    1.21 %            seam_bp macro (230.9, 110.3 um)
    =====  =========  ================  ========================================
 
 The specification's limit of 3 % (18.9 mV) covers the whole path from the
 chip's supply to the block's cells, and the drops of the levels add.  The
 chip's grid up to the block's M9 straps may therefore drop at most 1.41 %
-(8.87 mV) on VDD and 1.80 % (11.31 mV) on VSS, as long as it meets the feed
+(8.87 mV) on VDD and 1.79 % (11.31 mV) on VSS, as long as it meets the feed
 assumption above.  A grid that feeds the straps only at some points raises
 the block's own share, which must then be computed again with those points
 as sources.
@@ -297,30 +307,28 @@ as sources.
 =======================
 
 ``make views`` checks every view against the layout or the timing it came
-from, and fails on a difference.  It had not been run on the final database
-of route-04 when these notes were written, so the results below are those
-of run route-02, and the check must pass on route-04 before its views are
-handed over.  Only its first step was run on route-04: the abstract held
-478 pins against 478 ports, with M1 to M5 open over the keep-out from
-(245.678, 203.72) to (267.678, 225.72) um and M6 to M8 obstructed over the
-die, and its check passed.
+from, and fails on a difference.  On the final database of route-04 it
+ended with PASS, and the table below gives the results from its logs
+(build/stch/views/lef_check.log, liberty_check_ss.log, liberty_check_ff.log
+and gds_check.log).  The GDS check compares the files only, and the layout
+that they hold is the one whose sign-off run failed (section 1).
 
-.. table:: View checks (run route-02, make views)
+.. table:: View checks (run route-04, make views)
 
    ===========================  ============================================================  ======
-   Check                        Run on route-02                                               Result
+   Check                        Run on route-04                                               Result
    ===========================  ============================================================  ======
    abstract against database    478 pins against 478 ports by name, direction, use, layer     pass
-                                and rectangle; M1 to M7 obstructed over the die except the
+                                and rectangle; M1 to M8 obstructed over the die except the
                                 keep-out on M1 to M5, which is free and matches the
                                 database's placement and routing blockages
    SS model against flat        379 setup, 374 hold, 448 clock-to-output (latest), 6          pass
    timing                       reset-to-output and 8 insertion arcs, worst difference
                                 0.00 ps
    FF model against flat        as at SS, clock-to-output as the earliest arrival, worst      pass
-   timing                       difference 0.01 ps
+   timing                       difference 0.00 ps
    GDS against sign-off         SHA-256 of the GDS and of the database equal to the files     pass
-                                that the sign-off run of route-02 judged; top cell ``stch``,
+                                that the sign-off run of route-04 judged; top cell ``stch``,
                                 bounding box equal to the die
    ===========================  ============================================================  ======
 
@@ -328,24 +336,27 @@ The tolerance of the model check is 2 ps.  The models and the flat timing
 come from the same delay calculator and parasitics, and the models' output
 tables are read at the constraints' own load, so the two should agree to
 rounding.  2 ps is a quarter of the 8 ps hold uncertainty, which is the
-smallest margin at the ports.  In run route-02 the SS model written with the
-driving cells of the constraints differed from the flat timing by more than
-2 ps on 1,022 arcs (up to 43 ps), and OpenSTA's own output tables on 449
-arcs (up to 91.8 ps), so the tolerance separates a sound model from these.
+smallest margin at the ports.  Two trial models of route-04 at SS, written
+from the same extraction and checked in the same way against the flat
+timing of the views check, differed by more than 2 ps on 1,110 arcs (up to
+34.1 ps) when written with the driving cells of the constraints, and on 452
+arcs when left with OpenSTA's own output tables.  The tolerance therefore
+separates a sound model from these.
 
 The models carry no derate and no clock uncertainty, and take the port
 delays as their own variables, so the chip applies its own OCV derate and
 uncertainty to them.  They are written from the functional constraints
 without ``set_driving_cell``, because the timer would otherwise count the
-port driver into every arc (about 25 ps) while the chip adds its own driver
-in front of the model.  Each corner is written in a session of its own,
-because with both corners loaded the fast model takes the slow
+port driver into the arcs, as the first trial shows, while the chip adds its
+own driver in front of the model.  Each corner is written in a session of
+its own, because with both corners loaded the fast model takes the slow
 clock-to-output.  OpenSTA writes an output table from the port's driver cell
-alone and leaves out the wire to the port, which moved clock-to-output by
-up to 91.8 ps at SS on the scan outputs of route-02, so each output table
-is shifted to pass through the flat arrival at 5 fF.  The output transition
-tables and the input capacitances are left as OpenSTA writes them and are
-not checked.  The models cover the functional mode only.
+alone and leaves out the wire to the port, which moved clock-to-output by up
+to 71.6 ps at SS on the scan outputs of route-04
+(build/stch/views/model_ss.log), so each output table is shifted to pass
+through the flat arrival at 5 fF.  The output transition tables and the
+input capacitances are left as OpenSTA writes them and are not checked.  The
+models cover the functional mode only.
 
 11. Estimates
 =============
