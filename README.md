@@ -48,7 +48,8 @@ Bench figures come from that sign-off run, the cycle model from commit
 | Setup at SS, global route | >= 0 | -38.3 ps (route-04); -31.8 ps (route-05) | global route stage | open |
 | Setup at SS, routed | >= 0 | -18.1 ps, 9 endpoints, TNS -77.2 ps, one azimuth CORDIC step | route-04, signoff slack | open |
 | Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere (260 hold buffers in the ECO) | route-04, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 235.2 / 259.8 / 298.3 ps, register skew 63.1 ps, clock-pin slew 54.8 ps; the sign-off clock checks (clock-pin slew, port register skew) pass | route-04, layout_metrics and signoff clocks | skew open |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 235.2 / 259.8 / 298.3 ps, register skew 63.1 ps, clock-pin slew 54.8 ps (own measure); sign-off clock-pin slew 43.8 ps at TT | route-04, layout_metrics and signoff clocks | skew open |
+| Clock port skew (core_clk, func) | <= 47.05 ps | 36.6 / 32.3 / 31.3 ps at SS / TT / FF | route-04, signoff clocks | met |
 | Signal slew | <= 320 ps | 101 / 81 / 96 pins over at SS / TT / FF, worst 389.5 ps at SS on scan-enable pins of the offset table | route-04, signoff electrical | open |
 | SLVT share | <= 35 % | 12.12 % on the final layout | route-04, slvt_share | met |
 | Keep-out empty (cells, M1 to M5) | empty | empty | route-04, keepout_check | met |
@@ -92,8 +93,10 @@ the flat netlist under the size ceiling, the clock tree of leaf drivers
 beside their registers with macro taps beside the pins, a detailed route
 of the flat block that fits the machine (pin access in its own session,
 the router under jemalloc), the hold ECO in both modes (full reroute),
-hold at every corner in both modes, and the rtl, structure, crossings,
-equivalence and gate-level checks on the routed flat netlist.  Three of
+hold at every corner in both modes, the rtl, structure, crossings,
+equivalence and gate-level checks on the routed flat netlist, the scan
+shift and reset X-check on its final netlist, and the hand-off views and
+integration notes from its final database.  Three of
 the four mutants that survive `signoff` are proved equivalent by
 `tb/formal/prove.sh` under stated conditions (`tb/README.rst`).
 
