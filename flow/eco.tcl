@@ -355,6 +355,13 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Extraction rewrites the routed wires without the router's patch shapes
+# (on the flow's gcd design, 507 patches before extract_parasitics and none
+# after), and run route-04's final layout lost its 300,616 patches that way.
+# The database is therefore written before extraction.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # ---------------------------------------------------------------------------
 # Timing after the ECO
 # ---------------------------------------------------------------------------
@@ -365,6 +372,3 @@ foreach corner $::env(CORNERS) {
   log_cmd read_spef -corner $corner $::env(RESULTS_DIR)/5_route.spef
 }
 stch_report
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
