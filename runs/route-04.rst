@@ -334,7 +334,26 @@ step differs from the main route in running ``pin_access`` in the same
 session before ``detailed_route -no_pin_access`` (the main route ran pin
 access in a process of its own, and route-02's ECO let the router find
 its own access), and in placing fill after the route.  Which of the two
-does it was not tested in the session.
+does it was tested after the sign-off run.  On the flow's gcd design,
+pin access in the same session gave routes identical to the stock flow's
+(DEF nets section), and so did fill, but ``extract_parasitics`` left
+the nets' wires without the router's patch shapes::
+
+   write_def after detailed_route      507 RECT patches in NETS
+   after filler_placement              507
+   after global_connect                507
+   after extract_parasitics            0
+
+Route-04's databases agree: 300,616 patches in ``5_2_route`` and
+``5_4_routed``, none in the ECO's ``5_route``.  The ECO's route step
+extracted parasitics for its slack report and then wrote the database,
+so the final layout lost every patch, which the Min_Area and spacing
+faults of the sign-off routing check and the DRC markers fit.  Route-02's
+ECO had extracted once already at the start of its session, before it
+routed, and its final layout was clean; whether a second extraction in a
+session leaves the wires alone was not tested.  The ECO now writes the
+database before extraction (commit e9f5299).  Route-04 was not routed
+again in the session.
 
 .. table:: Sign-off of route-04 against route-02 (open: failing and listed as pending)
 

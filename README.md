@@ -18,11 +18,12 @@ flow of commit 07dd882 to global routing, routing and ECO as of commit
 at all three corners, and passes the rtl, structure, crossings,
 equivalence, gate-level, IR and clock checks of the sign-off command, but
 `make signoff` (`scripts/final_checks.sh`) gives SIGNOFF FAIL.  Setup
-misses by 18.1 ps at SS in one CORDIC adder.  The ECO's route step left
-faults that its router did not report: the kit's DRC deck finds
-via-enclosure and corner-spacing faults across the die, the routing check
-finds min-area and spacing faults, and 25 wires are missing from the
-GDS.  The scan-enable nets miss the slew limit, the texel read route is
+misses by 18.1 ps at SS in one CORDIC adder.  The ECO's route step lost the
+router's patch shapes, because it extracted parasitics before writing
+its database: the kit's DRC deck finds via-enclosure and corner-spacing
+faults across the die, the routing check finds min-area and spacing
+faults, and 25 wires are missing from the GDS.  The flow now writes the
+database first (commit e9f5299); route-04 has not been routed again.  The scan-enable nets miss the slew limit, the texel read route is
 108 um against 60 um, and the register skew is 63.1 ps against the plan's
 40 ps.  Each open item is listed in `signoff/pending` with its figure
 and cause.  The checkout's flow (commit f471d2a on) maps the azimuth
@@ -104,9 +105,10 @@ Open, each listed in `signoff/pending` with its figure and cause: setup
 at SS (-18.1 ps routed in one azimuth CORDIC step; route-05's mapping
 moves the limit to the axis and rotation CORDICs, not yet routed), the
 kit DRC and sign-off routing faults and the wires missing from the GDS
-(the router's own check finds none on the main detailed route and
-10,168 in one 150 um2 box of the final layout, so they come in with the
-ECO's route step, whose cause is not yet isolated), the scan-enable slew, the
+(the ECO's route step wrote its database after extracting parasitics,
+and extraction drops the router's patch shapes: 300,616 patches after
+the main route, none after the ECO; fixed in commit e9f5299, not yet
+rerun), the scan-enable slew, the
 texel read route (108.11 um routed), and the clock tree's skew and
 insertion against the plan.  On the final layout the shift exceptions check passed, layout_metrics
 failed on skew alone, the floorplan check did not run (its synthesized
