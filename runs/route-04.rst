@@ -352,8 +352,23 @@ faults of the sign-off routing check and the DRC markers fit.  Route-02's
 ECO had extracted once already at the start of its session, before it
 routed, and its final layout was clean; whether a second extraction in a
 session leaves the wires alone was not tested.  The ECO now writes the
-database before extraction (commit e9f5299).  Route-04 was not routed
-again in the session.
+database before extraction (commit e9f5299).
+
+As a check of the cause, the ECO's repaired database (``5_4_eco``, all
+signal wires cleared) was routed again by the stock ``detailed_route``
+(8 threads, jemalloc, 80 minutes) with no extraction after it.  Its
+passes matched the ECO's (47,792 violations after the first, 0 at the
+end), it kept 301,005 patches, and the router's ``check_drc`` over the
+same box found no marker, before and after fill::
+
+   database                                  patches   markers in the box
+   ECO's route step (5_route, extracted)     0         10,168
+   stock route of 5_4_eco, no extraction     301,005   0
+   the same after filler_placement           301,005   0
+
+That database was not taken through the final stage or the sign-off
+command, so route-04's recorded sign-off still fails on DRC, routing and
+LVS.
 
 .. table:: Sign-off of route-04 against route-02 (open: failing and listed as pending)
 
