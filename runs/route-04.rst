@@ -364,7 +364,7 @@ same box found no marker, before and after fill::
    database                                  patches   markers in the box
    ECO's route step (5_route, extracted)     0         10,168
    stock route of 5_4_eco, no extraction     301,005   0
-   the same after filler_placement           301,005   0
+   the same after filler_placement           not counted 0
 
 That database was not taken through the final stage or the sign-off
 command, so route-04's recorded sign-off still fails on DRC, routing and
