@@ -1,5 +1,5 @@
 # ===========================================================================
-# eco.tcl : hold repair on the routed database
+# eco.tcl : electrical, setup and hold repair on the routed database
 # ===========================================================================
 
 # The ECO runs in three sessions, which STCH_ECO_STEP selects: extract, repair
@@ -136,6 +136,29 @@ if { $step eq "repair" } {
     $inst setLocation [expr {$x + $site}] $y
     $inst setLocation $x $y
   }
+
+  # Slew and capacitance are repaired on the extracted wires first.  The
+  # repair after global routing kept a 20 % slew margin on its estimates,
+  # yet run route-04's routed layout failed sign-off's 320 ps limit on 101
+  # pins (scan enables of the offset table and the register port), which
+  # its extracted wires show and the estimates did not.
+  report_check_types -max_slew -max_capacitance -violators \
+    > $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
+  repair_design_helper
+  report_check_types -max_slew -max_capacitance -violators \
+    > $::env(REPORTS_DIR)/5_4_eco_electrical_after.rpt
+
+  # Setup is repaired next, on the same wires.  A net that the repair
+  # changes loses its extracted parasitics and is timed without wire
+  # (EST-0027), which reads fast, so the repair aims 10 ps above zero and
+  # the routed layout is extracted again after the ECO.  Global-route
+  # estimates for the changed nets were tried on route-04's routed
+  # database: they read about 20 ps slower than extraction on the failing
+  # paths (-38.3 against -17.6 ps), and the repair ended at -32.7 ps where
+  # it reached +0.4 ps on the extracted wires alone.
+  log_cmd repair_timing -setup -setup_margin 10 \
+    -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  stch_report
 
   # The repair runs without the flow's dont-use list, as it did before.  With
   # the list it stalled at -66.6 ps on run route-02's database, where it
