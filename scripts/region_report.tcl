@@ -30,13 +30,27 @@ proc um {value} {
     format %.2f [expr {double($value) / $::dbu}]
 }
 
-proc driver_of {net} {
+proc driver_pin {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
+            return $iterm
         }
     }
     return ""
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc load_count {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    expr {$loads + [llength [$net getBTerms]]}
 }
 
 # Centre-line length of a routed net, summed over the segments of its wire
@@ -69,14 +83,174 @@ proc routed_length {net} {
     return $total
 }
 
-# Length of the hop from the driver of net onto inst: the whole routed net
-# on a routed database, the Manhattan distance between cell centres otherwise.
-proc hop {net driver inst} {
-    if {$::routed} {
-        return [routed_length $net]
+# Graph of a routed net as a dict from node to {neighbour length ...}.  A
+# node is a point {layer x y} of the wire paths, a segment is an edge of its
+# length and a via an edge of none.  Paths are joined by shared points only,
+# because the router may write each piece as a path of its own, and a
+# segment is cut wherever a point of the same layer lies inside it.
+proc wire_graph {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        fail "net [$net getName] on a read route has no wire"
     }
-    lassign [centre $driver] x0 y0
-    lassign [centre $inst] x1 y1
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set nodes {}
+    set segments {}
+    set vias {}
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+        set point [$path cget -point]
+        set node [list [[$path cget -layer] getName] [$point x] [$point y]]
+        dict set nodes $node {}
+        while {[$paths getNextShape $shape]} {
+            set point [$shape cget -point]
+            set next [list [[$shape cget -layer] getName] [$point x] [$point y]]
+            dict set nodes $next {}
+            if {[[$shape cget -shape] isVia]} {
+                lappend vias $node $next
+            } else {
+                lappend segments $node $next
+            }
+            set node $next
+        }
+    }
+
+    # points by layer and track
+    set on_row {}
+    set on_column {}
+    foreach node [dict keys $nodes] {
+        lassign $node layer x y
+        dict lappend on_row [list $layer $y] $x
+        dict lappend on_column [list $layer $x] $y
+    }
+
+    # segments cut at inner points
+    set graph {}
+    foreach {a b} $segments {
+        lassign $a layer xa ya
+        lassign $b - xb yb
+        set stops [list $a $b]
+        if {$ya == $yb} {
+            foreach x [dict get $on_row [list $layer $ya]] {
+                if {$x > min($xa, $xb) && $x < max($xa, $xb)} {
+                    lappend stops [list $layer $x $ya]
+                }
+            }
+            set stops [lsort -integer -index 1 $stops]
+        } elseif {$xa == $xb} {
+            foreach y [dict get $on_column [list $layer $xa]] {
+                if {$y > min($ya, $yb) && $y < max($ya, $yb)} {
+                    lappend stops [list $layer $xa $y]
+                }
+            }
+            set stops [lsort -integer -index 2 $stops]
+        }
+        set from [lindex $stops 0]
+        foreach to [lrange $stops 1 end] {
+            set length [expr {abs([lindex $to 1] - [lindex $from 1]) + abs([lindex $to 2] - [lindex $from 2])}]
+            dict lappend graph $from $to $length
+            dict lappend graph $to $from $length
+            set from $to
+        }
+    }
+    foreach {a b} $vias {
+        dict lappend graph $a $b 0
+        dict lappend graph $b $a 0
+    }
+    return $graph
+}
+
+# Wire points that lie on a pin shape, on the shape's own layer.  The
+# points come as a dict from layer to nodes.
+proc pin_nodes {iterm layers} {
+    set found {}
+    foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer box
+        set name [$layer getName]
+        if {[$layer getType] ne "ROUTING" || ![dict exists $layers $name]} {
+            continue
+        }
+        foreach node [dict get $layers $name] {
+            lassign $node - x y
+            if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                lappend found $node
+            }
+        }
+    }
+    return [lsort -unique $found]
+}
+
+# Shortest wire length from the driver pin to every point of the net, by
+# label correction, which is exact for lengths of zero and above.
+proc wire_distances {net driver} {
+    if {[info exists ::wire_distance($net)]} {
+        return $::wire_distance($net)
+    }
+    set graph [wire_graph $net]
+    set layers {}
+    foreach node [dict keys $graph] {
+        dict lappend layers [lindex $node 0] $node
+    }
+    set ::wire_layers($net) $layers
+
+    set queue [pin_nodes $driver $layers]
+    if {$queue eq {}} {
+        fail "driver pin [pin_name $driver] is not found on the wire of net [$net getName]"
+    }
+    set distance {}
+    foreach node $queue {
+        dict set distance $node 0
+    }
+    for {set index 0} {$index < [llength $queue]} {incr index} {
+        set node [lindex $queue $index]
+        set here [dict get $distance $node]
+        foreach {next length} [dict get $graph $node] {
+            set there [expr {$here + $length}]
+            if {![dict exists $distance $next] || $there < [dict get $distance $next]} {
+                dict set distance $next $there
+                lappend queue $next
+            }
+        }
+    }
+    set ::wire_distance($net) $distance
+    return $distance
+}
+
+# Routed length from the driver pin to one load pin, along the wire.
+proc wire_hop {net driver load} {
+    set distance [wire_distances $net $driver]
+    set nodes [pin_nodes $load $::wire_layers($net)]
+    if {$nodes eq {}} {
+        fail "load pin [pin_name $load] is not found on the wire of net [$net getName]"
+    }
+    set best -1
+    foreach node $nodes {
+        if {[dict exists $distance $node] && ($best < 0 || [dict get $distance $node] < $best)} {
+            set best [dict get $distance $node]
+        }
+    }
+    if {$best < 0} {
+        fail "load pin [pin_name $load] is not joined to the driver on the wire of net [$net getName]"
+    }
+    return $best
+}
+
+# Length of the hop from the driver pin of net to the load pin: along the
+# routed wire, the whole routed net, or the Manhattan distance between cell
+# centres on a placed database.
+proc hop {net driver load} {
+    switch $::method {
+        wire {
+            return [wire_hop $net $driver $load]
+        }
+        whole {
+            return [routed_length $net]
+        }
+    }
+    lassign [centre [$driver getInst]] x0 y0
+    lassign [centre [$load getInst]] x1 y1
     expr {abs($x1 - $x0) + abs($y1 - $y0)}
 }
 
@@ -85,17 +259,17 @@ proc hop {net driver inst} {
 proc reach {iterm} {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-        return {-1 {}}
+        return -1
     }
-    set driver [driver_of $net]
+    set driver [driver_pin $net]
     if {$driver eq ""} {
-        return {-1 {}}
+        return -1
     }
-    set before [arrival $driver]
+    set before [arrival [$driver getInst]]
     if {$before < 0} {
-        return {-1 {}}
+        return -1
     }
-    list [expr {$before + [hop $net $driver [$iterm getInst]]}] $driver
+    expr {$before + [hop $net $driver $iterm]}
 }
 
 # The same to the output of inst. Combinational logic is acyclic, so the
@@ -118,14 +292,39 @@ proc arrival {inst} {
         if {![$iterm isInputSignal]} {
             continue
         }
-        lassign [reach $iterm] length driver
+        set length [reach $iterm]
         if {$length > $best} {
             set best $length
-            set ::from($inst) $driver
+            set ::from($inst) $iterm
         }
     }
     set ::arrival($inst) $best
     return $best
+}
+
+# Longest read route under one method, as its length and the load pins on
+# it from the filter input back to the storage flop.
+proc longest_route {method} {
+    set ::method $method
+    array unset ::arrival
+    array unset ::from
+    set worst -1
+    foreach d_pin $::filter_inputs {
+        set length [reach $d_pin]
+        if {$length > $worst} {
+            set worst $length
+            set end $d_pin
+        }
+    }
+    if {$worst < 0} {
+        fail "no filter input is reached from a register-file flop"
+    }
+    set pins [list $end]
+    while {[info exists ::from([[driver_pin [$end getNet]] getInst])]} {
+        set end $::from([[driver_pin [$end getNet]] getInst])
+        lappend pins $end
+    }
+    list $worst $pins
 }
 
 if {![info exists ::env(ODB)] || ![file readable $::env(ODB)]} {
@@ -196,25 +395,16 @@ foreach net [$block getNets] {
 # ===========================================================================
 # Longest read route
 # ===========================================================================
-set worst -1
-foreach d_pin $filter_inputs {
-    lassign [reach $d_pin] length driver
-    if {$length > $worst} {
-        set worst $length
-        set worst_end [$d_pin getInst]
-        set worst_driver $driver
-    }
+if {$routed} {
+    lassign [longest_route whole] whole_worst whole_pins
+    set whole_start [[driver_pin [[lindex $whole_pins end] getNet]] getInst]
+    lassign [longest_route wire] worst pins
+} else {
+    lassign [longest_route estimate] worst pins
 }
-if {$worst < 0} {
-    fail "no filter input is reached from a register-file flop"
-}
-
-set hops 1
-set start $worst_driver
-while {[info exists from($start)]} {
-    set start $from($start)
-    incr hops
-}
+set worst_end [[lindex $pins 0] getInst]
+set start [[driver_pin [[lindex $pins end] getNet]] getInst]
+set hops [llength $pins]
 
 # ===========================================================================
 # Report
@@ -284,14 +474,33 @@ if {$cache_pins ne {}} {
 }
 
 if {$routed} {
-    puts [format "  %-16s %s" method "routed wire length of every net on the path"]
+    puts [format "  %-16s %s" method "routed wire from the driver pin to the load pin of every net on the path"]
 } else {
     puts [format "  %-16s %s" method "estimate, Manhattan distance between cell centres (not routed)"]
 }
 puts [format "  %-16s %s" from [$start getName]]
 puts [format "  %-16s %s/D" to [$worst_end getName]]
 puts [format "  %-16s %s" nets $hops]
+
+# hops from the storage flop on
+if {$routed} {
+    puts [format "    %-44s %6s %10s %10s" net loads "hop um" "net um"]
+} else {
+    puts [format "    %-44s %6s %10s" net loads "hop um"]
+}
+foreach pin [lreverse $pins] {
+    set net [$pin getNet]
+    set line [format "    %-44s %6d %10s" [$net getName] [load_count $net] [um [hop $net [driver_pin $net] $pin]]]
+    if {$routed} {
+        append line [format " %10s" [um [routed_length $net]]]
+    }
+    puts $line
+}
 puts [format "  %-16s %s um (limit %s um)" "longest route" [um $worst] $limit_um]
+if {$routed} {
+    puts [format "  %-16s %s um over %s nets, from %s to %s/D, not judged" "whole nets" [um $whole_worst] \
+        [llength $whole_pins] [$whole_start getName] [[[lindex $whole_pins 0] getInst] getName]]
+}
 
 if {$worst > $limit_um * $dbu} {
     fail "longest read route [um $worst] um is over $limit_um um"

@@ -25,8 +25,9 @@ $moved setLocation $x $y
 puts "moved [$moved getName] from ($x0, $y0) to ($x, $y) dbu"
 
 # The old route of the input net no longer reaches the pin, so it is removed.
+# With KEEP_ROUTE set it stays, and the pin is then missing from the wire.
 set net [[$moved findITerm D] getNet]
-if {[$net getWire] ne "NULL"} {
+if {[$net getWire] ne "NULL" && ![info exists ::env(KEEP_ROUTE)]} {
     odb::dbWire_destroy [$net getWire]
     puts "removed the route of [$net getName]"
 }
