@@ -142,6 +142,11 @@ if { $step eq "repair" } {
   # yet run route-04's routed layout failed sign-off's 320 ps limit on 101
   # pins (scan enables of the offset table and the register port), which
   # its extracted wires show and the estimates did not.
+  #
+  # The flow's dont-use list holds for these two repairs.  Without it, run
+  # route-05's slew repair placed an HB1xp67 delay cell as a wire buffer,
+  # which drove its routed net at 387 ps.
+  set_dont_use $::env(DONT_USE_CELLS)
   report_check_types -max_slew -max_capacitance -violators \
     > $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
   repair_design_helper
@@ -159,10 +164,11 @@ if { $step eq "repair" } {
   log_cmd repair_timing -setup -setup_margin 10 \
     -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
   stch_report
+  unset_dont_use $::env(DONT_USE_CELLS)
 
-  # The repair runs without the flow's dont-use list, as it did before.  With
-  # the list it stalled at -66.6 ps on run route-02's database, where it
-  # reached +5.0 ps without it.
+  # The hold repair runs without the flow's dont-use list, as it did before.
+  # With the list it stalled at -66.6 ps on run route-02's database, where
+  # it reached +5.0 ps without it.
   log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin 0 -verbose
   stch_legalize $block $before
 
