@@ -379,7 +379,30 @@ if { $halo_violations > 0 } {
 # ---------------------------------------------------------------------------
 # One region a lens, lens 0 above lens 1, both inside the channel and
 # together centred on the caches' read-data pins.  Cells given to a lens
-# after the floorplan (repair buffers) are counted, not judged.
+# after the floorplan (repair buffers) are counted, not judged.  The clock
+# tree step puts a tree buffer whose loads all lie in one group into that
+# group, so such a buffer is counted apart rather than as another unit's.
+proc tree_buffer_of { inst group } {
+  if { ![string match clkbuf_* [$inst getName]] } {
+    return 0
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      if { [$load isInputSignal] } {
+        if { [[$load getInst] getGroup] ne $group } {
+          return 0
+        }
+        incr loads
+      }
+    }
+  }
+  expr { $loads > 0 }
+}
+
 source [file join [file dirname [info script]] cell_units.tcl]
 set texel_unit [cell_units $block $texel_patterns]
 set region_box {}
@@ -407,19 +430,25 @@ foreach lens { texel_l0 texel_l1 } {
   }
   set added 0
   set stray 0
+  set tree 0
   dict for { inst unit } $texel_unit {
     if { $unit eq $lens && ![dict exists $grouped $inst] } {
       incr added
     }
   }
   foreach inst [dict keys $grouped] {
-    if { [dict get $texel_unit $inst] ne $lens } {
+    if { [dict get $texel_unit $inst] eq $lens } {
+      continue
+    }
+    if { [tree_buffer_of $inst [$inst getGroup]] } {
+      incr tree
+    } else {
       incr stray
     }
   }
-  puts [format "%s region %.2f %.2f %.2f %.2f um, %d cells, %d outside, %d added later, %d of other units" \
+  puts [format "%s region %.2f %.2f %.2f %.2f um, %d cells, %d outside, %d added later, %d clock tree buffers, %d of other units" \
     $lens [um [$rbox xMin]] [um [$rbox yMin]] [um [$rbox xMax]] [um [$rbox yMax]] \
-    $members $outside $added $stray]
+    $members $outside $added $tree $stray]
   if { $members == 0 } {
     fail "$lens region holds no cells"
   }
