@@ -56,6 +56,68 @@ proc stch_is_leaf_driver { inst } {
   expr {[regexp {^ICG} [[$inst getMaster] getName]] || [string match clkleaf_* [$inst getName]]}
 }
 
+proc stch_is_register { master } {
+  expr {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}
+}
+
+proc stch_pin { iterm } {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc stch_clock_input { inst } {
+  $inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+}
+
+proc stch_mean { pins } {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$sum / [llength $pins]}
+}
+
+# Every buffer and clock gate below the net, with its depth from the port
+# and the clock pins of the registers that it clocks.
+proc stch_tree { root_net } {
+  set depths    [dict create]
+  set registers [dict create]
+  set queue [list [list $root_net 0 {}]]
+  while { [llength $queue] > 0 } {
+    set queue [lassign $queue item]
+    lassign $item net depth above
+    foreach iterm [stch_loads $net] {
+      set inst   [$iterm getInst]
+      set master [$inst getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { ![regexp {^(BUF|ICG)} [$master getName]] } {
+        if { [stch_is_register $master] } {
+          foreach cell $above {
+            dict lappend registers $cell [stch_pin $iterm]
+          }
+        }
+        continue
+      }
+      set output [stch_output_net $inst]
+      if { $iterm ne [stch_clock_input $inst] || $output eq "NULL" } {
+        continue
+      }
+      dict set depths $inst [expr {$depth + 1}]
+      lappend queue [list $output [expr {$depth + 1}] [concat $above [list $inst]]]
+    }
+  }
+  set cells [dict create]
+  dict for {inst depth} $depths {
+    set pins {}
+    if { [dict exists $registers $inst] } {
+      set pins [dict get $registers $inst]
+    }
+    dict set cells $inst [dict create depth $depth registers $pins]
+  }
+  return $cells
+}
+
 # The trunk buffers were locked off the site grid for the builder, and are
 # legalized with the rest from here on.
 foreach inst [$block getInsts] {
@@ -103,127 +165,55 @@ utl::info FLW 935 "$joined tree buffers joined the placement group of their load
 # ---------------------------------------------------------------------------
 # Tree levels
 # ---------------------------------------------------------------------------
-# The builder hangs a few leaf drivers straight on a branch, one buffer
-# short of most others.  Each such net gets buffers ahead of those drivers
-# up to the most common count, so that every register sees the same number
-# of stages.
-set depth [dict create]
-set queue [list [list [[$block findBTerm core_clk] getNet] 0]]
-while { [llength $queue] > 0 } {
-  set queue [lassign $queue item]
-  lassign $item net level
-  if { $net eq "NULL" } {
+# The builder hangs a few leaf drivers straight on a branch net, beside the
+# group buffers of that net.  Each moves to the nearest of those buffers,
+# so that it sees the same stages and a like load as its neighbours.  A
+# buffer of its own ahead of it drove one load and came 20 ps early.
+set core_root [[$block findBTerm core_clk] getNet]
+set cells [stch_tree $core_root]
+set depth_counts [dict create]
+dict for {cell data} $cells {
+  if { [stch_is_leaf_driver $cell] } {
+    dict incr depth_counts [dict get $data depth]
+  }
+}
+set common [lindex [lsort -stride 2 -index 1 -integer -decreasing $depth_counts] 0]
+set moved 0
+dict for {cell data} $cells {
+  if { ![stch_is_leaf_driver $cell] || [dict get $data depth] >= $common } {
     continue
   }
-  foreach iterm [stch_loads $net] {
-    set inst [$iterm getInst]
-    if { [stch_is_leaf_driver $inst] } {
-      dict lappend depth $level $iterm
-    } elseif { [regexp {^(BUF|INV)x} [[$inst getMaster] getName]] } {
-      lappend queue [list [stch_output_net $inst] [expr {$level + 1}]]
+  set input [stch_clock_input $cell]
+  set nearest ""
+  set nearest_gap 1e12
+  foreach iterm [stch_loads [$input getNet]] {
+    set sibling [$iterm getInst]
+    if { ![dict exists $cells $sibling] || [stch_is_leaf_driver $sibling]
+         || [dict get $cells $sibling depth] != $common - 1 } {
+      continue
+    }
+    set gap [stch_distance $iterm $input]
+    if { $gap < $nearest_gap } {
+      set nearest_gap $gap
+      set nearest $sibling
     }
   }
-}
-set common 0
-dict for {level iterms} $depth {
-  if { [llength $iterms] > $common } {
-    set common [llength $iterms]
-    set deepest $level
-  }
-}
-set level_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
-set added 0
-dict for {level iterms} $depth {
-  if { $level >= $deepest } {
+  if { $nearest eq "" } {
+    utl::warn FLW 940 "[$cell getName] stays [expr {$common - [dict get $data depth]}] stages short, no group buffer beside it"
     continue
   }
-  set by_net [dict create]
-  foreach iterm $iterms {
-    dict lappend by_net [$iterm getNet] $iterm
-  }
-  dict for {net loads} $by_net {
-    for { set step $level } { $step < $deepest } { incr step } {
-      set buffer [odb::dbInst_create $block $level_master "clkbuf_level_$added"]
-      set output [odb::dbNet_create $block "clkbuf_level_${added}_net"]
-      $output setSigType CLOCK
-      set x 0.0
-      set y 0.0
-      foreach iterm $loads {
-        lassign [$iterm getAvgXY] found load_x load_y
-        set x [expr {$x + $load_x}]
-        set y [expr {$y + $load_y}]
-        $iterm disconnect
-        $iterm connect $output
-      }
-      [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $output
-      $buffer setLocation [expr {round($x / [llength $loads])}] [expr {round($y / [llength $loads])}]
-      $buffer setPlacementStatus PLACED
-      set net $output
-      incr added
-    }
-  }
+  $input disconnect
+  $input connect [stch_output_net $nearest]
+  incr moved
 }
-dict for {level iterms} $depth {
-  utl::info FLW 936 "[llength $iterms] leaf drivers at $level stages below the port"
+dict for {level count} $depth_counts {
+  utl::info FLW 936 "$count leaf drivers at [expr {$level - 1}] stages below the port"
 }
-utl::info FLW 938 "$added buffers added ahead of leaf drivers above $deepest stages"
+utl::info FLW 938 "$moved leaf drivers moved to a group buffer [expr {$common - 1}] stages below the port"
 
 global_connect
 detailed_placement
 estimate_parasitics -placement
-
-# ---------------------------------------------------------------------------
-# Driver sizes
-# ---------------------------------------------------------------------------
-# The builder balances wire, not delay, so a few groups of leaf drivers are
-# clocked 15 to 30 ps off the mean, mostly where a branch had to go round a
-# macro, and a leaf driver with a long or full net lags its neighbours.
-# First each buffer ahead of a group, then each leaf driver, takes the next
-# size up or down when its registers' mean arrival is more than 10 ps off
-# the mean of all, which moves them by 5 to 10 ps without a new cell.  The
-# clock gates' sizes share one input capacitance, so that no other branch
-# moves with them.
-proc stch_resize { depth sizes by_group } {
-  set pins [dict create]
-  set sum 0.0
-  set count 0
-  foreach iterm [concat {*}[dict values $depth]] {
-    set driver [$iterm getInst]
-    if { $by_group } {
-      set driver [[[$iterm getNet] getFirstOutput] getInst]
-    }
-    foreach load [stch_loads [stch_output_net [$iterm getInst]]] {
-      set arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
-      dict lappend pins $driver $arrival
-      set sum [expr {$sum + $arrival}]
-      incr count
-    }
-  }
-  set mean [expr {$sum / $count}]
-  set resized 0
-  dict for {driver arrivals} $pins {
-    set offset [expr {[::tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $mean}]
-    set family [lsearch -inline -glob $sizes "*[[$driver getMaster] getName]*"]
-    set index [lsearch $family [[$driver getMaster] getName]]
-    if { $index < 0 || abs($offset) < 10.0 } {
-      continue
-    }
-    set index [expr {$offset > 0 ? min($index + 1, [llength $family] - 1) : max($index - 1, 0)}]
-    $driver swapMaster [[ord::get_db] findMaster [lindex $family $index]]
-    incr resized
-  }
-  utl::info FLW 939 [format "%d of %d %s resized toward the mean arrival of %.1f ps" \
-    $resized [dict size $pins] [expr {$by_group ? "group buffers" : "leaf drivers"}] $mean]
-  detailed_placement
-  estimate_parasitics -placement
-}
-
-set sizes [list \
-  {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}]
-stch_resize $depth $sizes 1
-stch_resize $depth $sizes 0
 
 # ---------------------------------------------------------------------------
 # Macro clock taps
@@ -254,6 +244,7 @@ proc stch_hang { drive net } {
 }
 
 set taps {}
+set launch_pins [dict create]
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -271,12 +262,13 @@ foreach inst [$block getInsts] {
     if { [$start_inst findITerm CLK] eq "NULL" || [regexp {^ICG} [[$start_inst getMaster] getName]] } {
       continue
     }
-    lappend launch [get_property [get_pins [$start_inst getName]/CLK] arrival_max_rise]
+    lappend launch [get_pins [$start_inst getName]/CLK]
   }
   if { [llength $launch] == 0 } {
     utl::error FLW 942 "no register drives the inputs of $name"
   }
-  set target [expr {[::tcl::mathop::+ {*}$launch] / [llength $launch] - $lead_ps}]
+  dict set launch_pins $inst $launch
+  set target [expr {[stch_mean $launch] - $lead_ps}]
 
   # the branch from the tap up to the trunk
   set clock_pin [$inst findITerm clk]
@@ -327,26 +319,137 @@ foreach tap $taps {
 if { $moved > 0 } {
   estimate_parasitics -placement
 }
+
+# ---------------------------------------------------------------------------
+# Branch balance
+# ---------------------------------------------------------------------------
+# The builder balances wire, not delay.  Its east half, round the L1 cache
+# column, comes 8 ps late and the branch round the seam macros 12 ps late,
+# and a leaf driver with one register comes 12 ps early.  From the top of
+# the tree down, each driver whose registers' mean arrival is more than
+# 2 ps off the mean of all takes the size of its family that brings it
+# nearest, which the later depths then refine.  Each size is timed in
+# place, because delay does not fall with drive in these families: a BUFx8
+# with eight clock gates is 4 ps slower than a BUFx6f or a BUFx12, and an
+# ICGx5 with one register 5 ps slower than an ICGx2.  No size may raise the
+# slew at the driver's loads above 45 ps at SS or above what it is already.
+# The balance follows the macro taps, so that it evens out the load of their
+# drive stages, and it moves each macro's lead by up to 10 ps.
+set families [dict create \
+  BUF {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} \
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}]
+set balance_slew 45.0
+
+proc stch_load_slew { net } {
+  set slew 0.0
+  foreach iterm [stch_loads $net] {
+    set pin  [stch_pin $iterm]
+    set slew [expr {max($slew, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $slew
+}
+
+# A size swap drops the estimated parasitics of the driver's nets, so both
+# are estimated again before the next arrival is read.
+proc stch_swap { cell master nets } {
+  $cell swapMaster $master
+  foreach net $nets {
+    est::estimate_parasitic_net $net
+  }
+}
+
+set cells [stch_tree $core_root]
+set deepest 0
+dict for {cell data} $cells {
+  set deepest [expr {max($deepest, [dict get $data depth])}]
+}
+for { set depth 1 } { $depth <= $deepest } { incr depth } {
+  set registers {}
+  dict for {cell data} $cells {
+    if { [dict get $data depth] == $depth } {
+      lappend registers {*}[dict get $data registers]
+    }
+  }
+  if { [llength $registers] == 0 } {
+    continue
+  }
+  set mean [stch_mean $registers]
+  set tried 0
+  set resized 0
+  set worst 0.0
+  dict for {cell data} $cells {
+    if { [dict get $data depth] != $depth || [llength [dict get $data registers]] == 0 } {
+      continue
+    }
+    set offset [expr {[stch_mean [dict get $data registers]] - $mean}]
+    if { abs($offset) < 2.0 } {
+      continue
+    }
+
+    # outputs of the clock cells below, or the register pins of a leaf
+    set output [stch_output_net $cell]
+    set probes {}
+    foreach iterm [stch_loads $output] {
+      set load [$iterm getInst]
+      if { [dict exists $cells $load] && [llength [dict get $cells $load registers]] > 0 } {
+        lappend probes [stch_pin [[stch_output_net $load] getFirstOutput]]
+      } elseif { [stch_is_register [$load getMaster]] } {
+        lappend probes [stch_pin $iterm]
+      }
+    }
+    if { [llength $probes] == 0 } {
+      continue
+    }
+    incr tried
+
+    set original [$cell getMaster]
+    set suffix   [regsub {^[A-Za-z]+x[0-9]+f?} [$original getName] ""]
+    set family   [dict get $families [expr {[regexp {^ICG} [$original getName]] ? "ICG" : "BUF"}]]
+    set nets     [list [get_nets [[[stch_clock_input $cell] getNet] getName]] [get_nets [$output getName]]]
+    set before   [stch_mean $probes]
+    set slew_cap [expr {max($balance_slew, [stch_load_slew $output])}]
+    set best     $original
+    set best_miss [expr {abs($offset)}]
+    foreach size $family {
+      set master [[ord::get_db] findMaster $size$suffix]
+      if { $master eq "NULL" || $master eq $original } {
+        continue
+      }
+      stch_swap $cell $master $nets
+      set miss [expr {abs($offset + [stch_mean $probes] - $before) + 0.5}]
+      if { $miss < $best_miss && [stch_load_slew $output] <= $slew_cap } {
+        set best_miss $miss
+        set best $master
+      }
+    }
+    stch_swap $cell $best $nets
+    if { $best ne $original } {
+      incr resized
+    }
+    set worst [expr {max($worst, $best_miss)}]
+  }
+  if { $tried > 0 } {
+    utl::info FLW 939 [format "%d stages below the port: %d of %d drivers off the mean of %.1f ps resized, %.1f ps worst left" \
+      [expr {$depth - 1}] $resized $tried $mean $worst]
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-foreach inst [$block getInsts] {
-  if { ![[$inst getMaster] isBlock] } {
-    continue
-  }
-  set tap [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+foreach inst [dict keys $launch_pins] {
+  set clock_pin [$inst findITerm clk]
+  set tap    [[[$clock_pin getNet] getFirstOutput] getInst]
   set driver [[[$tap findITerm A] getNet] getFirstOutput]
-  utl::info FLW 944 [format "%s: clock %.1f ps, tap %s %.1f um from the pin, driven from %s" \
-    [$inst getName] [stch_arrival [$inst findITerm clk]] [$tap getName] \
-    [stch_distance [$tap findITerm Y] [$inst findITerm clk]] [[$driver getInst] getName]]
-}
-foreach tap $taps {
-  lassign $tap inst drive target
-  utl::info FLW 945 [format "%s: target %.1f ps" [$inst getName] $target]
+  utl::info FLW 944 [format "%s: clock %.1f ps, %.1f ps ahead of its launching registers, tap %.1f um from the pin, driven from %s" \
+    [$inst getName] [stch_arrival $clock_pin] \
+    [expr {[stch_mean [dict get $launch_pins $inst]] - [stch_arrival $clock_pin]}] \
+    [stch_distance [$tap findITerm Y] $clock_pin] [[$driver getInst] getName]]
 }
 
-# The port budgets count from the mean arrival, which the taps moved.
+# The port budgets count from the mean arrival, which the taps and the
+# balance moved.
 stch_read_constraints
 
 # ---------------------------------------------------------------------------
@@ -356,9 +459,11 @@ stch_read_constraints
 # corners, with placement parasitics.
 set arrivals {}
 set slews {}
-foreach iterm [concat {*}[dict values $depth]] {
-  foreach load [stch_loads [stch_output_net [$iterm getInst]]] {
-    set pin [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]]
+dict for {cell data} [stch_tree $core_root] {
+  if { [dict get $data depth] != 1 } {
+    continue
+  }
+  foreach pin [dict get $data registers] {
     lappend arrivals [get_property $pin arrival_max_rise]
     lappend slews [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
   }
