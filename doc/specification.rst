@@ -369,11 +369,15 @@ or padded to move the count.
    total                                161,178   22,413     30,646
    ===================================  ========  =========  ======
 
-The bilinear filters and the two azimuth CORDICs are mapped as modules of
-their own, because mapped inside the flat block their adders are relaxed
-to the block's slowest path.  Mapping the two axis CORDICs alone as well
-would give 151,804 logic cells, over the ceiling.  The hierarchical
-synthesis of run place-05 counted 184,245 cells.
+In that run the bilinear filters and the two azimuth CORDICs were mapped
+as modules of their own, because ABC's default map script, on the flat
+block, relaxes their adders to the block's slowest path.  The flow now
+maps the whole block flat with ABC's area script (``ABC_AREA``), which
+here gives the shallower netlist and fewer cells: 146,097 logic cells by
+the size check's count (trial synth-06), with every CORDIC step at least
+316 ps inside the period on the unwired estimate.  That
+netlist has not yet been counted by unit or routed, so the table above
+stays route-05's.  The hierarchical synthesis of run place-05 counted 184,245 cells.
 
 Each further column of W adds about 850 cells.  W = 8 is built.  Within
 the specified sensor scale the cycle model's worst face meets 0.85 at

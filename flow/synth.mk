@@ -16,16 +16,12 @@ export SYNTH_ARGS              = -noabc
 # names, and the flow finds a unit's logic from its registers.
 export SYNTH_HIERARCHICAL      = 0
 
-# ABC maps the flat block as one network and relaxes every path up to the
-# block's slowest, which left the bilinear filters' adders 142 ps short
-# after placement.  The filters are mapped as modules of their own, with
-# constants still propagated across their ports.  So are the two azimuth
-# CORDICs, whose steps limited setup at global route on run route-04.  The
-# two axis CORDICs stay flat, because keeping them too gives 151,804 logic
-# cells against the ceiling of 150,000.
-export SYNTH_CANONICALIZE_TCL  = $(STCH_FLOW)/synth_keep.tcl
-export STCH_KEEP_MODULES       = stch_bilinear stch_cordic_vector*u_azimuth
-export SYNTH_OPT_HIER          = 1
+# ABC_AREA selects ABC's map script, which in spite of its name gives the
+# shallower netlist here, and fewer cells.  The default script relaxes
+# every path up to the flat block's deepest, which left CORDIC steps and
+# filters short of the period after placement, and keeping those units as
+# modules to avoid it cost more cells than the ceiling allows.
+export ABC_AREA                = 1
 
 # The flow constraints hold no clock of their own, so the period is given.
 export ABC_CLOCK_PERIOD_IN_PS  = 941
