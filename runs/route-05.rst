@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. route-05.rst : azimuth CORDICs mapped alone, setup met placed
+.. route-05.rst : azimuth CORDICs mapped alone, routed and signed off
 .. ===========================================================================
 
-================================================
-Run route-05: Azimuth CORDICs Mapped Alone
-================================================
+=====================================================
+Run route-05: Azimuth CORDICs Mapped Alone, Routed
+=====================================================
 
 1. Cause
 ========
@@ -82,12 +82,148 @@ rotation CORDICs (18), the axis CORDICs (16), the azimuth CORDICs (5),
 the seam unit (4), the gain and blend unit (3), the direction generator
 (3), the tag stages (2) and the fetch unit (1).  On route-04 the
 extracted routed layout missed setup by 20.7 ps less than its global
-route, so route-05 may come near -11 ps once routed; that was not run.
+route; route-05 came to -12.6 ps once routed (section 4).
 
-4. Not run
+4. Detailed route
+=================
+
+The route ran in the worktree of commit 4023f8b with the mapping of
+commit f471d2a, whose synthesis settings differ from the checkout's only
+in a comment, so the synthesized netlist and every stage up to global
+routing are the ones above.  Pin access ran in its own session and the
+router under jemalloc on 8 threads, as on route-04:
+
+.. table:: Main detailed route (route-05)
+
+   ===============================  ==========================================
+   Figure                           Value
+   ===============================  ==========================================
+   Router violations by pass        46,949 / 5,731 / 3,476 / 103 / 4 / 0
+   Router time                      65 min on 8 threads
+   Peak resident memory             48.5 GB (the machine used swap)
+   Setup at SS, extracted           -12.6 ps, TNS -28.5 ps
+   Hold at SS, extracted            -14.1 ps (functional mode)
+   ===============================  ==========================================
+
+5. ECO
+======
+
+The ECO of commit 4023f8b repairs slew and capacitance and then setup on
+the extracted wires before the hold repair, and writes its database
+before extraction (commit e9f5299).  The repair session printed::
+
+   repair_design -verbose -cap_margin 10 -slew_margin 20
+   [INFO RSZ-0034] Found 16 slew violations.
+   [INFO RSZ-0038] Inserted 20 buffers in 16 nets.
+   repair_timing -setup -setup_margin 10 ...
+       final |  0 | 10 | 0 | 0 | 40 | +0.0% |  2.496 | ... | 1 | u_map_l1.u_rotate.g_step\[2\].y_q\[20\]$_DFF_P_/D
+   repair_timing -hold ...     (functional)  261 hold buffers, +5.0 ps
+   repair_timing -hold ...     (shift)       -26.5 ps to +3.4 ps, one resize
+   [INFO FLW-0951] 481 cells new, moved or resized, on 965 nets
+
+The whole block was then routed again (169,439 nets; pin access 6 min,
+router 64 min, 47,283 / 5,824 / 3,585 / 67 / 10 / 7 / 0 violations by
+pass).  The final database holds 301,665 patch shapes (route-04's held
+5), so the patch loss is cured.
+
+.. table:: Timing around the ECO, flow extraction, SS
+
+   =================  ==============  ==============  ==============
+   Figure             Routed          ECO's estimate  Routed again
+   =================  ==============  ==============  ==============
+   Setup WNS          -12.6 ps        +2.5 ps         -13.9 ps
+   Setup TNS          -28.5 ps        0               -40.2 ps
+   Hold WNS           -14.1 ps        +5.0 ps         +3.4 ps
+   =================  ==============  ==============  ==============
+
+The setup repair did not survive the reroute.  Its ten resizes and 40
+pin swaps were made on the first route's wires, and the second route
+lays every net anew, which moves the worst path's delay by more than the
+repair gained.  A setup repair on a routed layout only holds if the
+route keeps the wires of the nets it does not touch, that is an
+incremental route, which still stops on DRT-1231.  A repair by threshold
+swaps alone, which keeps every wire, was tried on the final database
+(``repair_timing -setup -sequence vt_swap``): it found 5 endpoints and
+made no swap.  On sign-off's worst path every one of the 27 cells between
+the launching and the capturing flop is already SLVT: 24 gates of OA, OR
+and AO carry logic and 3 buffers, 820 ps from the launching flop's
+output to the capturing flop's input.
+
+
+6. Sign-off
+===========
+
+``make signoff`` (``scripts/final_checks.sh``, with ``--record``) ran on
+the final database of section 5 and gave SIGNOFF FAIL.  runs/signoff.csv
+is its record.
+
+.. table:: Sign-off of route-05
+
+   ==========  ======  =====================================================
+   Item        Result  What the command printed
+   ==========  ======  =====================================================
+   routing     clean   failed only on "nothing fails under the pending
+                       row", the row left from route-04
+   drc         clean   as routing; 61,153 markers of the kit's stock-block
+                       rules, which the command does not judge, in 125 of
+                       621 windows
+   lvs         clean   as routing
+   slack       fail    setup in func mode at SS -13.9 ps on 5 of 65,584
+                       endpoints, TNS -40.2 ps; hold met at SS, TT and FF
+                       in both modes (worst +3.4 ps)
+   electrical  fail    slew over 0.32 ns on 2 pins at SS: ``_190547_/A1``
+                       0.3872 ns and ``wire36158/Y`` 0.3844 ns; TT and FF
+                       pass
+   23 others   pass    clocks, ir (12 VDD and 13 VSS pin shapes), power
+                       76.66 mW, equiv, gatesim, mutants, crossings, rtl
+                       and the rest
+   ==========  ======  =====================================================
+
+The size figures recorded: 161,184 synthesized cells, cell area
+26,225 um2, wire length 1,011,500 um, die 60,420.3 um2.
+
+Both slew pins are taken to have one cause (``_190547_/A1`` is read as
+the buffer's load, from its slew; the net was not traced again).  The ECO's repair_design chose
+``HB1xp67``, a hold delay cell that the flow's dont-use list bars, as a
+wire buffer (``wire36158``), because flow/eco.tcl did not set that list
+before the repair.  Commit fbc3144 sets it for the slew and setup
+repairs and clears it for the hold repair; on route-05's routed database
+the same buffer then becomes a ``BUFx2`` and the setup repair gains
+4.7 ps more.  That ECO was not routed again here.
+
+.. table:: The project's own checks on route-05's final database
+
+   ======================  ======  ==========================================
+   Check                   Result  Figure
+   ======================  ======  ==========================================
+   region_report           pass    longest read hop 46.60 um along the wire
+                                   (whole nets 85.60 um, printed, not judged)
+   keepout_check           pass    no cell and no M1 to M5 shape
+   slvt_share              pass    12.09 %
+   shift_exceptions_check  pass
+   layout_metrics          fail    register skew 58.4 ps against 40 ps;
+                                   insertion 217.5 / 254.3 / 275.9 ps,
+                                   clock-pin slew 54.2 ps, macro lead
+                                   28.5 ps
+   check_floorplan         fail    13 clock tree buffers counted as other
+                                   units' cells in the texel groups
+   scan_shift              --      not read: the machine stopped before
+                                   its log was read, and the log was lost
+   reset_xcheck            --      as scan_shift
+   ======================  ======  ==========================================
+
+check_floorplan's failure was the check's own: the tree step puts a clock
+buffer whose loads all lie in one texel group into that group.  The check
+now counts such buffers apart (commit 363fb29) and passes on this
+database; it fails on tests/cases/floorplan_stray_cell.tcl.  The skew is
+the tree's: the branch balance of commit f157944 takes it to 26.2 ps at
+global route on route-05's placement, and was not routed here.
+
+7. Not run
 ==========
 
-Detailed routing needs the whole machine (46.6 GB on route-04), and the
-session's one routing slot went to route-04's ECO and sign-off, so
-route-05 stops at global route.  Its register skew (80.0 ps) and
-insertion (371.0 ps) still miss the plan's 40 ps and 300 ps.
+- The hand-off views (``make views``) were not built from this database.
+- The incremental ECO route was not tried again; the ECO routed the whole
+  block, which erased its own setup repair (section 5).
+- The layout picture of this run was not made before the machine stopped,
+  and its databases are gone, so runs/ has no picture of route-05.

@@ -42,3 +42,9 @@ route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,clock tree,-8.4,,1.8,,,,
 route-05,2026-12-25,bd5ec98 rtl / f471d2a flow,global route (setup repair only),-31.8,-280.7,0.9,0,,,
 route-04,2026-12-25,bd5ec98 rtl / 57df70e ECO (full reroute),hold ECO and full reroute (0 router violations),-18.1,-77.2,3.7,,0,,
 route-04,2026-12-25,bd5ec98 rtl / 57df70e flow,sign-off (SIGNOFF FAIL: slack electrical drc lvs),-18.1,-77.2,,,kit deck 43432 markers in 125 windows,,
+route-05,2026-12-25,bd5ec98 rtl / f471d2a mapping / 4023f8b flow,detailed route (8 threads; 0 violations; peak 48.5 GB with swap),-12.6,-28.5,-14.1,,0,,
+route-05,2026-12-25,bd5ec98 rtl / 4023f8b ECO (full reroute),ECO and full reroute (0 router violations),-13.9,-40.2,3.4,,0,,
+route-05,2026-12-25,bd5ec98 rtl / 4023f8b flow,sign-off (SIGNOFF FAIL: slack electrical),-13.9,-40.2,3.4,,routing drc lvs clean,26225,161184
+synth-06,2026-12-25,bd5ec98 rtl / e371434 mapping (ABC_AREA flat; trial to placement),synth,,,,,,,146097 logic
+synth-06,2026-12-25,bd5ec98 rtl / e371434 mapping (trial to placement),detailed place (legal; +24.5 after repair),7.1,,,,,,
+tree-06,2026-12-25,route-05 placement / f157944 tree (trial to global route),global route (skew 26.2 ps TT),-31.7,-428.7,,0,,,

@@ -12,27 +12,33 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 
 ![Final layout of run route-04, flat netlist](runs/route-04/layout_final.png)
 
-**The design is not signed off.**  Run route-04 (RTL of commit bd5ec98,
-flow of commit 07dd882 to global routing, routing and ECO as of commit
-57df70e) is the first routed flat layout.  It meets hold in both modes
-at all three corners, and passes the rtl, structure, crossings,
-equivalence, gate-level, IR and clock checks of the sign-off command, but
-`make signoff` (`scripts/final_checks.sh`) gives SIGNOFF FAIL.  Setup
-misses by 18.1 ps at SS in one CORDIC adder.  The ECO's route step lost the
-router's patch shapes, because it extracted parasitics before writing
-its database: the kit's DRC deck finds via-enclosure and corner-spacing
-faults across the die, the routing check finds min-area and spacing
-faults, and 25 wires are missing from the GDS.  The flow now writes the
-database first (commit e9f5299); route-04 has not been routed again.  The scan-enable nets miss the slew limit, the texel read route is
-108 um against 60 um, and the register skew is 63.1 ps against the plan's
-40 ps.  Each open item is listed in `signoff/pending` with its figure
-and cause.  The checkout's flow (commit f471d2a on) maps the azimuth
-CORDICs alone as well, which meets setup at placement (run route-05,
-+8.0 ps) but has not been routed.
+The picture is run route-04's final layout; route-05's databases were
+lost before its picture was made.
+
+**The design is not signed off.**  Run route-05 (RTL of commit bd5ec98,
+mapping of commit f471d2a, flow and ECO of commit 4023f8b) is the latest
+routed flat layout.  On its final database `make signoff`
+(`scripts/final_checks.sh`) gives SIGNOFF FAIL on two items: setup
+misses by 13.9 ps at SS on 5 endpoints in a rotation CORDIC's carry
+chain, and two pins miss the slew limit at SS behind one ECO buffer.
+The routing, DRC and LVS checks are clean, hold is met in both modes at
+all three corners, and 23 other items pass.  Of the own checks, the
+texel read route (46.60 um), the keep-out, the SLVT share and the shift
+exceptions pass; the register skew (58.4 ps against 40 ps) does not.
+Each open item is in `signoff/pending` with its figure and cause.
+
+The checkout carries four changes made after route-05 and not yet routed
+together: the ECO keeps the dont-use list in its slew and setup repairs
+(commit fbc3144, which removes the slew misses' cause), 13 VDD and 13 VSS
+supply straps (commit d8278a0), the clock tree's branch balance by
+measured delay (commit f157944: skew 26.2 ps at global route on
+route-05's placement), and the whole block mapped flat with ABC's area
+script (commit e371434: 146,097 logic cells, placed setup +7.1 ps in
+trial synth-06).
 
 ## Targets and measured results
 
-Routed figures come from the sign-off run of route-04 on its final
+Routed figures come from the sign-off run of route-05 on its final
 database (SS, TT and FF with extracted parasitics) unless marked; the
 own checks come from `scripts/final_checks.sh` on the same database.
 Bench figures come from that sign-off run, the cycle model from commit
@@ -40,31 +46,31 @@ Bench figures come from that sign-off run, the cycle model from commit
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | route-04, signoff bench | met |
-| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-04, signoff bench | met |
+| Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | route-05, signoff bench | met |
+| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-05, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 149,147 (route-04); 149,888 with the azimuth CORDICs mapped alone (route-05) | route-04, route-05 | met |
-| Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-04 | met |
-| Setup at SS, placed, ideal clocks | >= 0 | -3.2 ps (route-04); +8.0 ps (route-05) | placement stage | met on route-05 |
-| Setup at SS, global route | >= 0 | -38.3 ps (route-04); -31.8 ps (route-05) | global route stage | open |
-| Setup at SS, routed | >= 0 | -18.1 ps, 9 endpoints, TNS -77.2 ps, one azimuth CORDIC step | route-04, signoff slack | open |
-| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere (260 hold buffers in the ECO) | route-04, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 235.2 / 259.8 / 298.3 ps, register skew 63.1 ps, clock-pin slew 54.8 ps (own measure); sign-off clock-pin slew 43.8 ps at TT | route-04, layout_metrics and signoff clocks | skew open |
-| Clock port skew (core_clk, func) | <= 47.05 ps | 36.6 / 32.3 / 31.3 ps at SS / TT / FF | route-04, signoff clocks | met |
-| Signal slew | <= 320 ps | 101 / 81 / 96 pins over at SS / TT / FF, worst 389.5 ps at SS on scan-enable pins of the offset table | route-04, signoff electrical | open |
-| SLVT share | <= 35 % | 12.12 % on the final layout | route-04, slvt_share | met |
-| Keep-out empty (cells, M1 to M5) | empty | empty | route-04, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 108.11 um routed (register file bank to bilinear filter of lens 0, 5 nets); 48.01 um was the placement estimate | route-04, region_report | open |
-| Scan shift, eight chains | pattern back on every chain | pass on the final netlist, 8 chains of 3,822 and 3,823 flops (30,581 scan flops) | route-04, scan_shift | met |
-| No unknown control output after reset | none | none on the final netlist | route-04, reset_xcheck | met |
-| Global routing | no overflow | 0 (1,311,887 um) | route-04 | met |
-| Detailed routing | no violation | 0 in the router's last pass; the sign-off routing check finds Min_Area on M2 (28,709) and corner spacing on M2 to M6 (13,786) on the final layout | route-04, signoff routing | open |
-| DRC (kit deck) | clean | V1.M2.EN.2 40,548, M3.S.6 2,468, M2.S.6 395, V1.S.3 20, M2.S.2 1 markers in 125 sampled windows | route-04, signoff drc | open |
-| LVS (metal traced to pins) | clean | 25 database wires, vias or pins missing from the GDS | route-04, signoff lvs | open |
-| Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-04, signoff ir | met |
-| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass | route-04, signoff | met |
+| Synthesized logic cells | <= 150,000 | 149,888 (route-05, filters and azimuth CORDICs mapped alone); 146,097 mapped flat with ABC's area script (trial synth-06, commit e371434) | route-05, synth-06 | met |
+| Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-05, signoff | met |
+| Setup at SS, placed, ideal clocks | >= 0 | +8.0 ps (route-05); +7.1 ps on the legal placement (synth-06) | placement stage | met |
+| Setup at SS, global route | >= 0 | -31.8 ps, 52 endpoints, TNS -280.7 ps | route-05, global route stage | open |
+| Setup at SS, routed | >= 0 | -13.9 ps, 5 endpoints, TNS -40.2 ps, one rotation CORDIC step | route-05, signoff slack | open |
+| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps (261 hold buffers in the ECO) | route-05, signoff slack | met |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 217.5 / 254.3 / 275.9 ps, register skew 58.4 ps, clock-pin slew 54.2 ps (own measure); 26.2 ps skew at global route with commit f157944 on route-05's placement (trial tree-06) | route-05, layout_metrics | skew open |
+| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | pass | route-05, signoff clocks | met |
+| Signal slew | <= 320 ps | 2 pins over at SS (384.4 and 387.2 ps, one ECO buffer and its load); TT and FF pass | route-05, signoff electrical | open (cause fixed in commit fbc3144, not routed) |
+| SLVT share | <= 35 % | 12.09 % on the final layout | route-05, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | route-05, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 46.60 um, the longest hop measured along the routed wire | route-05, region_report | met |
+| Scan shift, eight chains | pattern back on every chain | route-04: pass, 8 chains of 3,822 and 3,823 flops; route-05's log was lost before it was read | route-04, scan_shift | met on route-04 |
+| No unknown control output after reset | none | route-04: none; route-05's log was lost before it was read | route-04, reset_xcheck | met on route-04 |
+| Global routing | no overflow | 0 (1,315,210 um) | route-05 | met |
+| Detailed routing | no violation | clean | route-05, signoff routing | met |
+| DRC (kit deck) | clean | clean in the judged rules (61,153 markers of stock-block rules that the command does not judge) | route-05, signoff drc | met |
+| LVS (metal traced to pins) | clean | clean | route-05, signoff lvs | met |
+| Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-05, signoff ir | met |
+| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass | route-05, signoff | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-04's final database (make views, 18 minutes) | route-04, make views | met |
+| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-04's final database (make views, 18 minutes); not built from route-05 | route-04, make views | met on route-04 |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -94,33 +100,29 @@ the flat netlist under the size ceiling, the clock tree of leaf drivers
 beside their registers with macro taps beside the pins, a detailed route
 of the flat block that fits the machine (pin access in its own session,
 the router under jemalloc), the hold ECO in both modes (full reroute),
-hold at every corner in both modes, the rtl, structure, crossings,
-equivalence and gate-level checks on the routed flat netlist, the scan
-shift and reset X-check on its final netlist, and the hand-off views and
-integration notes from its final database.  Three of
+hold at every corner in both modes, routing, DRC and LVS clean and the
+rtl, structure, crossings, equivalence and gate-level checks passed on
+the routed flat netlist (route-05), the texel read route under 60 um
+(route-05), the scan shift and reset X-check on route-04's final
+netlist, and the hand-off views and integration notes from route-04's
+final database.  Three of
 the four mutants that survive `signoff` are proved equivalent by
 `tb/formal/prove.sh` under stated conditions (`tb/README.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause: setup
-at SS (-18.1 ps routed in one azimuth CORDIC step; route-05's mapping
-moves the limit to the axis and rotation CORDICs, not yet routed), the
-kit DRC and sign-off routing faults and the wires missing from the GDS
-(the ECO's route step wrote its database after extracting parasitics,
-and extraction drops the router's patch shapes: 300,616 patches after
-the main route, none after the ECO; fixed in commit e9f5299, not yet
-rerun), the scan-enable slew, the
-texel read route (108.11 um routed), and the clock tree's skew and
-insertion against the plan.  On the final layout the shift exceptions check passed, layout_metrics
-failed on skew alone, the floorplan check did not run (its synthesized
-database had been deleted, see runs/route-04.rst), and the scan shift and
-reset X-check passed.  The
-incremental ECO route stops on DRT-1231, because pin access on the
-routed database finds no access point where the wires block it, so the
-ECO routes the whole block again (65 minutes).  The reset synchronizer
-mutant stays a survivor.  The VDD mesh has 12 M9 straps against 13 for
-VSS, none east of x 246 um, where the worst VDD drop lies (1.59 %, under
-the 3 % limit), and one M9 VDD strap overlaps the keep-out's west edge by
-0.4 um (`doc/integration.rst`).
+at SS (-13.9 ps routed on route-05, in a rotation CORDIC step whose 27
+cells are all SLVT already), two slew pins behind one ECO buffer (cause
+fixed, not rerouted) and the register skew (58.4 ps routed; the new
+branch balance is not yet routed).  The incremental ECO route stops on
+DRT-1231, because pin access on the routed database finds no access
+point where the wires block it, so the ECO routes the whole block again
+(70 minutes on route-05), which erases the setup repair it makes on the
+first route's wires.  The reset synchronizer mutant stays a survivor.
+Route-05's supply grid has 12 VDD M9 straps against 13 for VSS; commit
+d8278a0 gives both 13, checked at the floorplan only.  The clock tree's
+branch balance (commit f157944) resizes one net at a time with
+`est::estimate_parasitic_net`, an internal OpenROAD command.
+`doc/integration.rst` still gives route-04's figures.
 
 CI aims at 20 minutes.  A fresh clone with an empty home folder passed
 `.ci/run` in 28 minutes on 4 threads (commit db31d97), the checks that
@@ -162,9 +164,9 @@ which the detailed router runs under), and xvfb-run for the layout
 picture.
 
 The detailed route of the block (`make route`, and the ECO's full
-reroute) peaks at 46.6 GB on 8 threads (run route-04).  On a machine with
-48 GB of memory it needs swap beside it; run route-04 had a 32 GB swap
-file and used 2 GB of it.  CI stops before routing.
+reroute) peaks at 46.6 to 48.5 GB on 8 threads (runs route-04 and
+route-05).  On a machine with 48 GB of memory it needs swap beside it;
+both runs had a 32 GB swap file.  CI stops before routing.
 
 ## Documents
 
