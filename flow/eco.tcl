@@ -267,29 +267,117 @@ load_design 5_4_eco.odb 5_4_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Pin access is computed once here, and the router takes it from the
-# database.  A routed net with a pin that a new neighbour leaves without an
-# access point stops the router when it routes that net again (DRT-1231),
-# so such a net loses its wires too.
+# Pin access is computed here, and the router takes it from the database.
+# On a routed database the wires already there block access points: run
+# route-04's ECO found 1,446 nets with a pin without one, and the router
+# stopped on such a pin (DRT-1231) whose cell and neighbours had not moved,
+# because clearing the pin's own net does not give it an access point until
+# pin access runs again.  So each pin left without one has its own net
+# cleared and every net with a wire or via on M1 to M3 within
+# STCH_ECO_ACCESS_HALO um of it, and pin access runs again, up to three
+# times.
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-log_cmd pin_access {*}$access_args
 
-set blocked {}
-foreach net [$block getNets] {
-  if { [$net isSpecial] || [$net getWire] eq "NULL" } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [llength [$iterm getPrefAccessPoints]] == 0 } {
-      lappend blocked $net
-      break
+proc stch_no_access { block } {
+  set iterms {}
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if { [llength [$iterm getPrefAccessPoints]] == 0 } {
+        lappend iterms $iterm
+      }
     }
   }
+  return $iterms
 }
-utl::info FLW 958 "[stch_clear_wires $blocked] routed nets with a pin without access lose their wires"
+
+# Nets with a routed shape on M1 to M3 that overlaps one of the pins' boxes
+# grown by the halo.  The boxes are kept in bins of 2 um.
+proc stch_access_blockers { block iterms halo_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr { round($halo_um * $dbu) }]
+  set bin [expr { 2 * $dbu }]
+  set boxes {}
+  set nets {}
+  foreach iterm $iterms {
+    dict set nets [[$iterm getNet] getName] [$iterm getNet]
+    set box [$iterm getBBox]
+    set x0 [expr { [$box xMin] - $halo }]
+    set y0 [expr { [$box yMin] - $halo }]
+    set x1 [expr { [$box xMax] + $halo }]
+    set y1 [expr { [$box yMax] + $halo }]
+    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
+      }
+    }
+  }
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" || [dict exists $nets [$net getName]] } {
+      continue
+    }
+    set hit 0
+    $paths begin $wire
+    while { !$hit && [$paths getNextPath $path] } {
+      while { !$hit && [$paths getNextShape $pshape] } {
+        set layer [$pshape cget -layer]
+        if { [$layer getRoutingLevel] > 3 && [$layer getRoutingLevel] != 0 } {
+          continue
+        }
+        set shape [$pshape cget -shape]
+        set sx0 [$shape xMin]
+        set sy0 [$shape yMin]
+        set sx1 [$shape xMax]
+        set sy1 [$shape yMax]
+        for { set bx [expr { $sx0 / $bin }] } { !$hit && $bx <= $sx1 / $bin } { incr bx } {
+          for { set by [expr { $sy0 / $bin }] } { !$hit && $by <= $sy1 / $bin } { incr by } {
+            if { ![dict exists $boxes "$bx,$by"] } {
+              continue
+            }
+            foreach b [dict get $boxes "$bx,$by"] {
+              lassign $b x0 y0 x1 y1
+              if { $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 } {
+                set hit 1
+                break
+              }
+            }
+          }
+        }
+      }
+    }
+    if { $hit } {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
+set halo 0.2
+if { [env_var_exists_and_non_empty STCH_ECO_ACCESS_HALO] } {
+  set halo $::env(STCH_ECO_ACCESS_HALO)
+}
+for { set round 1 } { 1 } { incr round } {
+  log_cmd pin_access {*}$access_args
+  set blocked [stch_no_access $block]
+  utl::info FLW 958 "pin access round $round: [llength $blocked] pins without an access point"
+  if { [llength $blocked] == 0 || $round > 3 } {
+    break
+  }
+  set cleared [stch_clear_wires [stch_access_blockers $block $blocked $halo]]
+  utl::info FLW 961 "$cleared routed nets at those pins lose their wires"
+  if { $cleared == 0 } {
+    break
+  }
+}
 
 set unrouted 0
 foreach net [$block getNets] {
