@@ -48,6 +48,7 @@
       "+test=reset_core",
       "+test=reset_cfg",
       "+test=reset_min",
+      "+test=reset_release",
       "+test=outside",
       "+test=wrap"
     ]

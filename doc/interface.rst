@@ -192,6 +192,16 @@ IRQ_ENABLE bit.
    both together        as both rows above.
    ===================  ==============================================================
 
+The core leaves reset a fixed number of ``core_clk`` cycles after
+``core_rst_n`` rises.  Counting the first rising edge of ``core_clk`` after
+the release as edge 1, ``axi_rd_rready`` and ``axi_wr_bready`` rise together
+at edge 4, which is the first edge at which the core's registers run.  A
+request that waited in reset is acknowledged after that edge.
+``axi_rd_arvalid``, ``axi_wr_awvalid`` and ``axi_wr_wvalid`` stay low until
+a job is started.  The count holds with ``test_mode`` at 0 and a release
+that meets the recovery and removal times of the reset synchronizer's first
+flop.  A release inside that window can move it by one edge either way.
+
 Each reset must be held low for at least 4 ``cfg_clk`` periods (20 ns at 200
 MHz) with both clocks running.  The ``cfg_rst_n`` figure holds while
 ``core_clk`` is faster than about 470 MHz, because a late acknowledge of a

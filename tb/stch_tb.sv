@@ -930,6 +930,113 @@ module stch_tb;
     endtask
 
     // =======================================================================
+    // Latency of the core reset release
+    // =======================================================================
+    localparam int RELEASE_EDGES = 4;
+
+    // The release is placed at a fraction of the period after a rising
+    // edge of core_clk, so that it is clear of the synchronizer's recovery
+    // and removal window and the count is exact.  Outputs are sampled on
+    // the falling edge after each rising edge.
+    task automatic release_core(real fraction, bit both, bit pending_write);
+        int          rd_edge;
+        int          wr_edge;
+        realtime     ready_time;
+        realtime     ack_time;
+        bit          written;
+        logic [31:0] value;
+
+        step = $sformatf("core_rst_n released %0.3f of a period after an edge", fraction);
+        if (both) step = {step, ", cfg_rst_n with it"};
+        if (pending_write) step = {step, ", a write waiting"};
+        between_edges();
+        job_running = 1'b0;
+        assert_resets(1'b1, both);
+
+        // write raised in reset, served after it
+        value    = 32'h0000_0321;
+        ack_time = 0.0;
+        written  = 1'b0;
+        if (pending_write) begin
+            fork
+                begin
+                    @(posedge cfg_ack);
+                    ack_time = $realtime;
+                end
+                begin
+                    u_cfg.write(ADDR_GAIN1, value);
+                    written = 1'b1;
+                end
+            join_none
+        end
+
+        // minimum length, then the placed release
+        #20.0;
+        @(posedge core_clk);
+        #(fraction * period_ns);
+        core_rst_n = 1'b1;
+        if (both) cfg_rst_n = 1'b1;
+
+        rd_edge    = 0;
+        wr_edge    = 0;
+        ready_time = 0.0;
+        for (int count = 1; count <= RELEASE_EDGES + 4; count++) begin
+            @(posedge core_clk);
+            @(negedge core_clk);
+            if (rd_edge == 0 && axi_rd_rready) rd_edge = count;
+            if (wr_edge == 0 && axi_wr_bready) begin
+                wr_edge    = count;
+                ready_time = $realtime;
+            end
+            if (axi_rd_arvalid || axi_wr_awvalid || axi_wr_wvalid) begin
+                fail($sformatf("AXI valid output high %0d core_clk edges after the core reset, with no job", count));
+            end
+        end
+        $display("bench: %s: axi_rd_rready on edge %0d, axi_wr_bready on edge %0d", step, rd_edge, wr_edge);
+        if (rd_edge != RELEASE_EDGES) begin
+            fail($sformatf("axi_rd_rready rose on core_clk edge %0d after core_rst_n rose, expected %0d", rd_edge, RELEASE_EDGES));
+        end
+        if (wr_edge != RELEASE_EDGES) begin
+            fail($sformatf("axi_wr_bready rose on core_clk edge %0d after core_rst_n rose, expected %0d", wr_edge, RELEASE_EDGES));
+        end
+
+        if (pending_write) begin
+            wait (written);
+            if (ack_time <= ready_time) fail("cfg_ack of a write waiting in reset rose before the core left reset");
+            u_cfg.check(ADDR_GAIN1, value);
+            u_cfg.write(ADDR_GAIN1, 32'h0000_0400);
+        end
+        step = "";
+    endtask
+
+    task automatic test_reset_release();
+        int index;
+
+        // idle, released at four places in the period
+        release_core(0.125, 1'b0, 1'b0);
+        release_core(0.375, 1'b0, 1'b0);
+        release_core(0.625, 1'b0, 1'b0);
+        release_core(0.875, 1'b0, 1'b0);
+
+        release_core(0.375, 1'b1, 1'b0);
+        release_core(0.625, 1'b0, 1'b1);
+
+        // with bursts outstanding on both links
+        load_commands("small");
+        u_write.clear_store();
+        execute(0, 1'b1, index);
+        if (index < 0) begin
+            fail("the small case starts no job");
+            return;
+        end
+        start_job(commands[index][39:32], commands[index][31:0]);
+        while (!(u_read.outstanding > 0 && u_write.outstanding > 0)) @(negedge core_clk);
+        release_core(0.875, 1'b0, 1'b0);
+
+        run_case("small");
+    endtask
+
+    // =======================================================================
     // Seam pass, its results, then a face through the overlap band
     // =======================================================================
     // The overlap case starts with the same seam pass as the seam case,
@@ -1058,6 +1165,7 @@ module stch_tb;
             "reset_core":           test_reset_core();
             "reset_cfg":            test_reset_cfg();
             "reset_min":            test_reset_min();
+            "reset_release":        test_reset_release();
             "case": begin
                 if ($value$plusargs("case=%s", case_name)) begin
                     run_case(case_name);

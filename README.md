@@ -46,7 +46,7 @@ Bench figures come from that sign-off run, the cycle model from commit
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 11 of 11 bench runs bit-exact | route-05, signoff bench | met |
+| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact; route-05's sign-off run had 11 of 11, before run `reset_release` was added | signoff bench on route-05's RTL | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-05, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
 | Synthesized logic cells | <= 150,000 | 149,888 (route-05, filters and azimuth CORDICs mapped alone); 146,097 mapped flat with ABC's area script (trial synth-06, commit e371434) | route-05, synth-06 | met |
@@ -92,7 +92,7 @@ passes.
 ## Closed and open
 
 Closed: specification, interface datasheet, design review table, bit-exact
-reference model and test cases, full RTL at W = 8, the eleven-run bench,
+reference model and test cases, full RTL at W = 8, the twelve-run bench,
 mutants and coverage in `signoff`, constraints of `func` and `shift` with
 each shift-mode hold exception backed by `scripts/shift_exceptions_check.tcl`,
 floorplan, power grid, pins, keep-out, scan chains with lockup latches,
@@ -105,9 +105,10 @@ rtl, structure, crossings, equivalence and gate-level checks passed on
 the routed flat netlist (route-05), the texel read route under 60 um
 (route-05), the scan shift and reset X-check on route-04's final
 netlist, and the hand-off views and integration notes from route-04's
-final database.  Three of
-the four mutants that survive `signoff` are proved equivalent by
-`tb/formal/prove.sh` under stated conditions (`tb/README.rst`).
+final database.  Of the four mutants that survived `signoff`, three are
+proved equivalent by `tb/formal/prove.sh` under stated conditions, and
+the reset synchronizer's is caught by the bench run `reset_release`
+(`tb/README.rst`).
 
 Open, each listed in `signoff/pending` with its figure and cause: setup
 at SS (-13.9 ps routed on route-05, in a rotation CORDIC step whose 27
@@ -117,9 +118,8 @@ branch balance is not yet routed).  The incremental ECO route stops on
 DRT-1231, because pin access on the routed database finds no access
 point where the wires block it, so the ECO routes the whole block again
 (70 minutes on route-05), which erases the setup repair it makes on the
-first route's wires.  The reset synchronizer mutant stays a survivor.
-Route-05's supply grid has 12 VDD M9 straps against 13 for VSS; commit
-d8278a0 gives both 13, checked at the floorplan only.  The clock tree's
+first route's wires.  Route-05's supply grid has 12 VDD M9 straps against
+13 for VSS; commit d8278a0 gives both 13, checked at the floorplan only.  The clock tree's
 branch balance (commit f157944) resizes one net at a time with
 `est::estimate_parasitic_net`, an internal OpenROAD command.
 `doc/integration.rst` still gives route-04's figures.
