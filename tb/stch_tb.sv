@@ -696,6 +696,19 @@ module stch_tb;
         u_cfg.write(ADDR_IRQ_ENABLE, 32'h0);
     endtask
 
+    // The small case, loaded and started with a fresh write store.  index
+    // is the command that started the job, or -1.
+    task automatic start_small_job(output int index);
+        load_commands("small");
+        u_write.clear_store();
+        execute(0, 1'b1, index);
+        if (index < 0) begin
+            fail("the small case starts no job");
+            return;
+        end
+        start_job(commands[index][39:32], commands[index][31:0]);
+    endtask
+
     // =======================================================================
     // Core reset in mid-traffic
     // =======================================================================
@@ -705,14 +718,8 @@ module stch_tb;
         logic [31:0] status;
         longint      bursts;
 
-        load_commands("small");
-        u_write.clear_store();
-        execute(0, 1'b1, index);
-        if (index < 0) begin
-            fail("the small case starts no job");
-            return;
-        end
-        start_job(commands[index][39:32], commands[index][31:0]);
+        start_small_job(index);
+        if (index < 0) return;
 
         // both links busy
         waited = 0;
@@ -852,14 +859,8 @@ module stch_tb;
         int          written;
         logic [31:0] status;
 
-        load_commands("small");
-        u_write.clear_store();
-        execute(0, 1'b1, index);
-        if (index < 0) begin
-            fail("the small case starts no job");
-            return;
-        end
-        start_job(commands[index][39:32], commands[index][31:0]);
+        start_small_job(index);
+        if (index < 0) return;
         transfer_length(cycles);
 
         // IRQ_ENABLE is always writable, also while the job runs.  cfg_clk
@@ -898,14 +899,8 @@ module stch_tb;
         u_cfg.check(ADDR_ID, 32'h5354_4301);
 
         // both resets in the middle of a job, from wherever it stands
-        load_commands("small");
-        u_write.clear_store();
-        execute(0, 1'b1, index);
-        if (index < 0) begin
-            fail("the small case starts no job");
-            return;
-        end
-        start_job(commands[index][39:32], commands[index][31:0]);
+        start_small_job(index);
+        if (index < 0) return;
         delay = 200 + int'(next_random() % 1000);
         repeat (delay) @(negedge core_clk);
         between_edges();
@@ -1022,14 +1017,8 @@ module stch_tb;
         release_core(0.625, 1'b0, 1'b1);
 
         // with bursts outstanding on both links
-        load_commands("small");
-        u_write.clear_store();
-        execute(0, 1'b1, index);
-        if (index < 0) begin
-            fail("the small case starts no job");
-            return;
-        end
-        start_job(commands[index][39:32], commands[index][31:0]);
+        start_small_job(index);
+        if (index < 0) return;
         while (!(u_read.outstanding > 0 && u_write.outstanding > 0)) @(negedge core_clk);
         release_core(0.875, 1'b0, 1'b0);
 
