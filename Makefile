@@ -165,16 +165,14 @@ route: $(OUT)/routed.odb
 # its constraints, and routes the whole block again when
 # STCH_ECO_FULL_REROUTE is 1.
 #
-# The ECO routes only the nets it touched, the nets of pins left without
-# an access point and the nets whose wires block those pins on M1 to M3
-# (flow/eco.tcl).  Pin access computed on the routed database of run
-# route-04 found no access point on a flop's D pin whose neighbours the
-# ECO had not moved, because the wires already there block it, and the
-# incremental route stopped on DRT-1231 as it had on run route-02; the
-# ECO now clears those wires and runs pin access again.  After two such
-# stops in the router it routes the whole block again, and
-# STCH_ECO_FULL_REROUTE=1 does so from the start, which routed route-04
-# and route-05 clean but erased the ECO's setup repair.
+# The ECO routes only the nets it touched, and the nets of standard-cell
+# pins that pin access leaves without an access point together with the
+# nets whose wires lie on M1 to M3 over those pins (flow/eco.tcl).  The
+# incremental route stopped on DRT-1231 on runs route-02 and route-04, and
+# the ECO of route-04 and route-05 routed the whole block again, which
+# erased its setup repair; route-06's ECO routed in place.  After two
+# DRT-1231 stops the ECO still routes the whole block, and
+# STCH_ECO_FULL_REROUTE=1 does so from the start.
 STCH_ECO_SHIFT_SDC    ?= flow/flow_shift.sdc
 STCH_ECO_FULL_REROUTE ?= 0
 ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_SDC))) \

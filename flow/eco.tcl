@@ -268,19 +268,23 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Pin access is computed here, and the router takes it from the database.
-# On a routed database the wires already there block access points: run
-# route-04's ECO found 1,446 nets with a pin without one, and the router
-# stopped on such a pin (DRT-1231) whose cell and neighbours had not moved,
-# because clearing the pin's own net does not give it an access point until
-# pin access runs again.  So each pin left without one has its own net
-# cleared and every net with a wire or via on M1 to M3 within
-# STCH_ECO_ACCESS_HALO um of it, and pin access runs again, up to three
-# times.
+# Run route-04's ECO stopped on DRT-1231 at a flop's D pin whose cell and
+# neighbours had not moved; the cause was not found.  A standard-cell pin
+# that pin access leaves without an access point has its own net cleared
+# and every net with a wire or via on M1 to M3 within STCH_ECO_ACCESS_HALO
+# um of it, and pin access runs again, up to three times.  Should the
+# router still stop on DRT-1231, the nets it names are cleared and it runs
+# again (below).
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# Macro pins are left out: their access points are not kept as preferred
+# ones of the pin, so every one of them read as without access, and run
+# route-06's ECO cleared 1,409 nets round the 1,741 pins of the seven
+# memories while pin access itself reported no standard-cell pin without
+# an access point.
 proc stch_no_access { block } {
   set iterms {}
   foreach net [$block getNets] {
@@ -288,6 +292,9 @@ proc stch_no_access { block } {
       continue
     }
     foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
       if { [llength [$iterm getPrefAccessPoints]] == 0 } {
         lappend iterms $iterm
       }
