@@ -43,6 +43,7 @@ PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/plac
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shift.tcl \
                    flow/flow_shift.sdc constraints/shift.sdc $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
+DROUTE_INPUTS    = flow/pin_access.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
@@ -62,6 +63,7 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_droute    = $(DROUTE_INPUTS)
 INPUTS_eco       = $(ECO_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
@@ -191,7 +193,7 @@ ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_S
 JEMALLOC   ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
 DRT_ARGS    = -no_pin_access -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
 
-$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb flow/pin_access.tcl
+$(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute.sha1
 	test -f $(JEMALLOC)
 	rm -f $(RESULTS)/5_1_access.odb
 	$(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/pin_access.tcl RUN_LOG_NAME_STEM=5_2_access
