@@ -52,6 +52,20 @@ proc stch_distance { from to } {
   expr {(abs($from_x - $to_x) + abs($from_y - $to_y)) / $::stch_dbu}
 }
 
+# The pin of a list nearest to a pin, with its distance, or {} for none.
+proc stch_nearest_pin { pin pins } {
+  set nearest {}
+  set nearest_gap 1e12
+  foreach other $pins {
+    set gap [stch_distance $other $pin]
+    if { $gap < $nearest_gap } {
+      set nearest_gap $gap
+      set nearest [list $other $gap]
+    }
+  }
+  return $nearest
+}
+
 proc stch_is_leaf_driver { inst } {
   expr {[regexp {^ICG} [[$inst getMaster] getName]] || [string match clkleaf_* [$inst getName]]}
 }
@@ -116,6 +130,38 @@ proc stch_tree { root_net } {
     dict set cells $inst [dict create depth $depth registers $pins]
   }
   return $cells
+}
+
+# ---------------------------------------------------------------------------
+# Clock inputs that the builder left open
+# ---------------------------------------------------------------------------
+# On run route-06 the builder left the clock input of one clock gate clone
+# (u_queue_l1.g_entry[11].u_gate_entry.u_icg_leaf9) without a net, and its
+# three registers went unclocked through to sign-off.  Such a leaf driver is
+# joined to the clock net of the nearest leaf driver that hung on the same
+# net before the tree, so that it sits at the same depth.
+set rejoined 0
+dict for {inst before} $::stch_leaf_inputs {
+  set input [stch_clock_input $inst]
+  if { [$input getNet] ne "NULL" } {
+    continue
+  }
+  set candidates {}
+  dict for {other other_before} $::stch_leaf_inputs {
+    set other_input [stch_clock_input $other]
+    if { $other_before eq $before && [$other_input getNet] ne "NULL" } {
+      lappend candidates $other_input
+    }
+  }
+  set nearest [stch_nearest_pin $input $candidates]
+  if { $nearest eq {} } {
+    utl::error FLW 945 "[$inst getName]: clock input left open by the tree builder, and no leaf driver of its net to join"
+  }
+  lassign $nearest other_input gap
+  $input connect [$other_input getNet]
+  utl::warn FLW 946 [format "%s: clock input left open by the tree builder, joined to the net of %s, %.1f um away" \
+    [$inst getName] [[$other_input getInst] getName] $gap]
+  incr rejoined
 }
 
 # The trunk buffers were locked off the site grid for the builder, and are
@@ -184,26 +230,21 @@ dict for {cell data} $cells {
     continue
   }
   set input [stch_clock_input $cell]
-  set nearest ""
-  set nearest_gap 1e12
+  set candidates {}
   foreach iterm [stch_loads [$input getNet]] {
     set sibling [$iterm getInst]
-    if { ![dict exists $cells $sibling] || [stch_is_leaf_driver $sibling]
-         || [dict get $cells $sibling depth] != $common - 1 } {
-      continue
-    }
-    set gap [stch_distance $iterm $input]
-    if { $gap < $nearest_gap } {
-      set nearest_gap $gap
-      set nearest $sibling
+    if { [dict exists $cells $sibling] && ![stch_is_leaf_driver $sibling]
+         && [dict get $cells $sibling depth] == $common - 1 } {
+      lappend candidates $iterm
     }
   }
-  if { $nearest eq "" } {
+  set nearest [stch_nearest_pin $input $candidates]
+  if { $nearest eq {} } {
     utl::warn FLW 940 "[$cell getName] stays [expr {$common - [dict get $data depth]}] stages short, no group buffer beside it"
     continue
   }
   $input disconnect
-  $input connect [stch_output_net $nearest]
+  $input connect [stch_output_net [[lindex $nearest 0] getInst]]
   incr moved
 }
 dict for {level count} $depth_counts {
@@ -492,3 +533,24 @@ if { [info exists ::env(STCH_TREE_ONLY)] && $::env(STCH_TREE_ONLY) } {
 }
 report_worst_slack -max
 report_worst_slack -min
+
+# ---------------------------------------------------------------------------
+# Every clock gate, clock buffer and register keeps a clock
+# ---------------------------------------------------------------------------
+set open_pins {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [regexp {^(ICG|BUF)} [$master getName]] && [dict exists $::stch_leaf_inputs $inst] } {
+    set pin [stch_clock_input $inst]
+  } elseif { [stch_is_register $master] } {
+    set pin [$inst findITerm CLK]
+  } else {
+    continue
+  }
+  if { $pin ne "NULL" && [$pin getNet] eq "NULL" } {
+    lappend open_pins "[$inst getName]/[[$pin getMTerm] getName]"
+  }
+}
+if { [llength $open_pins] > 0 } {
+  utl::error FLW 947 "[llength $open_pins] clock pins without a net after the tree: [lrange $open_pins 0 4]"
+}

@@ -248,6 +248,24 @@ set ::stch_trunk_root $source
 global_connect
 
 # ---------------------------------------------------------------------------
+# Leaf drivers by their net before the tree
+# ---------------------------------------------------------------------------
+# cts_post.tcl checks that the builder left each leaf driver's clock input
+# connected, and joins any that it did not to a sibling of the same net.
+set ::stch_leaf_inputs [dict create]
+foreach net $::stch_leaf_nets {
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" } {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  if { $input ne "NULL" && [$input getNet] ne "NULL" } {
+    dict set ::stch_leaf_inputs $inst [[$input getNet] getName]
+  }
+}
+
+# ---------------------------------------------------------------------------
 # Builder settings
 # ---------------------------------------------------------------------------
 # The builder sees the leaf drivers as sinks of its own kind.  It groups
