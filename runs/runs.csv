@@ -48,3 +48,10 @@ route-05,2026-12-25,bd5ec98 rtl / 4023f8b flow,sign-off (SIGNOFF FAIL: slack ele
 synth-06,2026-12-25,bd5ec98 rtl / e371434 mapping (ABC_AREA flat; trial to placement),synth,,,,,,,146097 logic
 synth-06,2026-12-25,bd5ec98 rtl / e371434 mapping (trial to placement),detailed place (legal; +24.5 after repair),7.1,,,,,,
 tree-06,2026-12-25,route-05 placement / f157944 tree (trial to global route),global route (skew 26.2 ps TT),-31.7,-428.7,,0,,,
+route-06,2026-12-25,bd5ec98 rtl / e371434 flow,synth,,,,,,21048.4,146097 logic
+route-06,2026-12-25,bd5ec98 rtl / e371434 flow,detailed place (setup repaired on global placement),24.5,0.0,,,,,
+route-06,2026-12-25,bd5ec98 rtl / e371434 flow,clock tree (skew 36.5 ps at SS estimate),0.2,,5.0,,,,
+route-06,2026-12-25,bd5ec98 rtl / e371434 flow,global route (setup repair),1.2,0.0,-7.2,0,,,
+route-06,2026-12-25,bd5ec98 rtl / e371434 flow,detailed route (8 threads; 0 violations; peak 46.9 GB),-20.1,-23.5,-5.6,,0,,
+route-06,2026-12-25,bd5ec98 rtl / cdfb5a7 ECO (routed in place; 3607 nets),ECO and incremental route (0 router violations),-58.3,-434.7,4.1,,0,,
+route-06,2026-12-25,bd5ec98 rtl / cac42f3 checks,sign-off (SIGNOFF FAIL: one clock gate clone left unclocked by the tree builder; slack electrical open),-58.3,-434.7,4.1,,routing drc lvs pass,24630.6,152453

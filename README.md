@@ -10,35 +10,36 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Final layout of run route-04, flat netlist](runs/route-04/layout_final.png)
+![Final layout of run route-06, flat netlist](runs/route-06/layout_final.png)
 
-The picture is run route-04's final layout; route-05's databases were
-lost before its picture was made.
+**The design is not signed off.**  Run route-06 (RTL of commit bd5ec98,
+flow of commit e371434 to global routing, ECO of commit cdfb5a7, checks
+of commit cac42f3; `runs/route-06.rst`) is the latest routed flat
+layout, built from an empty build folder.  It met setup at global routing
+(+1.2 ps at SS) and its clock tree meets the plan (register skew 33.2 ps,
+insertion at most 269.9 ps at TT), and routing, DRC and LVS pass.  The
+sign-off command gives SIGNOFF FAIL for two causes:
 
-**The design is not signed off.**  Run route-05 (RTL of commit bd5ec98,
-mapping of commit f471d2a, flow and ECO of commit 4023f8b) is the latest
-routed flat layout.  On its final database `make signoff`
-(`scripts/final_checks.sh`) gives SIGNOFF FAIL on two items: setup
-misses by 13.9 ps at SS on 5 endpoints in a rotation CORDIC's carry
-chain, and two pins miss the slew limit at SS behind one ECO buffer.
-The routing, DRC and LVS checks are clean, hold is met in both modes at
-all three corners, and 23 other items pass.  Of the own checks, the
-texel read route (46.60 um), the keep-out, the SLVT share and the shift
-exceptions pass; the register skew (58.4 ps against 40 ps) does not.
-Each open item is in `signoff/pending` with its figure and cause.
+- the tree builder left the clock input of one clock gate clone open, so
+  three registers have no clock, and gatesim, equiv, rtl, structure,
+  crossings and constrained fail on them, power and IR cannot run (the
+  workload stalls) and the scan shift breaks on chain 7.  The tree stage
+  now rejoins such a driver and stops on any open clock pin (commit
+  0bb78ae, checked by a rerun of the tree stage; not yet routed);
+- setup misses by 58.3 ps at SS and 35 pins miss the slew limit, on the
+  texel read path's high-fanout select nets, whose routed wire is slower
+  than the global-route estimate that the slew repair judged; the ECO's
+  slew buffer, timed without wire, made the setup miss worse.  Not yet
+  fixed.
 
-The checkout carries four changes made after route-05 and not yet routed
-together: the ECO keeps the dont-use list in its slew and setup repairs
-(commit fbc3144, which removes the slew misses' cause), 13 VDD and 13 VSS
-supply straps (commit d8278a0), the clock tree's branch balance by
-measured delay (commit f157944: skew 26.2 ps at global route on
-route-05's placement), and the whole block mapped flat with ABC's area
-script (commit e371434: 146,097 logic cells, placed setup +7.1 ps in
-trial synth-06).
+Hold is met in both modes at all three corners.  Each open item is in
+`signoff/pending` with its figure and cause.  Route-05 (`runs/route-05.rst`)
+remains the best routed layout by sign-off: setup -13.9 ps, 2 slew pins,
+every other item of the command passing.
 
 ## Targets and measured results
 
-Routed figures come from the sign-off run of route-05 on its final
+Routed figures come from the sign-off run of route-06 on its final
 database (SS, TT and FF with extracted parasitics) unless marked; the
 own checks come from `scripts/final_checks.sh` on the same database.
 Bench figures come from that sign-off run, the cycle model from commit
@@ -46,31 +47,33 @@ Bench figures come from that sign-off run, the cycle model from commit
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact; route-05's sign-off run had 11 of 11, before run `reset_release` was added | signoff bench on route-05's RTL | met |
-| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-05, signoff bench | met |
+| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the final netlist stalls (one unclocked clock gate clone) | route-06, signoff bench and gatesim | open on the netlist |
+| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-06, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 149,888 (route-05, filters and azimuth CORDICs mapped alone); 146,097 mapped flat with ABC's area script (trial synth-06, commit e371434) | route-05, synth-06 | met |
-| Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-05, signoff | met |
-| Setup at SS, placed, ideal clocks | >= 0 | +8.0 ps (route-05); +7.1 ps on the legal placement (synth-06) | placement stage | met |
-| Setup at SS, global route | >= 0 | -31.8 ps, 52 endpoints, TNS -280.7 ps | route-05, global route stage | open |
-| Setup at SS, routed | >= 0 | -13.9 ps, 5 endpoints, TNS -40.2 ps, one rotation CORDIC step | route-05, signoff slack | open |
-| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps (261 hold buffers in the ECO) | route-05, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 217.5 / 254.3 / 275.9 ps, register skew 58.4 ps, clock-pin slew 54.2 ps (own measure); 26.2 ps skew at global route with commit f157944 on route-05's placement (trial tree-06) | route-05, layout_metrics | skew open |
-| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | pass | route-05, signoff clocks | met |
-| Signal slew | <= 320 ps | 2 pins over at SS (384.4 and 387.2 ps, one ECO buffer and its load); TT and FF pass | route-05, signoff electrical | open (cause fixed in commit fbc3144, not routed) |
-| SLVT share | <= 35 % | 12.09 % on the final layout | route-05, slvt_share | met |
-| Keep-out empty (cells, M1 to M5) | empty | empty | route-05, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 46.60 um, the longest hop measured along the routed wire | route-05, region_report | met |
-| Scan shift, eight chains | pattern back on every chain | route-04: pass, 8 chains of 3,822 and 3,823 flops; route-05's log was lost before it was read | route-04, scan_shift | met on route-04 |
-| No unknown control output after reset | none | route-04: none; route-05's log was lost before it was read | route-04, reset_xcheck | met on route-04 |
-| Global routing | no overflow | 0 (1,315,210 um) | route-05 | met |
-| Detailed routing | no violation | clean | route-05, signoff routing | met |
-| DRC (kit deck) | clean | clean in the judged rules (61,153 markers of stock-block rules that the command does not judge) | route-05, signoff drc | met |
-| LVS (metal traced to pins) | clean | clean | route-05, signoff lvs | met |
-| Static IR drop | <= 3 % | pass, static, with the stated SRAM figures | route-05, signoff ir | met |
-| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass | route-05, signoff | met |
+| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,453 cells with buffers and ties) | route-06 | met |
+| Die area | <= 60,500 um2 | 60,420 um2 (267.678 x 225.72 um) | route-06, signoff goals | met |
+| Starting utilization | 53 % | 50.8 % in the outline fixed at RTL freeze (the area mapping has fewer cells) | route-06, check_floorplan | open |
+| Setup at SS, placed, ideal clocks | >= 0 | +24.5 ps | route-06, placement stage | met |
+| Setup at SS, global route | >= 0 | +1.2 ps, no overflow | route-06, global route stage | met |
+| Setup at SS, routed | >= 0 | -58.3 ps, 14 endpoints, TNS -434.7 ps (-20.1 ps before the ECO) | route-06, signoff slack | open |
+| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +4.1 ps | route-06, signoff slack | met |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 236.7 / 253.8 / 269.9 ps, register skew 33.2 ps, clock-pin slew 54.5 ps | route-06, layout_metrics | met |
+| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | pass | route-06, signoff clocks | met |
+| Signal slew | <= 320 ps | 35 pins over at SS, TT and FF, worst 422.7 ps at SS | route-06, signoff electrical | open |
+| SLVT share | <= 35 % | 11.82 % on the final layout | route-06, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | route-06, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 47.79 um, the longest hop measured along the routed wire | route-06, region_report | met |
+| Scan shift, eight chains | pattern back on every chain | chains 0 to 6 pass; chain 7 breaks at the unclocked registers | route-06, scan_shift | open |
+| No unknown control output after reset | none | none on the final netlist | route-06, reset_xcheck | met |
+| Global routing | no overflow | 0 (1,248,299 um) | route-06 | met |
+| Detailed routing | no violation | pass | route-06, signoff routing | met |
+| DRC (kit deck) | clean | pass (64,082 markers of stock-block rules that the command does not judge) | route-06, signoff drc | met |
+| LVS (metal traced to pins) | clean | pass | route-06, signoff lvs | met |
+| Static IR drop | <= 3 % | not run on route-06 (the workload stalls); pass on route-05 | route-05, signoff ir | met on route-05 |
+| Power | reported | not run on route-06; 76.66 mW on route-05 | route-05, signoff power | -- |
+| rtl, structure, crossings, equivalence, gate-level simulation | pass | fail on the three unclocked registers; pass on route-05 | route-06, signoff | open |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-04's final database (make views, 18 minutes); not built from route-05 | route-04, make views | met on route-04 |
+| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-04's final database (make views, 18 minutes); not built from route-05 or route-06 | route-04, make views | met on route-04 |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -83,11 +86,11 @@ The outline joined the locked limits at RTL freeze (die area at most
 60,500 um2): the core is 265.518 x 223.56 um (828 rows, aspect 1.19) and
 the die 267.678 x 225.72 um with the 1.08 um margin.
 
-**Release.**  Release 1.0 is not made.  It needs a `make signoff` from a
-clean checkout of the release commit, which takes about six hours here
-(synthesis to GDS, two full detailed routes of 75 and 65 minutes, and a
-sign-off run of about an hour), and a design that the sign-off command
-passes.
+**Release.**  Release 1.0 is not made: no build passes the sign-off
+command.  Route-06, a `make signoff` from an empty build folder with the
+ECO routing in place, took 4 hours 14 minutes here (synthesis to global
+routing 63 minutes, pin access and detailed route 65, ECO 53, final
+stage and GDS 18, sign-off command 48, own checks 8).
 
 ## Closed and open
 
@@ -97,39 +100,50 @@ mutants and coverage in `signoff`, constraints of `func` and `shift` with
 each shift-mode hold exception backed by `scripts/shift_exceptions_check.tcl`,
 floorplan, power grid, pins, keep-out, scan chains with lockup latches,
 the flat netlist under the size ceiling, the clock tree of leaf drivers
-beside their registers with macro taps beside the pins, a detailed route
-of the flat block that fits the machine (pin access in its own session,
-the router under jemalloc), the hold ECO in both modes (full reroute),
-hold at every corner in both modes, routing, DRC and LVS clean and the
-rtl, structure, crossings, equivalence and gate-level checks passed on
-the routed flat netlist (route-05), the texel read route under 60 um
-(route-05), the scan shift and reset X-check on route-04's final
-netlist, and the hand-off views and integration notes from route-04's
-final database.  Of the four mutants that survived `signoff`, three are
-proved equivalent by `tb/formal/prove.sh` under stated conditions, and
-the reset synchronizer's is caught by the bench run `reset_release`
-(`tb/README.rst`).
+beside their registers with macro taps beside the pins and branches
+balanced by measured delay (skew 33.2 ps routed), setup at global
+routing, a detailed route of the flat block that fits the machine (pin
+access in its own session, the router under jemalloc), the hold ECO in
+both modes routed in place (route-06), hold at every corner in both
+modes, routing, DRC and LVS, the texel read route under 60 um, the
+SLVT share and the keep-out (route-06), the rtl, structure, crossings,
+equivalence, gate-level, power and IR checks on route-05's routed netlist,
+the reset X-check (route-06), and the hand-off views and integration
+notes from route-04's final database.  Of the four mutants that survived
+`signoff`, three are proved equivalent by `tb/formal/prove.sh` under
+stated conditions, and the reset synchronizer's is caught by the bench
+run `reset_release` (`tb/README.rst`).
 
-Open, each listed in `signoff/pending` with its figure and cause: setup
-at SS (-13.9 ps routed on route-05, in a rotation CORDIC step whose 27
-cells are all SLVT already), two slew pins behind one ECO buffer (cause
-fixed, not rerouted) and the register skew (58.4 ps routed; the new
-branch balance is not yet routed).  The incremental ECO route stops on
-DRT-1231, because pin access on the routed database finds no access
-point where the wires block it, so the ECO routes the whole block again
-(70 minutes on route-05), which erases the setup repair it makes on the
-first route's wires.  Route-05's supply grid has 12 VDD M9 straps against
-13 for VSS; commit d8278a0 gives both 13, checked at the floorplan only.  The clock tree's
-branch balance (commit f157944) resizes one net at a time with
-`est::estimate_parasitic_net`, an internal OpenROAD command.
-`doc/integration.rst` still gives route-04's figures.
+Open, each listed in `signoff/pending` with its figure and cause:
 
-CI aims at 20 minutes.  A fresh clone with an empty home folder passed
-`.ci/run` in 28 minutes on 4 threads (commit db31d97), the checks that
-read finished stages running beside the flow.  The excess comes from the
-flow branch (synthesis, placement with its setup repair, about 25
-minutes) and from the mutants (1,050 s) on the function branch, each of
-which the requirements keep in CI.
+- route-06's unclocked clock gate clone (fixed in the tree stage by commit
+  0bb78ae, checked by a rerun of that stage, not yet routed), which fails
+  eight items of the sign-off command and the scan shift;
+- routed setup (-58.3 ps on route-06, -13.9 ps on route-05) and the slew
+  of the texel read path's select nets (35 pins on route-06), whose
+  routed wire is slower than the global-route estimate; the ECO's slew
+  repair on the routed database times its new nets without wire, which
+  made route-06's setup miss worse;
+- the starting utilization (50.8 % in the fixed outline, against 53 %),
+  which `make check-floorplan` and so `.ci/run` fail on;
+- the cause of route-04's DRT-1231 stop in the ECO's route, not found;
+  route-06 routed in place without it.
+
+The clock tree's branch balance (commit f157944) resizes one net at a
+time with `est::estimate_parasitic_net`, an internal OpenROAD command.
+The tree stage's new check for open clock pins (FLW-0947) was seen to
+fail on route-06's tree database, run as a copy of its code outside the
+stage; no case in tests/cases makes that bad input yet.  `doc/integration.rst` still gives route-04's
+figures.  Route-06 had 13 VDD and 13 VSS supply straps (commit d8278a0).
+
+CI aims at 20 minutes.  A fresh clone of commit 313cc79 with an empty
+home folder ran `.ci/run` in 29 minutes on 8 threads and failed on one
+check: the floorplan check's starting utilization (above); the model,
+placement, scan shift, early sign-off, reset X-check and function checks
+passed.  The excess over 20 minutes comes from the flow branch
+(synthesis, placement with its setup repair) and from the mutants
+(1,647 s) on the function branch, each of which the requirements keep in
+CI.
 
 ## Use
 
@@ -137,7 +151,7 @@ The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (28 min on 4 threads)
+                        # including the scan shift (29 min on 8 threads)
 
 Other targets:
 
