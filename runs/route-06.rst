@@ -138,7 +138,13 @@ far load ``_235908_/B`` sees 410.9 ps of slew and 136.2 ps of wire delay,
 and the 14 failing endpoints are all inputs of the lens-1 filter
 (``u_window_l1.rd_addr_p01[4]`` to ``u_bilinear_l1.in_p01[11]``, -58.3 ps).
 The cause lies before the ECO: the global-route estimates let these
-select nets through the slew repair, and only extraction shows them.
+select nets through the slew repair, and only extraction shows them.  On
+the routed database before the ECO, ``net18048`` (``wire18049`` and its 49
+loads) spans a pin box of 46.9 x 23.3 um but is routed over 171.1 um:
+73.4 um on M4, 70.1 on M3, 16.2 on M2, 8.3 on M5 and 3.1 on M6, along
+guides mostly on M2 and M3.  The flow gives repair_design no wire-length
+limit; only the slew margin of 20 % on estimates (``SLEW_MARGIN``) and the
+capacitance margin of 10 % apply.
 Leaving the slew repair out of the ECO would keep the 32 pins over the
 limit; repairing them needs either the real wire for the new nets (which
 the repair on a routed database does not have) or the select nets split
