@@ -55,3 +55,4 @@ route-06,2026-12-25,bd5ec98 rtl / e371434 flow,global route (setup repair),1.2,0
 route-06,2026-12-25,bd5ec98 rtl / e371434 flow,detailed route (8 threads; 0 violations; peak 46.9 GB),-20.1,-23.5,-5.6,,0,,
 route-06,2026-12-25,bd5ec98 rtl / cdfb5a7 ECO (routed in place; 3607 nets),ECO and incremental route (0 router violations),-58.3,-434.7,4.1,,0,,
 route-06,2026-12-25,bd5ec98 rtl / cac42f3 checks,sign-off (SIGNOFF FAIL: one clock gate clone left unclocked by the tree builder; slack electrical open),-58.3,-434.7,4.1,,routing drc lvs pass,24630.6,152453
+tree-07,2026-12-25,route-06 placement / 0bb78ae tree (trial to the end of the tree stage; 4 threads),clock tree (one open clock input rejoined; 30501 registers; skew 36.8 ps SS estimate),-0.1,,5.0,,,,
