@@ -31,13 +31,14 @@ include $(STCH_FLOW)/synth.mk
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The flat synthesis gives 22,330 um2 of cells, so the core holds
-# (22,330 + 9,129) / 0.53 = 59,357 um2.  At a width of 1.19 times the
-# height this is 828 rows (223.56 um) by 265.518 um.  The row count is 4
-# modulo 8 and the core starts at 1.08 um, so that the M4 pins of macros
-# in R0 or MY, and of macros flipped in y, can all sit on M4 tracks.
-export STCH_CORE_WIDTH  ?= 265.518
-export STCH_CORE_HEIGHT ?= 223.56
+# The flat synthesis with the area script gives 21,048 um2 of cells, so at
+# 53 % the core holds (21,048 + 9,129) / 0.53 = 56,938 um2.  At a width of
+# 1.18 times the height this is 812 rows (219.24 um) by 259.74 um (4,810
+# sites).  The row count is 4 modulo 8 and the core starts at 1.08 um, so
+# that the M4 pins of macros in R0 or MY, and of macros flipped in y, can
+# all sit on M4 tracks.
+export STCH_CORE_WIDTH  ?= 259.74
+export STCH_CORE_HEIGHT ?= 219.24
 export STCH_CORE_MARGIN  = 1.08
 
 export DIE_AREA  = 0 0 $(shell echo "$(STCH_CORE_WIDTH) + 2 * $(STCH_CORE_MARGIN)" | bc) \
@@ -50,7 +51,7 @@ export CORE_AREA = $(STCH_CORE_MARGIN) $(STCH_CORE_MARGIN) \
 # in the same share of the width as before the core was resized.  The
 # channel holds the 48 um wide texel regions and the hold buffers of the
 # cache inputs on either side.
-export STCH_WEST_WIDTH    ?= 124.0
+export STCH_WEST_WIDTH    ?= 121.0
 export STCH_CHANNEL_WIDTH ?= 60.0
 export STCH_KEEPOUT       = 22.0
 
