@@ -39,8 +39,7 @@ OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
-PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/resize_pre.tcl \
-                   flow/place_repair.tcl
+PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/place_repair.tcl
 CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shift.tcl \
                    flow/flow_shift.sdc constraints/shift.sdc $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl

@@ -77,7 +77,6 @@ export MAX_ROUTING_LAYER     = M7
 # ===========================================================================
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(STCH_FLOW)/scan_stitch.tcl
-export PRE_RESIZE_TCL        = $(STCH_FLOW)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL  = $(STCH_FLOW)/place_repair.tcl
 export STCH_PLACE_SETUP_MARGIN = 15
 export POST_DETAIL_PLACE_TCL = $(STCH_FLOW)/supply.tcl
