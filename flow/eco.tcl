@@ -149,6 +149,127 @@ if { $step eq "repair" } {
   set_dont_use $::env(DONT_USE_CELLS)
   report_check_types -max_slew -max_capacitance -violators \
     > $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt
+
+  # -------------------------------------------------------------------------
+  # Load split of wide nets
+  # -------------------------------------------------------------------------
+  # A net of many loads whose far loads miss the slew limit is limited by
+  # its own wire, not by its driver.  Run route-06's 49-load select nets of
+  # the texel read path kept 394 ps at a BUFx16f, and the slew repair only
+  # put a second BUFx16f at the driver (-58.3 ps).  Such a net's loads are
+  # cut in halves across the longer side of their box until each group has
+  # at most 16 loads, and each group gets a buffer at its centre.  Clock
+  # nets are left to the tree.
+  proc stch_slew_pins { report } {
+    set pins {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+      if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]+\s+\(VIOLATED\)} $line -> pin] } {
+        lappend pins $pin
+      }
+    }
+    close $file
+    return $pins
+  }
+
+  proc stch_halves { iterms group } {
+    if { [llength $iterms] <= $group } {
+      return [list $iterms]
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] ok x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 1 : 2}]
+    set sorted {}
+    foreach iterm $iterms {
+      lappend sorted [list [lindex [$iterm getAvgXY] $axis] [$iterm getId] $iterm]
+    }
+    set sorted [lsort -real -index 0 [lsort -integer -index 1 $sorted]]
+    set half [expr {[llength $sorted] / 2}]
+    set low {}
+    set high {}
+    foreach item [lrange $sorted 0 [expr {$half - 1}]] {
+      lappend low [lindex $item 2]
+    }
+    foreach item [lrange $sorted $half end] {
+      lappend high [lindex $item 2]
+    }
+    return [concat [stch_halves $low $group] [stch_halves $high $group]]
+  }
+
+  set split_group  16
+  set split_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+  set split_nets [dict create]
+  foreach pin [stch_slew_pins $::env(REPORTS_DIR)/5_4_eco_electrical_before.rpt] {
+    set iterm [$block findITerm [string map {\\ {}} $pin]]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set net [$iterm getNet]
+    set clock 0
+    foreach net_iterm [$net getITerms] {
+      if { [[$net_iterm getMTerm] getSigType] eq "CLOCK" } {
+        set clock 1
+      }
+    }
+    if { !$clock && [llength [$net getITerms]] > $split_group + 1 && [llength [$net getBTerms]] == 0 } {
+      dict set split_nets [$net getName] $net
+    }
+  }
+  set split_count 0
+  foreach name [lsort [dict keys $split_nets]] {
+    set net [dict get $split_nets $name]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    set groups [stch_halves $loads $split_group]
+    foreach group $groups {
+      set x 0.0
+      set y 0.0
+      set regions {}
+      foreach iterm $group {
+        lappend regions [[$iterm getInst] getGroup]
+        lassign [$iterm getAvgXY] ok load_x load_y
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {round($x / [llength $group])}]
+      set y [expr {round($y / [llength $group])}]
+      # insert_buffer legalizes the new cell at once, and stopped on a
+      # division by zero in the detailed placer here, so the buffer is made
+      # in the database and legalized with the repair's cells.
+      set buffer [odb::dbInst_create $block $split_master eco_split_$split_count]
+      set group_net [odb::dbNet_create $block eco_split_${split_count}_net]
+      foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $group_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $group_net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+
+      # A buffer outside its loads' placement group is legalized out of
+      # their fence, so it joins the group when they share one.
+      set regions [lsort -unique $regions]
+      if { [llength $regions] == 1 && $regions ne "NULL" } {
+        $regions addInst $buffer
+      }
+      incr split_count
+    }
+    utl::info FLW 962 "$name: [llength $loads] loads split into [llength $groups] groups"
+  }
+  utl::info FLW 963 "[dict size $split_nets] nets with slew misses split by $split_count buffers"
+
   repair_design_helper
   report_check_types -max_slew -max_capacitance -violators \
     > $::env(REPORTS_DIR)/5_4_eco_electrical_after.rpt

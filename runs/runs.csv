@@ -56,3 +56,6 @@ route-06,2026-12-25,bd5ec98 rtl / e371434 flow,detailed route (8 threads; 0 viol
 route-06,2026-12-25,bd5ec98 rtl / cdfb5a7 ECO (routed in place; 3607 nets),ECO and incremental route (0 router violations),-58.3,-434.7,4.1,,0,,
 route-06,2026-12-25,bd5ec98 rtl / cac42f3 checks,sign-off (SIGNOFF FAIL: one clock gate clone left unclocked by the tree builder; slack electrical open),-58.3,-434.7,4.1,,routing drc lvs pass,24630.6,152453
 tree-07,2026-12-25,route-06 placement / 0bb78ae tree (trial to the end of the tree stage; 4 threads),clock tree (one open clock input rejoined; 30501 registers; skew 36.8 ps SS estimate),-0.1,,5.0,,,,
+place-08,2026-12-25,51ffcd3 fanout limit 24 in flow.sdc (8 threads),global placement (stopped: RSZ-2008 in the timing-driven placer's buffering),,,,,,,
+place-08,2026-12-25,0fa680a outline (53 %) / 0c2d077 fanout limit 24 at the placement repair (8 threads),placement (2523 buffers in 1481 nets; after the placement setup repair),15.8,0.0,,,,,
+place-08,2026-12-25,0fa680a outline (53 %) / 0c2d077 fanout limit 24 at the placement repair (8 threads),clock tree (stopped in the tree-stage repair: 3529 endpoints; -740.7 ps before it),-99.6,,,,,,
