@@ -58,48 +58,47 @@ not include.
 3. Outline and signal pins
 ==========================
 
-The outline of run route-04 is 267.678 x 225.72 um, with the origin at the
+The outline of run route-07 is 261.9 x 221.4 um, with the origin at the
 south-west corner.  Signal pins are rectangles 0.5 um deep from the die
 edge, 24 nm wide on M4 and M5 and 32 nm on M6 and M7.  Within each
 interface the pins alternate between the two layers of their edge in bus
-order.  The table below gives the pins of run route-04, read from its final
-database.  The abstract of the hand-off views of route-04
-(build/views/stch.lef) holds the same 478 pins, and its check against the
-database passed (section 10).
+order.  The table below gives the pins of run route-07, read from its
+database after placement, where the flow leaves them; each range gives the
+lower or left edge of the first and last pin.
 
-.. table:: Signal pins by interface and edge (run route-04)
+.. table:: Signal pins by interface and edge (run route-07)
 
    ==========================  =====  =====  ====  =========================  ======================
    Interface                   Edge   Layer  Pins  Range along the edge (um)  Note
    ==========================  =====  =====  ====  =========================  ======================
-   AXI4 read master            west   M4     90    y 4.608 to 219.912
-   AXI4 read master            west   M6     90    y 5.824 to 221.152
-   AXI4 write master           east   M4     99    y 89.328 to 198.888        below the keep-out
-   AXI4 write master           east   M6     99    y 89.920 to 199.456        below the keep-out
-   register port, interrupt    south  M5     38    x 3.840 to 120.744
-   register port, interrupt    south  M7     38    x 5.440 to 122.336
-   clocks, resets, test, scan  south  M5     11    x 146.976 to 194.280       ``cfg_clk`` at x 165.888
-   clocks, resets, test, scan  south  M7     11    x 149.312 to 196.640       ``core_clk`` at x 172.992
+   AXI4 read master            west   M4     90    y 4.560 to 215.616
+   AXI4 read master            west   M6     90    y 5.760 to 216.768
+   AXI4 write master           east   M4     99    y 89.328 to 194.592        below the keep-out
+   AXI4 write master           east   M6     99    y 89.856 to 195.136        below the keep-out
+   register port, interrupt    south  M5     38    x 3.840 to 117.744
+   register port, interrupt    south  M7     38    x 5.376 to 119.296
+   clocks, resets, test, scan  south  M5     11    x 143.952 to 191.232       ``cfg_clk`` at x 162.864
+   clocks, resets, test, scan  south  M7     11    x 146.304 to 193.600       ``core_clk`` at x 169.984
    ==========================  =====  =====  ====  =========================  ======================
 
 4. Supply pins
 ==============
 
 The plan names the M8 and M9 straps of the mesh as the block's supply pins.
-The flow makes only the M9 straps pins, and the database of run route-04
+The flow makes only the M9 straps pins, and the database of run route-07
 shows supply pins on M9 alone.  The M8 straps lie under an obstruction in
-the abstract.  VSS has 13 straps and VDD 12, each 1.6 um wide and running
-north to south from y 1.071 to 224.649 um, as listed below.  A thirteenth
-VDD strap at x 266.08 um would reach past the east edge of the die
-(267.678 um), and the grid has none there.
+the abstract.  VSS and VDD have 12 straps each, 1.6 um wide and running
+north to south from y 1.071 to 220.329 um, as listed below.  The pairs
+are centred on the core, so that neither edge lies more than 10 um from
+a strap.
 
-.. table:: Supply pins on M9 (run route-04)
+.. table:: Supply pins on M9 (run route-07)
 
    =====  ======  ======================================  =========
    Net    Straps  West edge of strap k (um)               Width
    =====  ======  ======================================  =========
-   VSS    13      4.28 + 21.6 k, k = 0 to 12              1.6 um
-   VDD    12      6.88 + 21.6 k, k = 0 to 11              1.6 um
+   VSS    12      9.28 + 21.6 k, k = 0 to 11              1.6 um
+   VDD    12      11.88 + 21.6 k, k = 0 to 11             1.6 um
    =====  ======  ======================================  =========
 
 The chip's grid must join every strap along its length, because the block's
@@ -109,16 +108,14 @@ its whole length.
 5. Keep-out
 ===========
 
-The 22 x 22 um area at the north-east corner of the die (x 245.678 to
-267.678, y 203.72 to 225.72 um in run route-04) is reserved for the SoC's
-process monitor and thermal sensor.  The block places no cell and no M1 to
-M5 shape there, which the project's keep-out check found on the final
-layout of run route-04.  The abstract leaves M1 to M5 open over the area, so
-the SoC may place cells there and route to them on M1 to M5 from the north
-and east edges of the die.  M6 to M8 are obstructed over it, and the grid's
-M6, M7 and M8 straps pass over it.  On M9 the VSS strap at x 263.48 um
-crosses it, and the VDD strap at x 244.48 to 246.08 um overlaps its west
-edge by 0.402 um.
+The 22 x 22 um area at the north-east corner of the die (x 239.9 to
+261.9, y 199.4 to 221.4 um) is reserved for the SoC's process monitor and
+thermal sensor.  The block places no cell and no M1 to M5 shape there.
+The abstract leaves M1 to M5 open over the area, so the SoC may place
+cells there and route to them on M1 to M5 from the north and east edges
+of the die.  M6 to M8 are obstructed over it, and the grid's M6, M7 and
+M8 straps pass over it.  On M9 the VSS strap at x 246.88 to 248.48 um
+and the VDD strap at x 249.48 to 251.08 um cross it.
 
 6. Clocks
 =========

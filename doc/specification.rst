@@ -390,9 +390,10 @@ measured workload strip meets the target at W = 8.
 =========================
 
 The core is sized from the flat synthesis at 53 % starting utilization:
-22,330 um2 of cells and 9,129 um2 of macros over 0.53 give 59,357 um2.  The
-core is 265.518 x 223.56 um (828 rows, aspect 1.19), inside a die of
-267.678 x 225.72 um (60,420 um2, under the locked 60,500 um2) with a
+21,048 um2 of cells (the area script's mapping) and 9,129 um2 of macros
+over 0.53 give 56,938 um2.  The core is 259.74 x 219.24 um (812 rows,
+aspect 1.18), inside a die of 261.9 x 221.4 um (57,985 um2, under the
+locked 60,500 um2) with a
 1.08 um margin.  The cache columns (two 84 um macros each) do not span the
 core's height, so they stand in the middle of it with rows above and
 below, and each A macro stands on its B macro with a 3.72 um blocked gap.
@@ -411,7 +412,7 @@ below, and each A macro stands on its B macro with a 3.72 um blocked gap.
    seam_bp     R180         above cost_0
    ==========  ===========  ==============================================
 
-The mapping pipelines and the direction generator take the west 124 um.
+The mapping pipelines and the direction generator take the west 121 um.
 The 60 um channel between the cache columns holds one texel region per
 lens (that lens's half of the register file, its bilinear filter and the
 read-address registers), lens 0 above lens 1, centred on the macros'
