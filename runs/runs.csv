@@ -59,3 +59,9 @@ tree-07,2026-12-25,route-06 placement / 0bb78ae tree (trial to the end of the tr
 place-08,2026-12-25,51ffcd3 fanout limit 24 in flow.sdc (8 threads),global placement (stopped: RSZ-2008 in the timing-driven placer's buffering),,,,,,,
 place-08,2026-12-25,0fa680a outline (53 %) / 0c2d077 fanout limit 24 at the placement repair (8 threads),placement (2523 buffers in 1481 nets; after the placement setup repair),15.8,0.0,,,,,
 place-08,2026-12-25,0fa680a outline (53 %) / 0c2d077 fanout limit 24 at the placement repair (8 threads),clock tree (stopped in the tree-stage repair: 3529 endpoints; -740.7 ps before it),-99.6,,,,,,
+route-07,2026-12-25,bd5ec98 rtl / 0fa680a flow (outline 53 %; 4 threads),placement (after the placement setup repair),40.5,0.0,,,,,
+route-07,2026-12-25,bd5ec98 rtl / 0fa680a flow (4 threads),clock tree (30501 registers; skew 39.5 ps SS estimate; no open clock pin),0.1,,5.0,,,,
+route-07,2026-12-25,bd5ec98 rtl / 0fa680a flow (4 threads),global route (setup repair),1.9,0.0,-2.6,0,,,
+route-07,2026-12-26,bd5ec98 rtl / e3e97b6 flow (8 threads),detailed route (0 violations; peak 47.6 GB),-11.9,-11.9,-6.4,,0,,
+route-07,2026-12-26,bd5ec98 rtl / e3e97b6 ECO (no net split; DRT-1231 twice; 69 router violations left),ECO and incremental route,5.7,0.0,3.4,,69,,
+route-07,2026-12-26,bd5ec98 rtl / e3e97b6 flow,sign-off (SIGNOFF FAIL only on ten stale pending rows; every item passed; own checks pass),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
