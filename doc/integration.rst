@@ -15,17 +15,14 @@ read master on the west edge, writes finished texels through an AXI4 write
 master on the east edge, and is set up through a register port on the south
 edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
-The design is not signed off.  The layout figures in these notes come from
-run route-04, the final database of the flat netlist (RTL of commit
-bd5ec98, routed and repaired for hold by the flow of commit 57df70e).  The
-sign-off run of route-04 ended in SIGNOFF FAIL, and its report is
-build/signoff/stch/report.json.  Its routing, DRC and LVS checks failed,
-and the rtl, structure, crossings, clocks and record checks failed only on
-pending rows that no longer had anything to cover.  Setup at SS, with a
-slack of -18.1 ps, and the signal slew of the electrical check remain open.
-Later layouts can differ in pins and timing, so each table names the run and
-the tool that gave its figures, and ``make views`` writes them again from
-the closed database.
+The layout figures in these notes come from run route-07 (RTL of commit
+bd5ec98, flow of commits 0fa680a and e3e97b6): its outline, pins, supply
+straps, keep-out and IR drop.  Every check of the sign-off command passed
+on its final database; the state of its sign-off is given in the README.
+The clock insertion, port timing and view checks of sections 6, 7 and 10
+are still those of run route-04 (outline 267.678 x 225.72 um), whose
+sign-off failed, and are not yet taken from route-07.  Each
+table names the run and the tool that gave its figures.
 
 2. Hand-off views
 =================
@@ -278,24 +275,25 @@ each sample at the centre of its ring cell.
 9. Power and IR drop
 ====================
 
-The sign-off run of route-04 found the static drop below, at SS with the
-activity of the bench's workload run (75.8 mW in all), with each M9 strap
-held at the supply over its whole length.  The figures come from the IR
-check of its report (build/signoff/stch/report.json), which passed.
+The sign-off run of route-07 found the static drop below, at SS with the
+activity of the bench's workload run (74.77 mW in all, of which 40.80 mW
+are the memories' stated figures), with each M9 strap held at the supply
+over its whole length.  The figures come from the IR check of its
+report, which passed.
 
-.. table:: Static IR drop of the block alone (run route-04, sign-off)
+.. table:: Static IR drop of the block alone (run route-07, sign-off)
 
    =====  =========  ================  ========================================
    Rail   Drop       Share of 0.63 V   Worst point
    =====  =========  ================  ========================================
-   VDD    10.03 mV   1.59 %            cost_1 macro (258.2, 43.2 um)
-   VSS    7.59 mV    1.21 %            seam_bp macro (230.9, 110.3 um)
+   VDD    9.33 mV    1.48 %            clock leaf buffer (217.08, 1.35 um)
+   VSS    7.83 mV    1.24 %            clock leaf buffer (118.26, 108.54 um)
    =====  =========  ================  ========================================
 
 The specification's limit of 3 % (18.9 mV) covers the whole path from the
 chip's supply to the block's cells, and the drops of the levels add.  The
-chip's grid up to the block's M9 straps may therefore drop at most 1.41 %
-(8.87 mV) on VDD and 1.79 % (11.31 mV) on VSS, as long as it meets the feed
+chip's grid up to the block's M9 straps may therefore drop at most 1.52 %
+(9.57 mV) on VDD and 1.76 % (11.07 mV) on VSS, as long as it meets the feed
 assumption above.  A grid that feeds the straps only at some points raises
 the block's own share, which must then be computed again with those points
 as sources.
