@@ -61,7 +61,7 @@ figures come from that sign-off run, the cycle model from commit 56b4d7f.
 | Power | reported | 74.77 mW on the workload at SS (memories 40.80 mW at their stated figures, an estimate) | route-07, signoff power | -- |
 | rtl, structure, crossings, equivalence, gate-level simulation | pass | pass on their items (rtl: 36 of 94,399 points on 20,000 random cycles) | route-07, signoff | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF, Liberty SS and FF (2 ps tolerance), GDS checks pass on route-06's final database (make views, 16 minutes, the first run on the full design); route-04 passed too | route-06, make views | met on route-06 |
+| Hand-off views checked against the layout | pass | LEF (478 pins), Liberty SS and FF against flat timing (2 ps tolerance), GDS against the sign-off run's: all pass on route-07's final database (make views, 18 minutes of steps) | route-07, make views | met |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -77,7 +77,7 @@ commit 0fa680a to 53 % of the new mapping: the core is 259.74 x 219.24 um
 (812 rows, aspect 1.18) and the die 261.9 x 221.4 um with the 1.08 um
 margin.
 
-**Release.**  Release 1.0 is not made: no sign-off run has yet given SIGNOFF PASS, and the hand-off views were not rebuilt from route-07.
+**Release.**  Release 1.0 is not made: no sign-off run has yet given SIGNOFF PASS.
 
 ## Closed and open
 
