@@ -437,9 +437,11 @@ resized one step toward the mean arrival.  Timing is repaired once the
 constraints are read again on the built tree, at the slow and fast corners
 together, and hold in scan shift as well.  The planned targets are 300 ps
 of insertion, 40 ps of skew and 60 ps of clock-pin slew at TT.  On run
-route-04's placement the tree reached insertion 321.5 / 355.4 / 395.7 ps
-(min / mean / max), register skew 74.2 ps and clock-pin slew 56.4 ps at SS
-with placement parasitics, so insertion and skew still miss the plan.
+route-07's routed layout, with sign-off's extraction at TT, the tree
+reaches register insertion 245.4 / 259.8 / 281.6 ps (min / mean / max),
+register skew 36.2 ps and clock-pin slew 49.7 ps, and the macros are
+clocked 31.7 ps ahead of the registers on average, so the plan's figures
+are met.
 
 In scan shift both clock ports are driven from one tester source at
 100 MHz.  Chains cross between the clocks at lockup latches, so the tester
