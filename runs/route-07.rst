@@ -207,3 +207,16 @@ checks were not compared marker by marker.
 With the ten stale rows removed from signoff/pending, the command was run
 again on route-07's final database and GDS (``signoff run
 signoff/stch.toml -j 12``, its own output folder).
+
+It gave SIGNOFF PASS in 46 minutes::
+
+   PASS  slack        42 of 42 items passed, 1300 s
+   PASS  routing      6 of 6 items passed, 2751 s
+   SIGNOFF PASS stch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures equal the first run's (setup +5.7 ps, hold +3.4 ps, power
+74.77 mW, wire length 966,850 um, die 57,985 um2).  The views of ``make
+views`` (18 minutes of steps) pass their checks on the same database.
+This pass is of a second run of the command on a database that ``make
+signoff`` built, not of ``make signoff`` in one go; the release bars
+(``--release``) were not applied.

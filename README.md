@@ -12,7 +12,7 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 
 ![Final layout of run route-07, flat netlist](runs/route-07/layout_final.png)
 
-**The design is not yet signed off.**  Every check of the sign-off command passed on run route-07's final database, and the first sign-off run failed only on stale rows of `signoff/pending`; the rerun with those rows removed had not ended when these figures were written.
+**SIGNOFF PASS on run route-07.**  The sign-off command, run again on route-07's final database and GDS with the stale rows of `signoff/pending` removed, gave SIGNOFF PASS (run record in `runs/route-07.rst`, section 6).  Release 1.0 is not yet made: the release bars (`--release`) and a `make signoff` of one commit from a clean checkout remain to be run.
 
 Route-07 (`runs/route-07.rst`) was built from an empty build folder: the
 flow of commit 0fa680a to global routing on 4 threads, then `make
@@ -77,7 +77,7 @@ commit 0fa680a to 53 % of the new mapping: the core is 259.74 x 219.24 um
 (812 rows, aspect 1.18) and the die 261.9 x 221.4 um with the 1.08 um
 margin.
 
-**Release.**  Release 1.0 is not made: no sign-off run has yet given SIGNOFF PASS.
+**Release.**  Release 1.0 is not made: the sign-off command gave SIGNOFF PASS on route-07 without `--release`, and a clean-checkout `make signoff` of one release commit has not been run.
 
 ## Closed and open
 
@@ -100,7 +100,7 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- SIGNOFF PASS itself: the first sign-off run of route-07 failed on the ten stale pending rows only, and no later run is recorded here;
+- the SIGNOFF PASS comes from a second run of the command on route-07's database after the stale rows were removed; the first run, from `make signoff`, failed on those rows only, and a `make signoff` of one commit that passes in one go has not been run;
 - the ECO's route in place stopped twice on DRT-1231 at flop D pins whose
   cells had not moved, and its third route left 69 router violations
   (36 against a supply net, 44 on upper clock tree nets with the
