@@ -17,12 +17,11 @@ edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
 The layout figures in these notes come from run route-07 (RTL of commit
 bd5ec98, flow of commits 0fa680a and e3e97b6): its outline, pins, supply
-straps, keep-out and IR drop.  Every check of the sign-off command passed
-on its final database; the state of its sign-off is given in the README.
-The clock insertion, port timing and view checks of sections 6, 7 and 10
-are still those of run route-04 (outline 267.678 x 225.72 um), whose
-sign-off failed, and are not yet taken from route-07.  Each
-table names the run and the tool that gave its figures.
+straps, keep-out, clock insertion, port timing, IR drop and view checks.
+Every check of the sign-off command passed on its final database; the
+state of its sign-off is given in the README.  Each table names the run
+and the tool that gave its figures.  ``scripts/integration_tables.py``
+prints the figures of sections 6, 7 and 10 from a finished build.
 
 2. Hand-off views
 =================
@@ -121,21 +120,22 @@ and the VDD strap at x 249.48 to 251.08 um cross it.
 asynchronous to each other, and every crossing between them is
 synchronized inside the block.  The insertion delays below run from each
 clock port to the clock pins of the block's registers.  The minimum and
-maximum are the clock tree arcs of the hand-off models of run route-04
-(build/views/stch_ss.lib and build/views/stch_ff.lib), without derates.
-The mean is the clock arrival in the functional mode from the sign-off run
-of route-04 (build/signoff/stch/report.json), midway between early and late
+maximum are the rising clock tree arcs of the flat timing of the views
+check of run route-07 (build/stch/views/flat_ss.txt and flat_ff.txt), which
+the hand-off models equal to 0.00 ps (section 10), without derates.  The
+mean is the clock arrival in the functional mode from the sign-off run of
+route-07 (build/signoff/stch/report.json), midway between early and late
 arrival and with the 5 % derates.
 
-.. table:: Clock insertion at the rising edge (run route-04)
+.. table:: Clock insertion at the rising edge (run route-07)
 
    ==========  ======  ==========  ==========  ==========
    Clock       Corner  Minimum     Mean        Maximum
    ==========  ======  ==========  ==========  ==========
-   core_clk    SS      241.4 ps    308.6 ps    346.4 ps
-   core_clk    FF      165.4 ps    206.8 ps    242.5 ps
-   cfg_clk     SS      70.1 ps     104.1 ps    92.2 ps
-   cfg_clk     FF      47.2 ps     64.0 ps     61.7 ps
+   core_clk    SS      226.2 ps    310.6 ps    327.7 ps
+   core_clk    FF      158.8 ps    205.4 ps    227.2 ps
+   cfg_clk     SS      67.3 ps     104.4 ps    88.8 ps
+   cfg_clk     FF      45.5 ps     63.5 ps     57.9 ps
    ==========  ======  ==========  ==========  ==========
 
 The sign-off mean includes the BUFx4 driver that the constraints put on
@@ -145,28 +145,28 @@ written with the driver at SS, it added 15.0 ps on average to the insertion
 arcs (7.7 to 9.6 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
 chip adds the delay of its own clock driver to the models' figures.  The
 minimum and maximum span every register of the clock, gated branches
-included, so their spread (105.0 ps on ``core_clk`` at SS in run route-04)
+included, so their spread (101.5 ps on ``core_clk`` at SS in run route-07)
 is the tree's skew across the block and not the skew at the ports.
 
 The port budgets count from the mean arrival at the block's registers.  The
 chip must therefore clock the flops that face the block at that mean, for
 example by balancing its tree to the block's clock port with the mean
 insertion as the block's latency.  The clock check of the sign-off run of
-route-04 (build/signoff/stch/report.json) measured the port skew below as
+route-07 (build/signoff/stch/report.json) measured the port skew below as
 the largest distance of a port register's clock arrival from the mean, and
 every item passed.  The limit of 47.05 ps on ``core_clk`` in the functional
 mode is the specification's.  The clock-pin slew item passed too, with
-43.8 ps at TT against 60 ps in both modes.
+38.5 ps at TT against 60 ps in both modes.
 
-.. table:: Port register skew around the mean (run route-04, sign-off)
+.. table:: Port register skew around the mean (run route-07, sign-off)
 
    ==========  ==========  =========  =========  ========  ========  ========
    Clock       Mode        Limit      Registers  SS        TT        FF
    ==========  ==========  =========  =========  ========  ========  ========
-   core_clk    functional  47.05 ps   340        36.6 ps   32.3 ps   31.3 ps
-   cfg_clk     functional  250 ps     77         7.9 ps    6.6 ps    6.1 ps
-   core_clk    scan shift  500 ps     349        36.6 ps   32.3 ps   31.3 ps
-   cfg_clk     scan shift  500 ps     80         10.5 ps   8.2 ps    7.1 ps
+   core_clk    functional  47.05 ps   339        15.2 ps   10.2 ps   10.1 ps
+   cfg_clk     functional  250 ps     77         12.0 ps   9.3 ps    7.9 ps
+   core_clk    scan shift  500 ps     348        15.2 ps   10.2 ps   10.1 ps
+   cfg_clk     scan shift  500 ps     80         12.0 ps   9.3 ps    7.9 ps
    ==========  ==========  =========  =========  ========  ========  ========
 
 7. Port timing
@@ -174,52 +174,53 @@ mode is the specification's.  The clock-pin slew item passed too, with
 
 Every AXI input is captured in a flop and every AXI output comes from a
 flop.  The budgets are the external delays of the specification, counted
-from the mean clock arrival.  The sign-off run of route-04 found the worst
-slack at the ports given below, in the functional mode with the 5 %
-derates and the clock uncertainty.
+from the mean clock arrival.  The sign-off run of route-07 found the worst
+slack at the ports given below (its endpoint slacks in
+build/signoff/stch/timing/func/SS/sta.tsv and FF/sta.tsv), in the
+functional mode with the 5 % derates and the clock uncertainty.
 
-.. table:: Worst port slack in the functional mode (run route-04, sign-off)
+.. table:: Worst port slack in the functional mode (run route-07, sign-off)
 
    ====================  =======  ==========  ==========  ==========  ==========  ==========
    Interface             Budget   Corner      In setup    In hold     Out setup   Out hold
    ====================  =======  ==========  ==========  ==========  ==========  ==========
-   AXI4 read master      420 ps   SS          168.6 ps    30.7 ps     92.4 ps     114.2 ps
-   AXI4 read master      420 ps   FF          320.9 ps    4.0 ps      247.9 ps    50.2 ps
-   AXI4 write master     380 ps   SS          51.6 ps     79.2 ps     122.0 ps    95.1 ps
-   AXI4 write master     380 ps   FF          276.0 ps    17.4 ps     308.2 ps    45.6 ps
-   register port         2.5 ns   SS          2137.6 ps   31.5 ps     2095.3 ps   85.9 ps
-   register port         2.5 ns   FF          2248.1 ps   6.0 ps      2213.1 ps   38.1 ps
+   AXI4 read master      420 ps   SS          179.5 ps    40.0 ps     161.0 ps    117.9 ps
+   AXI4 read master      420 ps   FF          327.4 ps    9.2 ps      294.6 ps    63.1 ps
+   AXI4 write master     380 ps   SS          64.1 ps     53.8 ps     173.5 ps    84.1 ps
+   AXI4 write master     380 ps   FF          291.0 ps    15.2 ps     326.8 ps    41.3 ps
+   register port         2.5 ns   SS          2114.6 ps   35.0 ps     2158.1 ps   92.7 ps
+   register port         2.5 ns   FF          2240.3 ps   8.2 ps      2249.1 ps   42.4 ps
    ====================  =======  ==========  ==========  ==========  ==========  ==========
 
 Every port meets setup and hold in the functional mode at SS, TT and FF.
-The smallest hold slack is 4.0 ps at FF, on ``axi_rd_rdata[33]``.  The write
-response inputs hold by 53.5 ps at FF (``axi_wr_bresp[1]``).  The worst
-output setup paths of both AXI masters start at the core reset
-synchronizer, whose output gates the handshake outputs (``axi_rd_rready``,
-``axi_wr_awvalid``).  The paths from the reset ports straight to the
-handshake outputs are left out of the table, and their smallest slack is
-102.8 ps at SS (``core_rst_n`` to ``axi_rd_rready``).
+The smallest hold slack is 8.2 ps at FF, on ``cfg_addr[6]``, and 9.2 ps on
+the read data (``axi_rd_rdata[96]``).  The worst output setup paths of both
+AXI masters end at the handshake outputs (``axi_rd_rready``,
+``axi_wr_bready``), which the core reset synchronizer gates.  The paths
+from the reset ports straight to the handshake outputs are left out of the
+table, and their smallest slack is 144.7 ps at SS (``core_rst_n`` to
+``axi_rd_rready``).
 
 The models give each port's own figures.  The ranges below come from the
-flat timing of the hand-off netlist in the views check of run route-04
+flat timing of the hand-off netlist in the views check of run route-07
 (build/stch/views/flat_ss.txt and flat_ff.txt), without derates and clock
 uncertainty, at 5 fF of output load.  A Liberty arc carries one delay for
 setup and hold, so the SS model holds the latest clock-to-output and the FF
 model the earliest.  A chip that checks setup at FF or hold at SS must take
 the clock-to-output of the other column from this table.
 
-.. table:: Port figures of the models (run route-04, views check)
+.. table:: Port figures of the models (run route-07, views check)
 
    ==================  ======  ===========  ===========  =================  =================
    Interface           Corner  Setup, max   Hold, max    Clock-to-output,   Clock-to-output,
                                                          latest             earliest
    ==================  ======  ===========  ===========  =================  =================
-   AXI4 read master    SS      -33.5 ps     233.2 ps     685.9 ps           421.5 ps
-   AXI4 read master    FF      -65.9 ps     170.0 ps     437.9 ps           259.8 ps
-   AXI4 write master   SS      114.4 ps     170.4 ps     695.9 ps           401.4 ps
-   AXI4 write master   FF      16.5 ps      149.5 ps     418.6 ps           255.0 ps
-   register port       SS      102.8 ps     38.2 ps      327.5 ps           178.3 ps
-   register port       FF      32.1 ps      37.1 ps      187.3 ps           102.2 ps
+   AXI4 read master    SS      -46.0 ps     218.6 ps     622.8 ps           427.2 ps
+   AXI4 read master    FF      -70.3 ps     159.1 ps     392.1 ps           271.9 ps
+   AXI4 write master   SS      83.1 ps      215.6 ps     649.0 ps           391.7 ps
+   AXI4 write master   FF      -4.3 ps      157.7 ps     399.4 ps           249.0 ps
+   register port       SS      122.0 ps     32.1 ps      266.0 ps           184.3 ps
+   register port       FF      39.1 ps      33.7 ps      151.6 ps           106.2 ps
    ==================  ======  ===========  ===========  =================  =================
 
 8. Resets, assumptions and firmware
@@ -302,16 +303,16 @@ as sources.
 =======================
 
 ``make views`` checks every view against the layout or the timing it came
-from, and fails on a difference.  On the final database of route-04 it
+from, and fails on a difference.  On the final database of route-07 it
 ended with PASS, and the table below gives the results from its logs
 (build/stch/views/lef_check.log, liberty_check_ss.log, liberty_check_ff.log
-and gds_check.log).  The GDS check compares the files only, and the layout
-that they hold is the one whose sign-off run failed (section 1).
+and gds_check.log).  The GDS check compares the files only; the layout
+that they hold is the one whose sign-off run passed (section 1).
 
-.. table:: View checks (run route-04, make views)
+.. table:: View checks (run route-07, make views)
 
    ===========================  ============================================================  ======
-   Check                        Run on route-04                                               Result
+   Check                        Run on route-07                                               Result
    ===========================  ============================================================  ======
    abstract against database    478 pins against 478 ports by name, direction, use, layer     pass
                                 and rectangle; M1 to M8 obstructed over the die except the
@@ -323,7 +324,7 @@ that they hold is the one whose sign-off run failed (section 1).
    FF model against flat        as at SS, clock-to-output as the earliest arrival, worst      pass
    timing                       difference 0.00 ps
    GDS against sign-off         SHA-256 of the GDS and of the database equal to the files     pass
-                                that the sign-off run of route-04 judged; top cell ``stch``,
+                                that the sign-off run of route-07 judged; top cell ``stch``,
                                 bounding box equal to the die
    ===========================  ============================================================  ======
 
@@ -347,8 +348,8 @@ own driver in front of the model.  Each corner is written in a session of
 its own, because with both corners loaded the fast model takes the slow
 clock-to-output.  OpenSTA writes an output table from the port's driver cell
 alone and leaves out the wire to the port, which moved clock-to-output by up
-to 71.6 ps at SS on the scan outputs of route-04
-(build/stch/views/model_ss.log), so each output table is shifted to pass
+to 69.7 ps at SS in run route-07 (build/stch/views/model_ss.log; 71.6 ps
+on the scan outputs of route-04), so each output table is shifted to pass
 through the flat arrival at 5 fF.  The output transition tables and the
 input capacitances are left as OpenSTA writes them and are not checked.  The
 models cover the functional mode only.
