@@ -338,46 +338,44 @@ so the model's figures may stand about 0.015 above the RTL's.
 =======
 
 The flat synthesis of the complete RTL at W = 8 counts the cells below
-(run route-05, flow of commit f471d2a, before placement).  Cells of the
-flat netlist are given to the unit whose registers they feed
-(``flow/unit_report.tcl``).  The sign-off size check counts 149,888
-logic cells (buffers and ties excluded) against its ceiling of 150,000.
-The requirement's figure of 50,000 is an estimate, and the design is
-about three times it.  The storage that the plan fixes makes up much of
-the difference: 30,646 flops, of which the mapping pipelines hold 9,076,
-the lookahead queues 3,690 and the point buffers 2,878.  Nothing was cut
-or padded to move the count.
+(run route-07, flow of commit 0fa680a, before placement,
+build/stch/synth_units.txt).  The flow maps the whole block flat with
+ABC's area script (``ABC_AREA``), which here gives the shallower netlist
+and fewer cells than the default script.  Cells of the flat netlist are
+given to the unit whose registers they feed (``flow/unit_report.tcl``).
+The sign-off size check of route-07 counts 146,097 logic cells (buffers
+and ties excluded) against its ceiling of 150,000.  The requirement's
+figure of 50,000 is an estimate, and the design is about three times it.
+The storage that the plan fixes makes up much of the difference: 30,585
+flops, of which the mapping pipelines hold 9,015, the lookahead queues
+3,690 and the point buffers 2,878.  Nothing was cut or padded to move the
+count.
 
-.. table:: Synthesized cells by unit, run route-05
+.. table:: Synthesized cells by unit, run route-07
 
    ===================================  ========  =========  ======
    Unit                                 Cells     Area um2   Flops
    ===================================  ========  =========  ======
-   mapping pipelines (two)              67,251    8,775      9,076
-   direction generator                  2,078     334        615
-   point buffers and tag stages         14,636    2,476      5,093
-   fetcher and tile caches              3,777     564        928
-   lookahead queues and interpolators   13,197    2,039      4,169
-   window controllers                   6,988     924        1,370
-   texel register file                  4,336     893        1,920
-   bilinear filters (two)               8,995     1,136      872
-   join, gain and blend                 10,766    1,453      1,712
-   packer and AXI write master          4,146     626        1,313
-   seam pass and offset table           13,388    1,763      2,329
-   register port and bank               11,053    1,380      1,239
-   resets and top level                 567       48         10
-   total                                161,178   22,413     30,646
+   mapping pipelines (two)              55,636    7,414      9,015
+   direction generator                  3,521     455        615
+   point buffers and tag stages         14,966    2,472      5,093
+   fetcher and tile caches              3,689     553        928
+   lookahead queues and interpolators   11,966    1,981      4,169
+   window controllers                   9,080     1,155      1,370
+   texel register file                  5,325     815        1,920
+   bilinear filters (two)               8,519     1,044      872
+   join, gain and blend                 12,730    1,600      1,712
+   packer and AXI write master          3,854     610        1,313
+   seam pass and offset table           14,426    1,859      2,329
+   register port and bank               8,367     1,059      1,239
+   resets and top level                 372       32         10
+   total                                152,451   21,048     30,585
    ===================================  ========  =========  ======
 
-In that run the bilinear filters and the two azimuth CORDICs were mapped
-as modules of their own, because ABC's default map script, on the flat
-block, relaxes their adders to the block's slowest path.  The flow now
-maps the whole block flat with ABC's area script (``ABC_AREA``), which
-here gives the shallower netlist and fewer cells: 146,097 logic cells by
-the size check's count (trial synth-06), with every CORDIC step at least
-316 ps inside the period on the unwired estimate.  That
-netlist has not yet been counted by unit or routed, so the table above
-stays route-05's.  The hierarchical synthesis of run place-05 counted 184,245 cells.
+The route-05 synthesis, with ABC's default script and the bilinear filters
+and azimuth CORDICs mapped as modules of their own, counted 161,178 cells
+and 149,888 logic cells; the hierarchical synthesis of run place-05
+counted 184,245 cells.
 
 Each further column of W adds about 850 cells.  W = 8 is built.  Within
 the specified sensor scale the cycle model's worst face meets 0.85 at
