@@ -18,10 +18,16 @@ edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 The layout figures in these notes come from run route-07 (RTL of commit
 bd5ec98, flow of commits 0fa680a and e3e97b6): its outline, pins, supply
 straps, keep-out, clock insertion, port timing, IR drop and view checks.
-Every check of the sign-off command passed on its final database; the
-state of its sign-off is given in the README.  Each table names the run
+Release 1.0 (commit ac0aed0, run release-1.0) built the same final
+netlist and DEF from a clean checkout, byte for byte, and its sign-off
+figures equal route-07's; it gave SIGNOFF PASS, also under the release
+bars.  Each table names the run
 and the tool that gave its figures.  ``scripts/integration_tables.py``
-prints the figures of sections 6, 7 and 10 from a finished build.
+prints the figures of sections 6, 7 and 10 from a finished build; on the
+release run's build (the sign-off report of its ``make signoff`` and its
+``make views``) it printed the same figures as on route-07's, apart from
+the checksums of the GDS and database and the verdict of route-07's first
+sign-off run.
 
 2. Hand-off views
 =================

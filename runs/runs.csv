@@ -66,3 +66,8 @@ route-07,2026-12-26,bd5ec98 rtl / e3e97b6 flow (8 threads),detailed route (0 vio
 route-07,2026-12-26,bd5ec98 rtl / e3e97b6 ECO (no net split; DRT-1231 twice; 69 router violations left),ECO and incremental route,5.7,0.0,3.4,,69,,
 route-07,2026-12-26,bd5ec98 rtl / e3e97b6 flow,sign-off (SIGNOFF FAIL only on ten stale pending rows; every item passed; own checks pass),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
 route-07,2026-12-26,bd5ec98 rtl / e3e97b6 flow / efc676b pending,sign-off again on the same database (SIGNOFF PASS; 29 passed),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
+release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),global route (setup repair; equal to route-07),1.9,0.0,-2.6,0,,,
+release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),detailed route (0 violations; peak 46.1 GB),-11.9,-11.9,-6.4,,0,,
+release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),ECO and incremental route (DRT-1231 twice; 69 router violations left),5.7,0.0,3.4,,69,,
+release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),make signoff (SIGNOFF PASS; own checks pass),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
+release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451

@@ -10,58 +10,65 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Final layout of run route-07, flat netlist](runs/route-07/layout_final.png)
+![Final layout of release 1.0 (runs release-1.0 and route-07 give the same DEF), flat netlist](runs/route-07/layout_final.png)
 
-**SIGNOFF PASS on run route-07.**  The sign-off command, run again on route-07's final database and GDS with the stale rows of `signoff/pending` removed, gave SIGNOFF PASS (run record in `runs/route-07.rst`, section 6).  Release 1.0 is not yet made: the release bars (`--release`) and a `make signoff` of one commit from a clean checkout remain to be run.
+**Release 1.0, signed off: SIGNOFF PASS.**  Release 1.0 is commit
+ac0aed0.  A fresh clone of it with an empty build folder ran `make
+signoff NUM_CORES=8` in one go (run release-1.0, `runs/release-1.0.rst`):
+the sign-off command gave SIGNOFF PASS and every own check passed, and
+`signoff run signoff/stch.toml --release` on the same build gave SIGNOFF
+PASS under the release bars.  The later commits add records, documents,
+a report script and the wording of one pending row; none changes the
+RTL, the flow, the constraints or a check.
 
-Route-07 (`runs/route-07.rst`) was built from an empty build folder: the
-flow of commit 0fa680a to global routing on 4 threads, then `make
-signoff` on 8 threads from commit e3e97b6, whose flow differs only in the
-ECO.  Its first sign-off run passed every check of the command on their
-own items and failed only on ten rows of `signoff/pending` left from
-route-06, which the command fails once nothing is under them.  Setup is
-met at SS by 5.7 ps, hold in both modes at SS, TT and FF (worst
+Setup is met at SS by 5.7 ps, hold in both modes at SS, TT and FF (worst
 +3.4 ps), no pin misses the slew limit, and the gate-level, equivalence,
-rtl, structure, crossings, power and IR checks pass.  The outline was
-re-cut to 53 % starting utilization of the area script's mapping
-(261.9 x 221.4 um, under the 60,500 um2 die goal).
+rtl, structure, crossings, power and IR checks pass, inside a 261.9 x
+221.4 um outline under the 60,500 um2 die goal.  The release run's final
+netlist and DEF are byte for byte those of run route-07
+(`runs/route-07.rst`), which built the same flow from an empty folder in
+two steps, so the figures below hold for both; each was compared with the
+release run's reports (`runs/release-1.0.rst`, section 6).
 
 ## Targets and measured results
 
-Routed figures come from the first sign-off run of route-07 on its final
-database (SS, TT and FF with extracted parasitics) unless marked; the own
-checks come from `scripts/final_checks.sh` on the same database.  Bench
-figures come from that sign-off run, the cycle model from commit 56b4d7f.
+Routed figures come from the sign-off run of `make signoff` in run
+release-1.0 on its final database (SS, TT and FF with extracted
+parasitics) and equal route-07's; the own checks come from
+`scripts/final_checks.sh` in the same run.  Bench figures come from that
+sign-off run, the cycle model from commit 56b4d7f.  A row marked route-07
+gives a figure of route-07 that the release run repeats (placement and
+routing stages, tree metrics, views).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the workload bit-exact on the final netlist | route-07, signoff bench and gatesim | met |
-| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | route-07, signoff bench | met |
+| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the workload bit-exact on the final netlist | release-1.0, signoff bench and gatesim | met |
+| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | release-1.0, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,451 cells with buffers and ties) | route-07 | met |
-| Die area | <= 60,500 um2 | 57,985 um2 (261.9 x 221.4 um) | route-07, signoff goals | met |
-| Starting utilization | 53 % | 53.0 % (21,048 um2 of cells, 9,129 um2 of macros, 56,945 um2 of core) | route-07, check_floorplan | met |
-| Setup at SS, placed, ideal clocks | >= 0 | +40.5 ps | route-07, placement stage | met |
-| Setup at SS, global route | >= 0 | +1.9 ps, no overflow | route-07, global route stage | met |
-| Setup at SS, routed | >= 0 | +5.7 ps over 130,790 timed endpoints (-11.9 ps before the ECO) | route-07, signoff slack | met |
-| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps at FF | route-07, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 245.4 / 259.8 / 281.6 ps, register skew 36.2 ps, clock-pin slew 49.7 ps | route-07, layout_metrics | met |
-| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | clock-pin slew 38.5 ps, port skew 15.2 ps (`core_clk`) | route-07, signoff clocks | met |
-| Signal slew | <= 320 ps | 0 pins over, worst 303.7 ps at SS | route-07, signoff electrical | met |
-| SLVT share | <= 35 % | 11.74 % on the final layout | route-07, slvt_share | met |
-| Keep-out empty (cells, M1 to M5) | empty | empty | route-07, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 52.02 um, the longest hop measured along the routed wire | route-07, region_report | met |
-| Scan shift, eight chains | pattern back on every chain | every chain shifts its pattern back (3,822 or 3,823 flops a chain) | route-07, scan_shift | met |
-| No unknown control output after reset | none | none on the final netlist | route-07, reset_xcheck | met |
-| Global routing | no overflow | 0 (1,247,443 um) | route-07 | met |
-| Detailed routing | no violation | pass (the flow's router left 69 after the ECO, which the command's check did not find) | route-07, signoff routing | met |
-| DRC (kit deck) | clean | pass (60,052 markers of stock-block rules that the command does not judge) | route-07, signoff drc | met |
-| LVS (metal traced to pins) | clean | pass | route-07, signoff lvs | met |
-| Static IR drop | <= 3 % | VDD 1.48 %, VSS 1.24 % | route-07, signoff ir | met |
-| Power | reported | 74.77 mW on the workload at SS (memories 40.80 mW at their stated figures, an estimate) | route-07, signoff power | -- |
-| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass on their items (rtl: 36 of 94,399 points on 20,000 random cycles) | route-07, signoff | met |
+| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,451 cells with buffers and ties) | release-1.0 | met |
+| Die area | <= 60,500 um2 | 57,985 um2 (261.9 x 221.4 um) | release-1.0, signoff goals | met |
+| Starting utilization | 53 % | 53.0 % (21,048 um2 of cells, 9,129 um2 of macros, 56,945 um2 of core) | release-1.0, check_floorplan | met |
+| Setup at SS, placed, ideal clocks | >= 0 | +40.5 ps | release-1.0, placement stage | met |
+| Setup at SS, global route | >= 0 | +1.9 ps, no overflow | release-1.0, global route stage | met |
+| Setup at SS, routed | >= 0 | +5.7 ps over 130,790 timed endpoints (-11.9 ps before the ECO) | release-1.0, signoff slack | met |
+| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps at FF | release-1.0, signoff slack | met |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 245.4 / 259.8 / 281.6 ps, register skew 36.2 ps, clock-pin slew 49.7 ps | release-1.0, layout_metrics | met |
+| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | clock-pin slew 38.5 ps, port skew 15.2 ps (`core_clk`) | release-1.0, signoff clocks | met |
+| Signal slew | <= 320 ps | 0 pins over, worst 303.7 ps at SS | release-1.0, signoff electrical | met |
+| SLVT share | <= 35 % | 11.74 % on the final layout | release-1.0, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | release-1.0, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 52.02 um, the longest hop measured along the routed wire | release-1.0, region_report | met |
+| Scan shift, eight chains | pattern back on every chain | every chain shifts its pattern back (3,822 or 3,823 flops a chain) | release-1.0, scan_shift | met |
+| No unknown control output after reset | none | none on the final netlist | release-1.0, reset_xcheck | met |
+| Global routing | no overflow | 0 (1,247,443 um) | release-1.0 | met |
+| Detailed routing | no violation | pass (the flow's router left 69 after the ECO, which the command's check did not find) | release-1.0, signoff routing | met |
+| DRC (kit deck) | clean | pass (60,052 markers of stock-block rules that the command does not judge) | release-1.0, signoff drc | met |
+| LVS (metal traced to pins) | clean | pass | release-1.0, signoff lvs | met |
+| Static IR drop | <= 3 % | VDD 1.48 %, VSS 1.24 % | release-1.0, signoff ir | met |
+| Power | reported | 74.77 mW on the workload at SS (memories 40.80 mW at their stated figures, an estimate) | release-1.0, signoff power | -- |
+| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass on their items (rtl: 36 of 94,399 points on 20,000 random cycles) | release-1.0, signoff | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF (478 pins), Liberty SS and FF against flat timing (2 ps tolerance), GDS against the sign-off run's: all pass on route-07's final database (make views, 18 minutes of steps) | route-07, make views | met |
+| Hand-off views checked against the layout | pass | LEF (478 pins), Liberty SS and FF against flat timing (2 ps tolerance), GDS against the sign-off run's: all pass on release 1.0's final database (make views, 16 minutes of steps; also on route-07's) | release-1.0, make views | met |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -77,7 +84,10 @@ commit 0fa680a to 53 % of the new mapping: the core is 259.74 x 219.24 um
 (812 rows, aspect 1.18) and the die 261.9 x 221.4 um with the 1.08 um
 margin.
 
-**Release.**  Release 1.0 is not made: the sign-off command gave SIGNOFF PASS on route-07 without `--release`, and a clean-checkout `make signoff` of one release commit has not been run.
+**Release.**  Release 1.0 is commit ac0aed0, signed off by run
+release-1.0: `make signoff` from a clean checkout with an empty build
+folder (SIGNOFF PASS, own checks pass) and `signoff run
+signoff/stch.toml --release` on that build (SIGNOFF PASS).
 
 ## Closed and open
 
@@ -92,7 +102,7 @@ branches balanced by measured delay (skew 36.2 ps routed), setup and hold
 on the routed layout in both modes at every corner, signal slew, routing,
 DRC and LVS, the texel read route under 60 um, the SLVT share and the
 keep-out, the rtl, structure, crossings, equivalence, gate-level, power
-and IR checks, the scan shift and the reset X-check (all route-07).  Of
+and IR checks, the scan shift and the reset X-check (all release-1.0, equal to route-07).  Of
 the four mutants that survived `signoff`, three are proved equivalent by
 `tb/formal/prove.sh` under stated conditions, and the reset
 synchronizer's is caught by the bench run `reset_release`
@@ -100,20 +110,19 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- the SIGNOFF PASS comes from a second run of the command on route-07's database after the stale rows were removed; the first run, from `make signoff`, failed on those rows only, and a `make signoff` of one commit that passes in one go has not been run;
 - the ECO's route in place stopped twice on DRT-1231 at flop D pins whose
   cells had not moved, and its third route left 69 router violations
   (36 against a supply net, 44 on upper clock tree nets with the
   non-default rule), which the command's routing and drc checks do not
-  fail; the cause of DRT-1231 on untouched pins is not found
+  fail; the release run repeated it exactly.  The clock nets kept their
+  wires into the ECO's route and the router rerouted them in its own
+  windows; the cause of DRT-1231 on untouched pins is not found
   (`signoff/pending`, row hold_eco);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07, so it is not yet seen to work on a routed layout beyond a
   trial on route-06's database;
-- route-07 ran synthesis to global routing on 4 threads and the rest on 8,
-  from two commits whose flow differs only in the ECO; a `make signoff`
-  of one commit on one thread count from a clean checkout has not been
-  run on this flow.
+- the detailed route peaks at 46.1 GB on 8 threads (release-1.0), so a
+  48 GB machine needs swap.
 
 The clock tree's branch balance (commit f157944) resizes one net at a
 time with `est::estimate_parasitic_net`, an internal OpenROAD command.
