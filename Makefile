@@ -47,7 +47,7 @@ DROUTE_INPUTS    = flow/pin_access.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
-.PHONY: all synth floorplan gpl place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
+.PHONY: all synth floorplan gpl gpl-db check-gpl-only place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
 
 # ===========================================================================
 # Input stamps
@@ -118,6 +118,14 @@ $(OUT)/gpl.odb: $(RESULTS)/3_3_place_gp.odb | $(OUT)
 MODE_SDC ?= constraints/shift.sdc
 
 check-gpl: $(OUT)/gpl.odb
+	$(MAKE) --no-print-directory check-gpl-only
+
+# The same checks without the stage behind them, for CI, which runs them
+# beside the next stages (no stamp is looked at, so two makes do not race).
+gpl-db: $(OUT)/gpl.odb
+
+check-gpl-only:
+	test -f $(OUT)/gpl.odb
 	STCH_DB=$(OUT)/gpl.odb STCH_SDC=$(STCH_SDC) \
 	    $(OPENROAD) flow/check_place.tcl > $(OUT)/check_gpl.log 2>&1 || true
 	@grep "^FAIL\|^check_place" $(OUT)/check_gpl.log
@@ -205,12 +213,22 @@ $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute.sha1
 	mv $(RESULTS)/5_route.odb $@
 	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc
 
+# The route session runs up to three times (flow/eco.tcl gives the reason):
+# a session that stops on DRT-1231 names its nets in 5_4_eco_retry.txt and
+# fails, and the next one starts again from 5_4_eco.odb.
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
-	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb
+	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_retry.txt
 	$(ECO) STCH_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO) STCH_ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair
-	LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=route RUN_LOG_NAME_STEM=5_4_eco_route
+	$(ECO_ROUTE)
 	test -s $@
+
+ECO_ROUTE = for attempt in 1 2 3; do \
+	    stem=5_4_eco_route; test $$attempt = 1 || stem=5_4_eco_route_$$attempt; \
+	    LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=route STCH_ECO_ATTEMPT=$$attempt \
+	        RUN_LOG_NAME_STEM=$$stem && break; \
+	    test $$attempt -lt 3 && test -s $(RESULTS)/5_4_eco_retry.txt || exit 1; \
+	done
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
 	cp $< $@

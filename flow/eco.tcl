@@ -32,6 +32,34 @@ proc stch_clear_wires { nets } {
   return $count
 }
 
+# Boxes kept in square bins of a given size, and whether a box overlaps one
+# of them.
+proc stch_bin_add { bins_name bin x0 y0 x1 y1 } {
+  upvar 1 $bins_name bins
+  for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+      dict lappend bins "$bx,$by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+
+proc stch_bin_hit { bins bin x0 y0 x1 y1 } {
+  for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
+    for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
+      if { ![dict exists $bins "$bx,$by"] } {
+        continue
+      }
+      foreach b [dict get $bins "$bx,$by"] {
+        lassign $b bx0 by0 bx1 by1
+        if { $x0 < $bx1 && $x1 > $bx0 && $y0 < $by1 && $y1 > $by0 } {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
 # ===========================================================================
 # Extraction
 # ===========================================================================
@@ -334,8 +362,11 @@ if { $step eq "repair" } {
   # -------------------------------------------------------------------------
   # The repair and the global router already remove the wires of the nets
   # they change, so the counts below are mostly of nets without wires.
+  # The changed cells' boxes go to the route session, which clears the
+  # nets of scan flop pins near them (see there).
   set touched [dict create]
   set changed 0
+  set changed_file [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     set now [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
@@ -343,6 +374,8 @@ if { $step eq "repair" } {
       continue
     }
     incr changed
+    set box [$inst getBBox]
+    puts $changed_file "$name [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net ne "NULL" && ![$net isSpecial] } {
@@ -350,6 +383,7 @@ if { $step eq "repair" } {
       }
     }
   }
+  close $changed_file
   utl::info FLW 951 "$changed cells new, moved or resized, on [dict size $touched] nets"
 
   # A net whose guides moved is routed again as well, so that no routed net
@@ -384,18 +418,46 @@ if { $step eq "repair" } {
 # ===========================================================================
 # Detailed routing
 # ===========================================================================
+# The route runs in sessions of its own, STCH_ECO_ATTEMPT counting them.
+# Each session starts from 5_4_eco.odb.  Should the router stop on DRT-1231
+# (a pin without an access point), the session writes the nets that the
+# log names to 5_4_eco_retry.txt and fails, and the next session clears
+# their wires as well.  The third session routes the whole block again.
+#
+# A router that stops is not run again in the same session.  Run route-07's
+# ECO and the release run's did that: the router then began its third run
+# with the 69 markers of the second, which had stopped at 60 % of its third
+# pass, and ended with the same 69 markers, on none of which it worked in
+# its later passes (0 s each).  Its own check (drt::check_drc) found none
+# of them in the database that the session wrote, in ten windows round
+# them, four of the shorts' included (runs/eco-02.rst).
 load_design 5_4_eco.odb 5_4_routed.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set attempt 1
+if { [env_var_exists_and_non_empty STCH_ECO_ATTEMPT] } {
+  set attempt $::env(STCH_ECO_ATTEMPT)
+}
+set retry_file $::env(RESULTS_DIR)/5_4_eco_retry.txt
+if { $attempt == 1 } {
+  file delete $retry_file
+} elseif { $attempt == 2 } {
+  set nets {}
+  set file [open $retry_file]
+  foreach name [split [string trim [read $file]] "\n"] {
+    lappend nets [$block findNet $name]
+  }
+  close $file
+  utl::info FLW 967 "attempt $attempt: [stch_clear_wires $nets] nets named by DRT-1231 lose their wires"
+} else {
+  utl::warn FLW 959 "attempt $attempt: [stch_clear_wires [$block getNets]] routed nets lose their wires, and the whole block is routed again"
+}
 
 # Pin access is computed here, and the router takes it from the database.
-# Run route-04's ECO stopped on DRT-1231 at a flop's D pin whose cell and
-# neighbours had not moved; the cause was not found.  A standard-cell pin
-# that pin access leaves without an access point has its own net cleared
-# and every net with a wire or via on M1 to M3 within STCH_ECO_ACCESS_HALO
-# um of it, and pin access runs again, up to three times.  Should the
-# router still stop on DRT-1231, the nets it names are cleared and it runs
-# again (below).
+# A standard-cell pin that pin access leaves without an access point has
+# its own net cleared and every net with a wire or via on M1 to M3 within
+# STCH_ECO_ACCESS_HALO um of it, and pin access runs again, up to three
+# times.
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -439,11 +501,7 @@ proc stch_access_blockers { block iterms halo_um } {
     set y0 [expr { [$box yMin] - $halo }]
     set x1 [expr { [$box xMax] + $halo }]
     set y1 [expr { [$box yMax] + $halo }]
-    for { set bx [expr { $x0 / $bin }] } { $bx <= $x1 / $bin } { incr bx } {
-      for { set by [expr { $y0 / $bin }] } { $by <= $y1 / $bin } { incr by } {
-        dict lappend boxes "$bx,$by" [list $x0 $y0 $x1 $y1]
-      }
-    }
+    stch_bin_add boxes $bin $x0 $y0 $x1 $y1
   }
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -462,24 +520,8 @@ proc stch_access_blockers { block iterms halo_um } {
           continue
         }
         set shape [$pshape cget -shape]
-        set sx0 [$shape xMin]
-        set sy0 [$shape yMin]
-        set sx1 [$shape xMax]
-        set sy1 [$shape yMax]
-        for { set bx [expr { $sx0 / $bin }] } { !$hit && $bx <= $sx1 / $bin } { incr bx } {
-          for { set by [expr { $sy0 / $bin }] } { !$hit && $by <= $sy1 / $bin } { incr by } {
-            if { ![dict exists $boxes "$bx,$by"] } {
-              continue
-            }
-            foreach b [dict get $boxes "$bx,$by"] {
-              lassign $b x0 y0 x1 y1
-              if { $sx0 < $x1 && $sx1 > $x0 && $sy0 < $y1 && $sy1 > $y0 } {
-                set hit 1
-                break
-              }
-            }
-          }
-        }
+        set hit [stch_bin_hit $boxes $bin \
+          [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
     if { $hit } {
@@ -507,6 +549,115 @@ for { set round 1 } { 1 } { incr round } {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Scan flop pins met without a via
+# ---------------------------------------------------------------------------
+# The D, SI and SE pins of SDFHx1 carry an M2 bar beside their M1 shape, and
+# the main route meets many of them with an M2 wire that ends on the bar,
+# without a via and away from the pin's access points: 21,917 pins of the
+# release 1.0 layout (12,691 SI, 5,316 D, 3,810 SE; 100 of other cells).
+# Both DRT-1231 stops of run route-07's ECO, and of the release run's, were
+# at such pins (the D pins of u_point_fifo_l1.u_queue.g_entry[11].data[56]
+# and u_map_l1.u_axis.g_step[4].g_next.y_q[15], met at the bar's west end,
+# 291 nm from the cell's edge, where the preferred access points lie at
+# 405 nm), 6.0 and 5.2 um from the nearest changed cell, on nets that the
+# ECO had not touched.  The router reroutes nets round a change and keeps
+# their wires outside its window, and it evidently cannot join such a kept
+# wire to the pin again (runs/eco-02.rst).  The nets of such pins within
+# STCH_ECO_PLANAR_HALO um of a changed cell therefore lose their wires here
+# and are routed from the access points.
+proc stch_planar_pins { block changed_file halo_um } {
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr { round($halo_um * $dbu) }]
+  set bin [expr { 4 * $dbu }]
+  set bins [dict create]
+  set file [open $changed_file]
+  foreach line [split [read $file] "\n"] {
+    if { [llength $line] != 5 } {
+      continue
+    }
+    lassign $line name x0 y0 x1 y1
+    set x0 [expr { $x0 - $halo }]
+    set y0 [expr { $y0 - $halo }]
+    set x1 [expr { $x1 + $halo }]
+    set y1 [expr { $y1 + $halo }]
+    stch_bin_add bins $bin $x0 $y0 $x1 $y1
+  }
+  close $file
+
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set nets {}
+  set pins 0
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    # standard-cell pins of the net near a changed cell
+    set near {}
+    foreach iterm [$net getITerms] {
+      if { [[[$iterm getInst] getMaster] isBlock] } {
+        continue
+      }
+      set box [list [[$iterm getBBox] xMin] [[$iterm getBBox] yMin] \
+                 [[$iterm getBBox] xMax] [[$iterm getBBox] yMax]]
+      if { [stch_bin_hit $bins $bin {*}$box] } {
+        lappend near $box
+      }
+    }
+    if { [llength $near] == 0 } {
+      continue
+    }
+    # the net's vias
+    set vias {}
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $pshape] } {
+        set shape [$pshape cget -shape]
+        if { [$shape isVia] } {
+          lappend vias [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+    set planar 0
+    foreach pin $near {
+      lassign $pin px0 py0 px1 py1
+      set met 0
+      foreach via $vias {
+        lassign $via vx0 vy0 vx1 vy1
+        if { $vx0 < $px1 && $vx1 > $px0 && $vy0 < $py1 && $vy1 > $py0 } {
+          set met 1
+          break
+        }
+      }
+      if { !$met } {
+        incr planar
+      }
+    }
+    if { $planar > 0 } {
+      lappend nets $net
+      incr pins $planar
+    }
+  }
+  utl::info FLW 968 "$pins standard-cell pins within $halo_um um of a changed cell are met without a via, on [llength $nets] nets"
+  return $nets
+}
+
+set planar_halo 8
+if { [env_var_exists_and_non_empty STCH_ECO_PLANAR_HALO] } {
+  set planar_halo $::env(STCH_ECO_PLANAR_HALO)
+}
+if { $attempt < 3 } {
+  set cleared [stch_clear_wires [stch_planar_pins $block \
+    $::env(RESULTS_DIR)/5_4_eco_changed.txt $planar_halo]]
+  utl::info FLW 969 "$cleared routed nets with such pins lose their wires"
+}
+
+# ---------------------------------------------------------------------------
+# Route
+# ---------------------------------------------------------------------------
 set unrouted 0
 foreach net [$block getNets] {
   if { ![$net isSpecial] && [$net getWire] eq "NULL"
@@ -516,6 +667,37 @@ foreach net [$block getNets] {
 }
 utl::info FLW 957 "$unrouted nets to route"
 
+# Every routed net's wire is summed up before the route, so that the log
+# can name the nets that the router changed without being asked to.  The
+# sum is a checksum of the net's shapes: the wire length that the database
+# reports changes for every net once the router has written its wires back
+# (all 431 nets of the flow's gcd design, of which 5 changed their shapes).
+proc stch_wire_sums { block } {
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set pshape [odb::dbWirePathShape]
+  set sums [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if { [$net isSpecial] || $wire eq "NULL" } {
+      continue
+    }
+    set shapes {}
+    $paths begin $wire
+    while { [$paths getNextPath $path] } {
+      while { [$paths getNextShape $pshape] } {
+        set shape [$pshape cget -shape]
+        lappend shapes "[[$pshape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+      }
+    }
+    dict set sums [$net getName] [zlib crc32 [join [lsort $shapes] ,]]
+  }
+  return $sums
+}
+set sums_before [stch_wire_sums $block]
+
+# The settings are the main route's (flow/route.mk), whose log and report
+# options are left out.
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
@@ -526,11 +708,8 @@ append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
-# The router still stops on such pins in later passes (DRT-1231 twice on
-# run route-02's database, in the first and in the third pass), and loses
-# its work.  The error itself carries only its number, so the nets of the
-# pins that the log names lose their wires and the route runs again.  After
-# two such stops the whole block is routed again, as the full reroute does.
+# The error itself carries only its number, so the nets of the pins that
+# the log names are taken from the log.
 proc stch_unreachable { block } {
   set nets {}
   if { ![env_var_exists_and_non_empty RUN_LOG_NAME_STEM] } {
@@ -544,7 +723,7 @@ proc stch_unreachable { block } {
     foreach word [regexp -all -inline {[^\s(),']+} $line] {
       set iterm [$block findITerm $word]
       if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-        lappend nets [$iterm getNet]
+        lappend nets [[$iterm getNet] getName]
       }
     }
   }
@@ -552,22 +731,25 @@ proc stch_unreachable { block } {
   return [lsort -unique $nets]
 }
 
-set stops 0
-while { [catch { log_cmd detailed_route {*}$route_args -no_pin_access } message] } {
-  incr stops
-  set cleared 0
-  if { [string match "*DRT-1231*" $message] && $stops < 3 } {
-    set cleared [stch_clear_wires [stch_unreachable $block]]
-    utl::warn FLW 954 "$cleared nets without pin access lose their wires"
+if { [catch { log_cmd detailed_route {*}$route_args -no_pin_access } message] } {
+  set nets [stch_unreachable $block]
+  if { [string match "*DRT-1231*" $message] && [llength $nets] > 0 && $attempt < 3 } {
+    set file [open $retry_file a]
+    puts $file [join $nets "\n"]
+    close $file
+    utl::error FLW 954 "attempt $attempt stopped on DRT-1231 at [llength $nets] nets, which the next attempt clears: [join $nets]"
   }
-  if { $cleared == 0 } {
-    set cleared [stch_clear_wires [$block getNets]]
-    if { $cleared == 0 } {
-      error $message
-    }
-    utl::warn FLW 959 "$cleared routed nets lose their wires, and the whole block is routed again"
+  error $message
+}
+
+set sums_after [stch_wire_sums $block]
+set rerouted {}
+dict for {name sum} $sums_before {
+  if { ![dict exists $sums_after $name] || [dict get $sums_after $name] ne $sum } {
+    lappend rerouted $name
   }
 }
+utl::info FLW 970 "[llength $rerouted] nets that kept their wires into the route were changed by it[expr {[llength $rerouted] ? ": [join [lrange $rerouted 0 49]]" : ""}]"
 
 # ---------------------------------------------------------------------------
 # Antennas

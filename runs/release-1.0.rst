@@ -105,7 +105,7 @@ differs is the time of the rtl check's simulation (13.9 s against
    ===========  ===============================================================
    Item         Figure
    ===========  ===============================================================
-   slack        setup +5.7 ps in func mode at SS (130,790 timed endpoints);
+   slack        setup +5.7 ps in func mode at SS (130,792 timed endpoints);
                 hold met in both modes at SS, TT and FF, worst +3.4 ps at FF
    electrical   0 pins over 320 ps, worst 303.7 ps at SS
    clocks       port skew 15.2 ps on ``core_clk`` (at most 47.05 ps) and

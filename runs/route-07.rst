@@ -157,7 +157,7 @@ command was run again on the same database and GDS (section 6).
    ===========  ===============================================================
    Item         Figure
    ===========  ===============================================================
-   slack        setup +5.7 ps in func mode at SS (130,790 timed endpoints);
+   slack        setup +5.7 ps in func mode at SS (130,792 timed endpoints);
                 hold met in both modes at SS, TT and FF, worst +3.4 ps at FF
    electrical   0 pins over 320 ps, worst 303.7 ps at SS
                 (``u_queue_l0.g_entry[6].u_gate_entry.u_icg_leaf14/SE``)

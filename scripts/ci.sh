@@ -23,9 +23,12 @@ function_job=$!
 python3 model/test_model.py > "$LOGS/model.log" 2>&1
 record model $?
 
-# flow through global placement, with its own checks
-make gpl BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
+# flow through global placement; its own checks (check-gpl, about a
+# minute) run beside the next stages, which need only the database
+make gpl-db BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
 record gpl $?
+make check-gpl-only BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/check_gpl.log" 2>&1 &
+check_gpl_job=$!
 
 # The checks below read finished stages only, so each starts as soon as its
 # stage is written and runs beside the rest of the flow.
@@ -56,6 +59,8 @@ floorplan_job=$!
 ODB="$OUT/placed.odb" SCAN_DIR="$OUT/scan_shift" scripts/scan_shift.sh > "$LOGS/scan_shift.log" 2>&1
 record scan_shift $?
 
+wait "$check_gpl_job"
+record check_gpl $?
 wait "$floorplan_job"
 record floorplan $?
 wait "$early_job"

@@ -45,12 +45,12 @@ routing stages, tree metrics, views).
 | Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the workload bit-exact on the final netlist | release-1.0, signoff bench and gatesim | met |
 | Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | release-1.0, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,451 cells with buffers and ties) | release-1.0 | met |
+| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,453 cells with buffers and ties, the record's `synth_cells`; the flow's unit report counts 152,451 instances in its synthesized database) | release-1.0, runs/signoff.csv | met |
 | Die area | <= 60,500 um2 | 57,985 um2 (261.9 x 221.4 um) | release-1.0, signoff goals | met |
 | Starting utilization | 53 % | 53.0 % (21,048 um2 of cells, 9,129 um2 of macros, 56,945 um2 of core) | release-1.0, check_floorplan | met |
 | Setup at SS, placed, ideal clocks | >= 0 | +40.5 ps | release-1.0, placement stage | met |
 | Setup at SS, global route | >= 0 | +1.9 ps, no overflow | release-1.0, global route stage | met |
-| Setup at SS, routed | >= 0 | +5.7 ps over 130,790 timed endpoints (-11.9 ps before the ECO) | release-1.0, signoff slack | met |
+| Setup at SS, routed | >= 0 | +5.7 ps over 130,792 timed endpoints (the record's `timed_endpoints`; -11.9 ps before the ECO) | release-1.0, signoff slack, runs/signoff.csv | met |
 | Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps at FF | release-1.0, signoff slack | met |
 | Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 245.4 / 259.8 / 281.6 ps, register skew 36.2 ps, clock-pin slew 49.7 ps | release-1.0, layout_metrics | met |
 | Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | clock-pin slew 38.5 ps, port skew 15.2 ps (`core_clk`) | release-1.0, signoff clocks | met |
