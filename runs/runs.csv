@@ -71,3 +71,5 @@ release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),detailed route (0 vio
 release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),ECO and incremental route (DRT-1231 twice; 69 router violations left),5.7,0.0,3.4,,69,,
 release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),make signoff (SIGNOFF PASS; own checks pass),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
 release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
+eco-02,2026-12-26,548acb0 ECO on release-1.0's routed database (8 threads),ECO and route in place (15001 nets; no DRT-1231; 0 router violations; route 39 min; peak 46.6 GB),6.5,0.0,3.4,,0,,
+eco-02,2026-12-26,548acb0 ECO on release-1.0's routed database (8 threads),final_checks.sh on its final layout (SIGNOFF PASS; 28 passed; own checks pass),6.5,0.0,3.4,,routing drc lvs pass,24610.3,152453

@@ -17,9 +17,15 @@ ac0aed0.  A fresh clone of it with an empty build folder ran `make
 signoff NUM_CORES=8` in one go (run release-1.0, `runs/release-1.0.rst`):
 the sign-off command gave SIGNOFF PASS and every own check passed, and
 `signoff run signoff/stch.toml --release` on the same build gave SIGNOFF
-PASS under the release bars.  The later commits add records, documents,
-a report script and the wording of one pending row; none changes the
-RTL, the flow, the constraints or a check.
+PASS under the release bars.  The commits after it up to b74b6dc add
+records, documents, a report script and the wording of one pending row.
+Commit 548acb0 then changes the ECO's route (`flow/eco.tcl`, `Makefile`)
+and CI's order (`scripts/ci.sh`): `make` at the head builds a final
+layout that differs from release 1.0's after the ECO.  That ECO was run on
+release 1.0's routed database (run eco-02, `runs/eco-02.rst`), but no
+clean-checkout `make signoff` of the head exists yet, so release 1.1 is
+not made; release 1.0 stays buildable from commit ac0aed0, and every
+figure below is release 1.0's.
 
 Setup is met at SS by 5.7 ps, hold in both modes at SS, TT and FF (worst
 +3.4 ps), no pin misses the slew limit, and the gate-level, equivalence,
@@ -61,7 +67,7 @@ routing stages, tree metrics, views).
 | Scan shift, eight chains | pattern back on every chain | every chain shifts its pattern back (3,822 or 3,823 flops a chain) | release-1.0, scan_shift | met |
 | No unknown control output after reset | none | none on the final netlist | release-1.0, reset_xcheck | met |
 | Global routing | no overflow | 0 (1,247,443 um) | release-1.0 | met |
-| Detailed routing | no violation | pass (the flow's router left 69 after the ECO, which the command's check did not find) | release-1.0, signoff routing | met |
+| Detailed routing | no violation | pass (the flow's router reported 69 after the ECO, which the command's check did not find: markers carried over from a stopped router call, none of them in the written database by the router's own check, run eco-02) | release-1.0, signoff routing | met |
 | DRC (kit deck) | clean | pass (60,052 markers of stock-block rules that the command does not judge) | release-1.0, signoff drc | met |
 | LVS (metal traced to pins) | clean | pass | release-1.0, signoff lvs | met |
 | Static IR drop | <= 3 % | VDD 1.48 %, VSS 1.24 % | release-1.0, signoff ir | met |
@@ -110,19 +116,34 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- the ECO's route in place stopped twice on DRT-1231 at flop D pins whose
-  cells had not moved, and its third route left 69 router violations
-  (36 against a supply net, 44 on upper clock tree nets with the
-  non-default rule), which the command's routing and drc checks do not
-  fail; the release run repeated it exactly.  The clock nets kept their
-  wires into the ECO's route and the router rerouted them in its own
-  windows; the cause of DRT-1231 on untouched pins is not found
-  (`signoff/pending`, row hold_eco);
+- release 1.0's ECO stopped twice on DRT-1231 and its report ended with
+  69 router violations.  Run eco-02 found the causes: the 69 were markers
+  that a stopped router call handed to the next call in the same session
+  (32 name a net that has no shape at the marker; the router's own check
+  finds none of them in the written database), and both stops were at
+  scan flop pins that the main route met with an M2 wire ending on the
+  pin's bar, without a via, on nets the router reroutes round a change.
+  The ECO of commit 548acb0 calls the router once a session and clears
+  such nets within 8 um of a change first; on release 1.0's routed
+  database it routed 15,001 nets to 0 violations without a stop in 39
+  minutes, and the final layout gave SIGNOFF PASS with every own check
+  passing (setup +6.5 ps, hold +3.4 ps; run eco-02).  It is not yet
+  through a clean-checkout `make signoff` (release 1.1);
+- the ECO still reroutes more than the nets it changed: 12,824 nets of
+  those scan flop pins, which it clears on purpose, and nets that the
+  router rips up in its windows round a change (22 in release 1.0 and 80
+  in run eco-02, 8 of the 10 clock tree nets with the non-default rule
+  among them in both).  Holding
+  the untouched nets as special nets made the router diverge on the
+  flow's gcd design (`signoff/pending`, row hold_eco);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07, so it is not yet seen to work on a routed layout beyond a
   trial on route-06's database;
 - the detailed route peaks at 46.1 GB on 8 threads (release-1.0), so a
-  48 GB machine needs swap.
+  48 GB machine needs swap.  The cause lies in the router: it keeps every
+  finished window of a batch (a quarter of its 3,696 windows) until the
+  batch ends, about 32 MB each, whatever the thread count, and handing
+  freed pages back at once changed nothing (run eco-02, section 6).
 
 The clock tree's branch balance (commit f157944) resizes one net at a
 time with `est::estimate_parasitic_net`, an internal OpenROAD command.
@@ -135,13 +156,20 @@ insertion, port timing, IR drop and view checks
 (`scripts/integration_tables.py` prints the timing and view figures from a
 finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit d4d0278 with an empty
-home folder ran `.ci/run` in 28 minutes on 8 threads and passed every
-check (model, global placement, placement, scan shift, floorplan, early
-sign-off, reset X-check, function).  The excess over 20 minutes comes
-from the flow branch (synthesis, placement with its setup repair) and
-from the mutants (1,592 s) on the function branch, each of which the
-requirements keep in CI.
+CI aims at 20 minutes.  A fresh clone of commit 548acb0 with an empty
+home folder ran `.ci/run` in 24 minutes 7 seconds on 8 threads, beside a
+sign-off run on the same machine, and passed every check (model, global
+placement and its checks, placement, scan shift, floorplan, early
+sign-off, reset X-check, function); the same checks took 28 minutes at
+commit d4d0278.  Its two branches end together: the flow branch
+(synthesis 3.5 min, floorplan 2.2, global placement 7.8, resizing 3.0,
+detailed placement with its setup repair 4.9, scan shift 1.9; 23.7 min)
+and the function branch (bench and coverage 698 s, then the mutants, done
+at 1,445 s).  Commit 548acb0 runs the global-placement checks beside the
+later stages instead of before them (about a minute).  The rest of the
+excess over 20 minutes is those two branches, each of which the
+requirements keep in CI; the mutants already share four cores with the
+flow's eight on a 15-core machine.
 
 
 ## Use
@@ -150,7 +178,7 @@ The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (28 min on 8 threads)
+                        # including the scan shift (24 min on 8 threads)
 
 Other targets:
 
@@ -176,10 +204,13 @@ Python 3 with NumPy, gcc, GNU make, jemalloc (Debian's `libjemalloc2`,
 which the detailed router runs under), and xvfb-run for the layout
 picture.
 
-The detailed route of the block (`make route`, and the ECO's full
-reroute) peaks at 46.6 to 48.5 GB on 8 threads (runs route-04,
-route-05 and route-07).  On a machine with 48 GB of memory it needs swap beside it;
-both runs had a 32 GB swap file.  CI stops before routing.
+The detailed route of the block (`make route`, the ECO's route in place
+and its full reroute) peaks at 46.1 to 48.5 GB on 8 threads (runs
+route-04, route-05, route-07, release-1.0 and eco-02).  On a machine with
+48 GB of memory it needs swap beside it; these runs had a 32 GB swap
+file.  The router holds every finished window of a batch until the batch
+ends, whatever the thread count (`runs/eco-02.rst`, section 6).  CI stops
+before routing.
 
 ## Documents
 
