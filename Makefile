@@ -44,7 +44,7 @@ CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shi
                    flow/flow_shift.sdc constraints/shift.sdc $(STCH_SDC)
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
 DROUTE_INPUTS    = flow/pin_access.tcl
-ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
+ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl flow/eco_hold.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
 .PHONY: all synth floorplan gpl gpl-db check-gpl-only place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
@@ -187,7 +187,7 @@ STCH_ECO_SHIFT_SDC    ?= flow/flow_shift.sdc
 STCH_ECO_FULL_REROUTE ?= 0
 ECO = STCH_ECO_SHIFT_SDC=$(if $(STCH_ECO_SHIFT_SDC),$(abspath $(STCH_ECO_SHIFT_SDC))) \
       STCH_SHIFT_SDC=$(ROOT)/constraints/shift.sdc \
-      STCH_ECO_FULL_REROUTE=$(STCH_ECO_FULL_REROUTE) \
+      STCH_ECO_FULL_REROUTE=$(STCH_ECO_FULL_REROUTE) STCH_ECO_HOLD=$(STCH_ECO_HOLD) \
       $(ROUTE) run RUN_SCRIPT=$(ROOT)/flow/eco.tcl
 
 # The router keeps every worker of a batch until the batch ends, so its
@@ -213,20 +213,31 @@ $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute.sha1
 	mv $(RESULTS)/5_route.odb $@
 	mv $(RESULTS)/5_route.sdc $(RESULTS)/5_4_routed.sdc
 
-# The route session runs up to three times (flow/eco.tcl gives the reason):
-# a session that stops on DRT-1231 names its nets in 5_4_eco_retry.txt and
-# fails, and the next one starts again from 5_4_eco.odb.
+# The route runs up to three attempts (flow/eco.tcl gives the reason): an
+# attempt whose route session, or with STCH_ECO_HOLD=1 whose scratch
+# session, finds pins without access names them in 5_4_eco_retry.txt and
+# fails, and the next one starts again from 5_4_eco.odb.  STCH_ECO_HOLD=1
+# routes the changed nets with every other net held, in a scratch session,
+# and the splice session copies their wires into the database; with
+# STCH_ECO_HOLD=0, the default until held routing has been judged through
+# sign-off on the whole block, the route session routes in place, and the
+# scratch and splice sessions do nothing.
+STCH_ECO_HOLD ?= 0
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
-	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_retry.txt
+	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_retry.txt \
+	    $(RESULTS)/5_4_eco_clear.odb $(RESULTS)/5_4_eco_wires.txt
 	$(ECO) STCH_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO) STCH_ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair
 	$(ECO_ROUTE)
+	$(ECO) STCH_ECO_STEP=splice RUN_LOG_NAME_STEM=5_4_eco_splice
 	test -s $@
 
 ECO_ROUTE = for attempt in 1 2 3; do \
-	    stem=5_4_eco_route; test $$attempt = 1 || stem=5_4_eco_route_$$attempt; \
+	    suffix=; test $$attempt = 1 || suffix=_$$attempt; \
 	    LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=route STCH_ECO_ATTEMPT=$$attempt \
-	        RUN_LOG_NAME_STEM=$$stem && break; \
+	        RUN_LOG_NAME_STEM=5_4_eco_route$$suffix && \
+	    LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=scratch STCH_ECO_ATTEMPT=$$attempt \
+	        RUN_LOG_NAME_STEM=5_4_eco_scratch$$suffix && break; \
 	    test $$attempt -lt 3 && test -s $(RESULTS)/5_4_eco_retry.txt || exit 1; \
 	done
 

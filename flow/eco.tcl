@@ -2,17 +2,19 @@
 # eco.tcl : electrical, setup and hold repair on the routed database
 # ===========================================================================
 
-# The ECO runs in three sessions, which STCH_ECO_STEP selects: extract, repair
-# and route.  OpenRCX rewrites the wires it extracts, and the detailed router
+# The ECO runs in sessions which STCH_ECO_STEP selects: extract, repair,
+# route, and with held nets scratch and splice (see the section on detailed
+# routing).  OpenRCX rewrites the wires it extracts, and the detailed router
 # then finds untouched nets broken ("pin not visited", DRT-0206), so the
 # routed database is extracted in a session of its own.  The router gets one
 # too, because the repair session holds about 9 GB of timing and global-route
 # data that routing does not need.
 source $::env(SCRIPTS_DIR)/load.tcl
 set step $::env(STCH_ECO_STEP)
-if { $step ni {extract repair route} } {
-  error "STCH_ECO_STEP is $step, not extract, repair or route"
+if { $step ni {extract repair route scratch splice} } {
+  error "STCH_ECO_STEP is $step, not extract, repair, route, scratch or splice"
 }
+source [file join [file dirname [file normalize [info script]]] eco_hold.tcl]
 
 proc stch_report { } {
   report_worst_slack -max -digits 1
@@ -418,11 +420,40 @@ if { $step eq "repair" } {
 # ===========================================================================
 # Detailed routing
 # ===========================================================================
-# The route runs in sessions of its own, STCH_ECO_ATTEMPT counting them.
-# Each session starts from 5_4_eco.odb.  Should the router stop on DRT-1231
-# (a pin without an access point), the session writes the nets that the
-# log names to 5_4_eco_retry.txt and fails, and the next session clears
-# their wires as well.  The third session routes the whole block again.
+# The router rips up and reroutes nets in its windows round a change,
+# whatever their wire type: in run eco-02 it changed 80 nets that the ECO
+# had not touched, 8 of the 10 clock tree nets with the non-default rule
+# among them, and it could not join some of the wires it kept to their
+# scan flop pins again (DRT-1231).  With STCH_ECO_HOLD at 1 the router
+# therefore runs in a scratch session of its own, built from a
+# DEF in which every net that keeps its wire is special wiring, and sees
+# only the cleared nets (flow/eco_hold.tcl):
+#
+#   route    the database's session: clears the nets of earlier attempts'
+#            retry file, writes the cleared database, and the DEF, guides
+#            and list of nets for the scratch session
+#   scratch  pin access and the router on the DEF; the routed wires are
+#            written op by op
+#   splice   the database's session: the wires copied back, antennas,
+#            fill, the database, extraction and timing
+#
+# With STCH_ECO_HOLD at 0, the default until held routing has been judged
+# through sign-off on the whole block, the route session routes in place as
+# run eco-02 and release 1.1 did, after clearing the nets of scan flop pins
+# met without a via near a change, and the scratch and splice sessions do
+# nothing.
+#
+# Each attempt, STCH_ECO_ATTEMPT, starts from 5_4_eco.odb.  Should the
+# router stop on DRT-1231 (a pin without an access point), or pin access
+# leave a pin of a net to route without one, the session writes the pins
+# to 5_4_eco_retry.txt and fails, and the next attempt clears their nets
+# and every net with a wire on M1 to M3 within STCH_ECO_ACCESS_HALO um of
+# them.  With held nets, a scratch route that leaves violations naming
+# held nets writes those nets there too, and the next attempt routes them
+# as well: run eco-03's first scratch route kept 6 violations from its 7th
+# pass to its 21st, when the run was stopped, with every neighbour held.
+# The third attempt takes everything that the first two named; without
+# held nets it routes the whole block again.
 #
 # A router that stops is not run again in the same session.  Run route-07's
 # ECO and the release run's did that: the router then began its third run
@@ -431,38 +462,47 @@ if { $step eq "repair" } {
 # its later passes (0 s each).  Its own check (drt::check_drc) found none
 # of them in the database that the session wrote, in ten windows round
 # them, four of the shorts' included (runs/eco-02.rst).
-load_design 5_4_eco.odb 5_4_routed.sdc
-set_propagated_clock [all_clocks]
-set block [ord::get_db_block]
+set hold [env_var_equals STCH_ECO_HOLD 1]
+if { !${hold} && $step in {scratch splice} } {
+  exit
+}
 set attempt 1
 if { [env_var_exists_and_non_empty STCH_ECO_ATTEMPT] } {
   set attempt $::env(STCH_ECO_ATTEMPT)
 }
-set retry_file $::env(RESULTS_DIR)/5_4_eco_retry.txt
-if { $attempt == 1 } {
-  file delete $retry_file
-} elseif { $attempt == 2 } {
-  set nets {}
-  set file [open $retry_file]
-  foreach name [split [string trim [read $file]] "\n"] {
-    lappend nets [$block findNet $name]
-  }
-  close $file
-  utl::info FLW 967 "attempt $attempt: [stch_clear_wires $nets] nets named by DRT-1231 lose their wires"
-} else {
-  utl::warn FLW 959 "attempt $attempt: [stch_clear_wires [$block getNets]] routed nets lose their wires, and the whole block is routed again"
+set results $::env(RESULTS_DIR)
+set retry_file $results/5_4_eco_retry.txt
+set scratch_def $results/5_4_eco_scratch.def
+set scratch_guides $results/5_4_eco_scratch.guide
+set route_nets $results/5_4_eco_route_nets.txt
+set wires_file $results/5_4_eco_wires.txt
+set sums_file $results/5_4_eco_sums.txt
+
+set halo 0.2
+if { [env_var_exists_and_non_empty STCH_ECO_ACCESS_HALO] } {
+  set halo $::env(STCH_ECO_ACCESS_HALO)
 }
 
-# Pin access is computed here, and the router takes it from the database.
-# A standard-cell pin that pin access leaves without an access point has
-# its own net cleared and every net with a wire or via on M1 to M3 within
-# STCH_ECO_ACCESS_HALO um of it, and pin access runs again, up to three
-# times.
+# Pin access takes the kit's settings of the main route.
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 
+# The router's settings are the main route's (flow/route.mk), whose log and
+# report options are left out.
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Standard-cell pins of nets to route that pin access leaves without an
+# access point.
 # Macro pins are left out: their access points are not kept as preferred
 # ones of the pin, so every one of them read as without access, and run
 # route-06's ECO cleared 1,409 nets round the 1,741 pins of the seven
@@ -531,22 +571,78 @@ proc stch_access_blockers { block iterms halo_um } {
   return [dict values $nets]
 }
 
-set halo 0.2
-if { [env_var_exists_and_non_empty STCH_ECO_ACCESS_HALO] } {
-  set halo $::env(STCH_ECO_ACCESS_HALO)
+# Standard-cell pins that the log's DRT-1231 lines name.  The error itself
+# carries only its number, so the pins are taken from the log.
+proc stch_unreachable { block } {
+  set pins {}
+  if { ![env_var_exists_and_non_empty RUN_LOG_NAME_STEM] } {
+    return $pins
+  }
+  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
+  foreach line [split [read $log] "\n"] {
+    if { ![string match "*DRT-1231*" $line] } {
+      continue
+    }
+    foreach word [regexp -all -inline {[^\s(),']+} $line] {
+      set iterm [$block findITerm $word]
+      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
+        lappend pins $word
+      }
+    }
+  }
+  close $log
+  return [lsort -unique $pins]
 }
-for { set round 1 } { 1 } { incr round } {
-  log_cmd pin_access {*}$access_args
-  set blocked [stch_no_access $block]
-  utl::info FLW 958 "pin access round $round: [llength $blocked] pins without an access point"
-  if { [llength $blocked] == 0 || $round > 3 } {
-    break
+
+# A session that found pins without access, or router violations against
+# held nets, ends here, naming the pins or nets for the next attempt.  Each
+# line of the retry file is "pin NAME" or "net NAME".
+proc stch_retry { kind names what } {
+  global retry_file attempt
+  if { [llength $names] == 0 || $attempt >= 3 } {
+    return
   }
-  set cleared [stch_clear_wires [stch_access_blockers $block $blocked $halo]]
-  utl::info FLW 961 "$cleared routed nets at those pins lose their wires"
-  if { $cleared == 0 } {
-    break
+  set file [open $retry_file a]
+  foreach name $names {
+    puts $file [list $kind $name]
   }
+  close $file
+  utl::error FLW 954 "attempt $attempt: $what, [llength $names] [expr {$kind eq "pin" ? "pins whose nets and neighbours" : "held nets that"}] the next attempt clears: [join [lrange $names 0 19]]"
+}
+
+# Signal nets that the router's violations name and that the scratch
+# session holds as special wiring.  The supplies are left out.
+proc stch_held_in_markers { block report } {
+  set nets {}
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      if { ![regexp {^net:(.+)$} $source -> name] } {
+        continue
+      }
+      set net [$block findNet $name]
+      if { $net ne "NULL" && [$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        lappend nets $name
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
+# Routed nets that the session leaves without a wire, for the log.
+proc stch_to_route { block } {
+  set count 0
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] && [$net getWire] eq "NULL"
+         && [$net getITermCount] + [$net getBTermCount] > 1 } {
+      incr count
+    }
+  }
+  return $count
 }
 
 # ---------------------------------------------------------------------------
@@ -645,101 +741,153 @@ proc stch_planar_pins { block changed_file halo_um } {
   return $nets
 }
 
-set planar_halo 8
-if { [env_var_exists_and_non_empty STCH_ECO_PLANAR_HALO] } {
-  set planar_halo $::env(STCH_ECO_PLANAR_HALO)
-}
-if { $attempt < 3 } {
-  set cleared [stch_clear_wires [stch_planar_pins $block \
-    $::env(RESULTS_DIR)/5_4_eco_changed.txt $planar_halo]]
-  utl::info FLW 969 "$cleared routed nets with such pins lose their wires"
-}
-
 # ---------------------------------------------------------------------------
-# Route
+# Route session
 # ---------------------------------------------------------------------------
-set unrouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] eq "NULL"
-       && [$net getITermCount] + [$net getBTermCount] > 1 } {
-    incr unrouted
-  }
-}
-utl::info FLW 957 "$unrouted nets to route"
-
-# Every routed net's wire is summed up before the route, so that the log
-# can name the nets that the router changed without being asked to.  The
-# sum is a checksum of the net's shapes: the wire length that the database
-# reports changes for every net once the router has written its wires back
-# (all 431 nets of the flow's gcd design, of which 5 changed their shapes).
-proc stch_wire_sums { block } {
-  set paths [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set pshape [odb::dbWirePathShape]
-  set sums [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if { [$net isSpecial] || $wire eq "NULL" } {
-      continue
-    }
-    set shapes {}
-    $paths begin $wire
-    while { [$paths getNextPath $path] } {
-      while { [$paths getNextShape $pshape] } {
-        set shape [$pshape cget -shape]
-        lappend shapes "[[$pshape cget -layer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
+if { $step eq "route" } {
+  load_design 5_4_eco.odb 5_4_routed.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  if { $attempt == 1 } {
+    file delete $retry_file
+  } elseif { $attempt == 2 || $hold } {
+    # The retry file holds what every earlier attempt named.
+    set pins {}
+    set nets {}
+    set file [open $retry_file]
+    foreach line [split [string trim [read $file]] "\n"] {
+      lassign $line kind name
+      if { $kind eq "pin" } {
+        lappend pins [$block findITerm $name]
+      } else {
+        lappend nets [$block findNet $name]
       }
     }
-    dict set sums [$net getName] [zlib crc32 [join [lsort $shapes] ,]]
-  }
-  return $sums
-}
-set sums_before [stch_wire_sums $block]
-
-# The settings are the main route's (flow/route.mk), whose log and report
-# options are left out.
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# The error itself carries only its number, so the nets of the pins that
-# the log names are taken from the log.
-proc stch_unreachable { block } {
-  set nets {}
-  if { ![env_var_exists_and_non_empty RUN_LOG_NAME_STEM] } {
-    return $nets
-  }
-  set log [open $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log]
-  foreach line [split [read $log] "\n"] {
-    if { ![string match "*DRT-1231*" $line] } {
-      continue
-    }
-    foreach word [regexp -all -inline {[^\s(),']+} $line] {
-      set iterm [$block findITerm $word]
-      if { $iterm ne "NULL" && [$iterm getNet] ne "NULL" } {
-        lappend nets [[$iterm getNet] getName]
-      }
-    }
-  }
-  close $log
-  return [lsort -unique $nets]
-}
-
-if { [catch { log_cmd detailed_route {*}$route_args -no_pin_access } message] } {
-  set nets [stch_unreachable $block]
-  if { [string match "*DRT-1231*" $message] && [llength $nets] > 0 && $attempt < 3 } {
-    set file [open $retry_file a]
-    puts $file [join $nets "\n"]
     close $file
-    utl::error FLW 954 "attempt $attempt stopped on DRT-1231 at [llength $nets] nets, which the next attempt clears: [join $nets]"
+    set nets [concat $nets [lmap pin $pins { $pin getNet }] [stch_access_blockers $block $pins $halo]]
+    utl::info FLW 967 "attempt $attempt: [stch_clear_wires $nets] nets lose their wires: those named by earlier attempts, and those of, or within $halo um of, [llength $pins] pins without access"
+  } else {
+    utl::warn FLW 959 "attempt $attempt: [stch_clear_wires [$block getNets]] routed nets lose their wires, and the whole block is routed again"
   }
-  error $message
+
+  # Every routed net's wire is summed up before the route, so that the log
+  # can name the nets that the route changed without being asked to.  The
+  # sum is a checksum of the wire's ops (flow/eco_hold.tcl), patches
+  # included: the wire length that the database reports changes for every
+  # net once the router has written its wires back (all 431 nets of the
+  # flow's gcd design, of which 5 changed their shapes).
+  set sums_before [stch_wire_sums $block]
+
+  if { $hold } {
+    utl::info FLW 957 "[stch_to_route $block] nets to route"
+    set file [open $sums_file w]
+    puts $file $sums_before
+    close $file
+    orfs_write_db $results/5_4_eco_clear.odb
+    # The non-default rule's nets are widened on M4 to M7, where the
+    # clock trunk and the tree's upper levels run.
+    stch_hold_write $block $scratch_def $scratch_guides $route_nets {4 5 6 7}
+    exit
+  }
+
+  # Pin access is computed here, and the router takes it from the
+  # database.  A standard-cell pin that pin access leaves without an access
+  # point has its own net cleared and every net with a wire or via on M1 to
+  # M3 within STCH_ECO_ACCESS_HALO um of it, and pin access runs again, up
+  # to three times.
+  for { set round 1 } { 1 } { incr round } {
+    log_cmd pin_access {*}$access_args
+    set blocked [stch_no_access $block]
+    utl::info FLW 958 "pin access round $round: [llength $blocked] pins without an access point"
+    if { [llength $blocked] == 0 || $round > 3 } {
+      break
+    }
+    set cleared [stch_clear_wires [stch_access_blockers $block $blocked $halo]]
+    utl::info FLW 961 "$cleared routed nets at those pins lose their wires"
+    if { $cleared == 0 } {
+      break
+    }
+  }
+
+  set planar_halo 8
+  if { [env_var_exists_and_non_empty STCH_ECO_PLANAR_HALO] } {
+    set planar_halo $::env(STCH_ECO_PLANAR_HALO)
+  }
+  if { $attempt < 3 } {
+    set cleared [stch_clear_wires [stch_planar_pins $block \
+      $results/5_4_eco_changed.txt $planar_halo]]
+    utl::info FLW 969 "$cleared routed nets with such pins lose their wires"
+  }
+  utl::info FLW 957 "[stch_to_route $block] nets to route"
+  set sums_before [stch_wire_sums $block]
+
+  if { [catch { log_cmd detailed_route {*}$route_args -no_pin_access } message] } {
+    if { [string match "*DRT-1231*" $message] } {
+      stch_retry pin [stch_unreachable $block] "the router stopped on DRT-1231"
+    }
+    error $message
+  }
+}
+
+# ---------------------------------------------------------------------------
+# Scratch session
+# ---------------------------------------------------------------------------
+if { $step eq "scratch" } {
+  set block [stch_scratch_load $scratch_def $scratch_guides]
+  log_cmd pin_access {*}$access_args
+  set blocked [stch_no_access $block]
+  utl::info FLW 958 "pin access: [llength $blocked] pins of nets to route without an access point"
+  stch_retry pin [lmap iterm $blocked { $iterm getName }] "pin access found no access point"
+
+  # With every other net held, the router's passes stop gaining once the
+  # violations left lie against held nets: run eco-03's first route kept 6
+  # violations from its 7th pass to its 21st, when it was stopped.  An
+  # attempt that can hand its violations on to the next one therefore ends
+  # after STCH_ECO_HOLD_END_ITER passes (16 by default); the third attempt
+  # takes the main route's number.
+  set args $route_args
+  set end_iter 16
+  if { [env_var_exists_and_non_empty STCH_ECO_HOLD_END_ITER] } {
+    set end_iter $::env(STCH_ECO_HOLD_END_ITER)
+  }
+  set at [lsearch -exact $args -droute_end_iter]
+  if { $attempt < 3 && $at >= 0 } {
+    lset args [expr { $at + 1 }] $end_iter
+  } elseif { $attempt < 3 } {
+    lappend args -droute_end_iter $end_iter
+  }
+  if { [catch { log_cmd detailed_route {*}$args -no_pin_access } message] } {
+    if { [string match "*DRT-1231*" $message] } {
+      stch_retry pin [stch_unreachable $block] "the router stopped on DRT-1231"
+    }
+    error $message
+  }
+  # Violations that name a held net are left to the next attempt, which
+  # routes that net as well.
+  set report [open $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+  if { $violations > 0 } {
+    stch_retry net [stch_held_in_markers $block $::env(REPORTS_DIR)/5_4_eco_drc.rpt] \
+      "$violations router violations are left"
+  }
+  if { [stch_wire_dump $block $route_nets $wires_file] > 0 } {
+    utl::error FLW 956 "the router left nets unrouted"
+  }
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Splice session
+# ---------------------------------------------------------------------------
+if { $step eq "splice" } {
+  load_design 5_4_eco_clear.odb 5_4_routed.sdc
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set file [open $sums_file]
+  set sums_before [read $file]
+  close $file
+  stch_wire_replay $block $wires_file
 }
 
 set sums_after [stch_wire_sums $block]
@@ -754,7 +902,8 @@ utl::info FLW 970 "[llength $rerouted] nets that kept their wires into the route
 # ---------------------------------------------------------------------------
 # Antennas
 # ---------------------------------------------------------------------------
-if { !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
+# A repair round routes in this session, so it runs only in place.
+if { !$hold && !$::env(SKIP_ANTENNA_REPAIR_POST_DRT)
      && [env_var_exists_and_non_empty MAX_REPAIR_ANTENNAS_ITER_DRT] } {
   set iteration 1
   if { [repair_antennas] } {
