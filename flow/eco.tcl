@@ -447,8 +447,8 @@ if { $step eq "repair" } {
 # router stop on DRT-1231 (a pin without an access point), or pin access
 # leave a pin of a net to route without one, the session writes the pins
 # to 5_4_eco_retry.txt and fails, and the next attempt clears their nets
-# and every net with a wire on M1 to M3 within STCH_ECO_ACCESS_HALO um of
-# them.  With held nets, a scratch route that leaves violations naming
+# (with held nets, also every net with a wire on M1 to M3 within
+# STCH_ECO_ACCESS_HALO um of them).  With held nets, a scratch route that leaves violations naming
 # held nets writes those nets there too, and the next attempt routes them
 # as well: run eco-03's first scratch route kept 6 violations from its 7th
 # pass to its 21st, when the run was stopped, with every neighbour held.
@@ -764,8 +764,14 @@ if { $step eq "route" } {
       }
     }
     close $file
-    set nets [concat $nets [lmap pin $pins { $pin getNet }] [stch_access_blockers $block $pins $halo]]
-    utl::info FLW 967 "attempt $attempt: [stch_clear_wires $nets] nets lose their wires: those named by earlier attempts, and those of, or within $halo um of, [llength $pins] pins without access"
+    # In place, the router may reroute a pin's neighbours itself, and the
+    # pins' own nets are cleared as release 1.1 did; held, the neighbours
+    # within the halo are cleared too.
+    set nets [concat $nets [lmap pin $pins { $pin getNet }]]
+    if { $hold } {
+      set nets [concat $nets [stch_access_blockers $block $pins $halo]]
+    }
+    utl::info FLW 967 "attempt $attempt: [stch_clear_wires $nets] nets lose their wires: those named by earlier attempts, and those of [llength $pins] pins without access[expr {$hold ? " and within $halo um of them" : ""}]"
   } else {
     utl::warn FLW 959 "attempt $attempt: [stch_clear_wires [$block getNets]] routed nets lose their wires, and the whole block is routed again"
   }
