@@ -339,11 +339,12 @@ so the model's figures may stand about 0.015 above the RTL's.
 
 The flat synthesis of the complete RTL at W = 8 counts the cells below
 (run route-07, flow of commit 0fa680a, before placement,
-build/stch/synth_units.txt).  The flow maps the whole block flat with
+build/stch/synth_units.txt; run release-1.1 wrote the same file, byte for
+byte, from the same netlist).  The flow maps the whole block flat with
 ABC's area script (``ABC_AREA``), which here gives the shallower netlist
 and fewer cells than the default script.  Cells of the flat netlist are
 given to the unit whose registers they feed (``flow/unit_report.tcl``).
-The sign-off size check of route-07 counts 146,097 logic cells (buffers
+The sign-off size check of route-07 and of release-1.1 counts 146,097 logic cells (buffers
 and ties excluded) against its ceiling of 150,000.  The requirement's
 figure of 50,000 is an estimate, and the design is about three times it.
 The storage that the plan fixes makes up much of the difference: 30,585
@@ -351,7 +352,7 @@ flops, of which the mapping pipelines hold 9,015, the lookahead queues
 3,690 and the point buffers 2,878.  Nothing was cut or padded to move the
 count.
 
-.. table:: Synthesized cells by unit, run route-07
+.. table:: Synthesized cells by unit, runs route-07 and release-1.1
 
    ===================================  ========  =========  ======
    Unit                                 Cells     Area um2   Flops

@@ -73,3 +73,14 @@ release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),make signoff (SIGNOFF
 release-1.0,2026-12-26,ac0aed0 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),5.7,0.0,3.4,,routing drc lvs pass,24610.0,152451
 eco-02,2026-12-26,548acb0 ECO on release-1.0's routed database (8 threads),ECO and route in place (15001 nets; no DRT-1231; 0 router violations; route 39 min; peak 46.6 GB),6.5,0.0,3.4,,0,,
 eco-02,2026-12-26,548acb0 ECO on release-1.0's routed database (8 threads),final_checks.sh on its final layout (SIGNOFF PASS; 28 passed; own checks pass),6.5,0.0,3.4,,routing drc lvs pass,24610.3,152453
+release-1.1,2026-12-26,c4d0b04 (clean checkout; 8 threads),synth (netlist equal to release-1.0's),,,,,,,152451
+release-1.1,2026-12-26,c4d0b04 (clean checkout; 8 threads),placement (setup repair),40.5,0.0,,,,,
+release-1.1,2026-12-26,c4d0b04 (clean checkout; 8 threads),clock tree,0.1,,5.0,,,,
+release-1.1,2026-12-26,c4d0b04 (clean checkout; 8 threads),global route (setup repair; equal to release-1.0),1.9,0.0,-2.6,0,,,
+release-1.1,2026-12-26,c4d0b04 (clean checkout; 8 threads),detailed route (0 violations; first pass 42582 against release-1.0's 42362; peak 46.7 GB; 1.0 GB swap),-5.4,-5.4,-6.1,,0,,
+release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),ECO route attempt 1 (14662 nets; stopped on DRT-1231 at two SE pins in pass 2),,,,,,,
+release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),ECO route attempt 2 (14664 nets; 0 router violations; 64 kept nets changed incl. all 10 NDR nets; peak 47.3 GB; 1.2 GB swap),12.9,0.0,3.8,,0,,
+eco-03,2026-12-26,565df68 STCH_ECO_HOLD=1 on the flow's gcd design (4 threads),held ECO route (28 nets routed; 403 held; 0 kept nets changed; in place 2),,,,,0,,
+eco-03,2026-12-26,working tree of 565df68 before its retry additions; STCH_ECO_HOLD=1 on release-1.0's routed database (6 threads),held ECO route attempt 1 (2177 nets; 157017 held; 6 violations from pass 5 to 20; stopped by a memory guard in pass 21; peak 38.3 GB),,,,,6,,
+release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),make signoff (SIGNOFF PASS; 28 passed; own checks pass),12.9,0.0,3.8,,routing drc lvs pass,24610.4,152453
+release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),12.9,0.0,3.8,,routing drc lvs pass,24610.4,152453

@@ -10,71 +10,70 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-![Final layout of release 1.0 (runs release-1.0 and route-07 give the same DEF), flat netlist](runs/route-07/layout_final.png)
+![Final layout of release 1.1 (run release-1.1), flat netlist](runs/release-1.1/layout_final.png)
 
-**Release 1.0, signed off: SIGNOFF PASS.**  Release 1.0 is commit
-ac0aed0.  A fresh clone of it with an empty build folder ran `make
-signoff NUM_CORES=8` in one go (run release-1.0, `runs/release-1.0.rst`):
+**Release 1.1, signed off: SIGNOFF PASS.**  Release 1.1 is commit
+c4d0b04.  A fresh clone of it with an empty build folder ran `make
+signoff NUM_CORES=8` in one go (run release-1.1, `runs/release-1.1.rst`):
 the sign-off command gave SIGNOFF PASS and every own check passed, and
-`signoff run signoff/stch.toml --release` on the same build gave SIGNOFF
-PASS under the release bars.  The commits after it up to b74b6dc add
-records, documents, a report script and the wording of one pending row.
-Commit 548acb0 then changes the ECO's route (`flow/eco.tcl`, `Makefile`)
-and CI's order (`scripts/ci.sh`): `make` at the head builds a final
-layout that differs from release 1.0's after the ECO.  That ECO was run on
-release 1.0's routed database (run eco-02, `runs/eco-02.rst`), but no
-clean-checkout `make signoff` of the head exists yet, so release 1.1 is
-not made; release 1.0 stays buildable from commit ac0aed0, and every
-figure below is release 1.0's.
+`signoff run signoff/stch.toml --release` on the same build gave
+SIGNOFF PASS under the release bars (29 passed, the record compared).  Release 1.1 differs from release
+1.0 (commit ac0aed0, run release-1.0) in the ECO's route: one router call
+a session, and nets of scan flop pins met without a via near a change
+cleared first.  Its final layout carries 0 router violations (release
+1.0: 69), but its ECO still stopped once on DRT-1231 and was routed again
+by its retry, and it reroutes more than the nets it changed (see below).
+The commits after it add records, documents and an opt-in ECO route with
+every other net held (`STCH_ECO_HOLD=1`, commits 565df68 and 772f26b, run
+eco-03), which has not finished on the whole block; with the default
+`make` at the head runs release 1.1's ECO, but the ECO's input stamp
+changed, so a kept build folder redoes its ECO.  Release 1.0 stays
+buildable from commit ac0aed0.  Every figure below is release 1.1's.
 
-Setup is met at SS by 5.7 ps, hold in both modes at SS, TT and FF (worst
-+3.4 ps), no pin misses the slew limit, and the gate-level, equivalence,
+Setup is met at SS by 12.9 ps, hold in both modes at SS, TT and FF (worst
++3.8 ps), no pin misses the slew limit, and the gate-level, equivalence,
 rtl, structure, crossings, power and IR checks pass, inside a 261.9 x
-221.4 um outline under the 60,500 um2 die goal.  The release run's final
-netlist and DEF are byte for byte those of run route-07
-(`runs/route-07.rst`), which built the same flow from an empty folder in
-two steps, so the figures below hold for both; each was compared with the
-release run's reports (`runs/release-1.0.rst`, section 6).
+221.4 um outline under the 60,500 um2 die goal.
 
 ## Targets and measured results
 
 Routed figures come from the sign-off run of `make signoff` in run
-release-1.0 on its final database (SS, TT and FF with extracted
-parasitics) and equal route-07's; the own checks come from
-`scripts/final_checks.sh` in the same run.  Bench figures come from that
-sign-off run, the cycle model from commit 56b4d7f.  A row marked route-07
-gives a figure of route-07 that the release run repeats (placement and
-routing stages, tree metrics, views).
+release-1.1 on its final database (SS, TT and FF with extracted
+parasitics); the own checks come from `scripts/final_checks.sh` in the
+same run, the stage figures from its stage logs.  Bench figures come from
+that sign-off run, the cycle model from commit 56b4d7f.  Synthesis,
+floorplan, placement, tree and global route are byte for byte release
+1.0's and route-07's (`runs/release-1.1.rst`, section 2).
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the workload bit-exact on the final netlist | release-1.0, signoff bench and gatesim | met |
-| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | release-1.0, signoff bench | met |
+| Output bit-exact against the model | every beat | 12 of 12 bench runs bit-exact on the RTL; the workload bit-exact on the final netlist | release-1.1, signoff bench and gatesim | met |
+| Throughput, workload strip | >= 0.85 texels/cycle | 0.8807 | release-1.1, signoff bench | met |
 | Throughput, worst face (cycle model) | >= 0.85 | 0.872 at W = 8 within the specified sensor scale (s <= 0.893); 0.849 in the test geometry at s = 1.024, a stress case beyond it | cycle model | met |
-| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,453 cells with buffers and ties, the record's `synth_cells`; the flow's unit report counts 152,451 instances in its synthesized database) | release-1.0, runs/signoff.csv | met |
-| Die area | <= 60,500 um2 | 57,985 um2 (261.9 x 221.4 um) | release-1.0, signoff goals | met |
-| Starting utilization | 53 % | 53.0 % (21,048 um2 of cells, 9,129 um2 of macros, 56,945 um2 of core) | release-1.0, check_floorplan | met |
-| Setup at SS, placed, ideal clocks | >= 0 | +40.5 ps | release-1.0, placement stage | met |
-| Setup at SS, global route | >= 0 | +1.9 ps, no overflow | release-1.0, global route stage | met |
-| Setup at SS, routed | >= 0 | +5.7 ps over 130,792 timed endpoints (the record's `timed_endpoints`; -11.9 ps before the ECO) | release-1.0, signoff slack, runs/signoff.csv | met |
-| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.4 ps at FF | release-1.0, signoff slack | met |
-| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 245.4 / 259.8 / 281.6 ps, register skew 36.2 ps, clock-pin slew 49.7 ps | release-1.0, layout_metrics | met |
-| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | clock-pin slew 38.5 ps, port skew 15.2 ps (`core_clk`) | release-1.0, signoff clocks | met |
-| Signal slew | <= 320 ps | 0 pins over, worst 303.7 ps at SS | release-1.0, signoff electrical | met |
-| SLVT share | <= 35 % | 11.74 % on the final layout | release-1.0, slvt_share | met |
-| Keep-out empty (cells, M1 to M5) | empty | empty | release-1.0, keepout_check | met |
-| Region route, storage flop to filter | < 60 um | 52.02 um, the longest hop measured along the routed wire | release-1.0, region_report | met |
-| Scan shift, eight chains | pattern back on every chain | every chain shifts its pattern back (3,822 or 3,823 flops a chain) | release-1.0, scan_shift | met |
-| No unknown control output after reset | none | none on the final netlist | release-1.0, reset_xcheck | met |
-| Global routing | no overflow | 0 (1,247,443 um) | release-1.0 | met |
-| Detailed routing | no violation | pass (the flow's router reported 69 after the ECO, which the command's check did not find: markers carried over from a stopped router call, none of them in the written database by the router's own check, run eco-02) | release-1.0, signoff routing | met |
-| DRC (kit deck) | clean | pass (60,052 markers of stock-block rules that the command does not judge) | release-1.0, signoff drc | met |
-| LVS (metal traced to pins) | clean | pass | release-1.0, signoff lvs | met |
-| Static IR drop | <= 3 % | VDD 1.48 %, VSS 1.24 % | release-1.0, signoff ir | met |
-| Power | reported | 74.77 mW on the workload at SS (memories 40.80 mW at their stated figures, an estimate) | release-1.0, signoff power | -- |
-| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass on their items (rtl: 36 of 94,399 points on 20,000 random cycles) | release-1.0, signoff | met |
+| Synthesized logic cells | <= 150,000 | 146,097 (size check's count; 152,453 cells with buffers and ties, the record's `synth_cells`; the flow's unit report counts 152,451 instances in its synthesized database) | release-1.1, runs/signoff.csv | met |
+| Die area | <= 60,500 um2 | 57,985 um2 (261.9 x 221.4 um) | release-1.1, signoff goals | met |
+| Starting utilization | 53 % | 53.0 % (21,048 um2 of cells, 9,129 um2 of macros, 56,945 um2 of core) | release-1.1, check_floorplan | met |
+| Setup at SS, placed, ideal clocks | >= 0 | +40.5 ps | release-1.1, placement stage | met |
+| Setup at SS, global route | >= 0 | +1.9 ps, no overflow | release-1.1, global route stage | met |
+| Setup at SS, routed | >= 0 | +12.9 ps over 130,792 timed endpoints (the record's `timed_endpoints`; -5.4 ps before the ECO) | release-1.1, signoff slack, runs/signoff.csv | met |
+| Hold, both modes, SS / TT / FF, routed | >= 0 | met everywhere, worst +3.8 ps at FF | release-1.1, signoff slack | met |
+| Clock insertion, skew, clock-pin slew | 300 ps, 40 ps, 60 ps | routed, extracted, TT: insertion 246.0 / 260.2 / 281.2 ps, register skew 35.2 ps, clock-pin slew 49.7 ps | release-1.1, layout_metrics | met |
+| Clock checks of the sign-off command (clock-pin slew, port skew) | 60 ps, 47.05 ps | clock-pin slew 39.2 ps, port skew 15.1 ps (`core_clk`) | release-1.1, signoff clocks | met |
+| Signal slew | <= 320 ps | 0 pins over, worst 296.4 ps at FF (286.8 ps at SS) | release-1.1, signoff electrical | met |
+| SLVT share | <= 35 % | 11.74 % on the final layout | release-1.1, slvt_share | met |
+| Keep-out empty (cells, M1 to M5) | empty | empty | release-1.1, keepout_check | met |
+| Region route, storage flop to filter | < 60 um | 52.33 um, the longest hop measured along the routed wire | release-1.1, region_report | met |
+| Scan shift, eight chains | pattern back on every chain | every chain shifts its pattern back (3,822 or 3,823 flops a chain) | release-1.1, scan_shift | met |
+| No unknown control output after reset | none | none on the final netlist | release-1.1, reset_xcheck | met |
+| Global routing | no overflow | 0 (1,247,443 um) | release-1.1 | met |
+| Detailed routing | no violation | pass: 0 of 159,227 signal nets open, 0 shorts, 0 violations; the flow's router reported 0 after the main route and 0 after the ECO (release 1.0: 69 after the ECO) | release-1.1, signoff routing and router reports | met |
+| DRC (kit deck) | clean | pass (60,085 markers of stock-block rules that the command does not judge) | release-1.1, signoff drc | met |
+| LVS (metal traced to pins) | clean | pass | release-1.1, signoff lvs | met |
+| Static IR drop | <= 3 % | VDD 1.48 %, VSS 1.24 % | release-1.1, signoff ir | met |
+| Power | reported | 74.77 mW on the workload at SS (memories 40.80 mW at their stated figures, an estimate) | release-1.1, signoff power | -- |
+| rtl, structure, crossings, equivalence, gate-level simulation | pass | pass on their items (rtl: 36 of 94,399 points on 20,000 random cycles) | release-1.1, signoff | met |
 | Clock trunk on M5 and M6 with a non-default rule | as planned | the builder's rule (double spacing) on the root and upper levels | route-04 | met |
-| Hand-off views checked against the layout | pass | LEF (478 pins), Liberty SS and FF against flat timing (2 ps tolerance), GDS against the sign-off run's: all pass on release 1.0's final database (make views, 16 minutes of steps; also on route-07's) | release-1.0, make views | met |
+| Hand-off views checked against the layout | pass | LEF (478 pins), Liberty SS and FF against flat timing (2 ps tolerance), GDS against the sign-off run's: all pass on release 1.1's final database (make views, 15 minutes of steps; also on release 1.0's and route-07's) | release-1.1, make views | met |
 
 The design is one flat level, so the sign-off command's own timing is its
 flat timing, and no separate flat timing script exists.
@@ -90,10 +89,11 @@ commit 0fa680a to 53 % of the new mapping: the core is 259.74 x 219.24 um
 (812 rows, aspect 1.18) and the die 261.9 x 221.4 um with the 1.08 um
 margin.
 
-**Release.**  Release 1.0 is commit ac0aed0, signed off by run
-release-1.0: `make signoff` from a clean checkout with an empty build
+**Release.**  Release 1.1 is commit c4d0b04, signed off by run
+release-1.1: `make signoff` from a clean checkout with an empty build
 folder (SIGNOFF PASS, own checks pass) and `signoff run
-signoff/stch.toml --release` on that build (SIGNOFF PASS).
+signoff/stch.toml --release` on that build (SIGNOFF PASS).  Release 1.0
+is commit ac0aed0 (run release-1.0, the same two runs).
 
 ## Closed and open
 
@@ -104,11 +104,12 @@ each shift-mode hold exception backed by `scripts/shift_exceptions_check.tcl`,
 floorplan at 53 %, power grid, pins, keep-out, scan chains with lockup
 latches, the flat netlist under the size ceiling, the clock tree of leaf
 drivers beside their registers with macro taps beside the pins and
-branches balanced by measured delay (skew 36.2 ps routed), setup and hold
+branches balanced by measured delay (skew 35.2 ps routed), setup and hold
 on the routed layout in both modes at every corner, signal slew, routing,
 DRC and LVS, the texel read route under 60 um, the SLVT share and the
 keep-out, the rtl, structure, crossings, equivalence, gate-level, power
-and IR checks, the scan shift and the reset X-check (all release-1.0, equal to route-07).  Of
+and IR checks, the scan shift and the reset X-check (all release-1.1), a
+final layout with 0 router violations after the ECO.  Of
 the four mutants that survived `signoff`, three are proved equivalent by
 `tb/formal/prove.sh` under stated conditions, and the reset
 synchronizer's is caught by the bench run `reset_release`
@@ -116,34 +117,38 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- release 1.0's ECO stopped twice on DRT-1231 and its report ended with
-  69 router violations.  Run eco-02 found the causes: the 69 were markers
-  that a stopped router call handed to the next call in the same session
-  (32 name a net that has no shape at the marker; the router's own check
-  finds none of them in the written database), and both stops were at
-  scan flop pins that the main route met with an M2 wire ending on the
-  pin's bar, without a via, on nets the router reroutes round a change.
-  The ECO of commit 548acb0 calls the router once a session and clears
-  such nets within 8 um of a change first; on release 1.0's routed
-  database it routed 15,001 nets to 0 violations without a stop in 39
-  minutes, and the final layout gave SIGNOFF PASS with every own check
-  passing (setup +6.5 ps, hold +3.4 ps; run eco-02).  It is not yet
-  through a clean-checkout `make signoff` (release 1.1);
-- the ECO still reroutes more than the nets it changed: 12,824 nets of
-  those scan flop pins, which it clears on purpose, and nets that the
-  router rips up in its windows round a change (22 in release 1.0 and 80
-  in run eco-02, 8 of the 10 clock tree nets with the non-default rule
-  among them in both).  Holding
-  the untouched nets as special nets made the router diverge on the
-  flow's gcd design (`signoff/pending`, row hold_eco);
+- the ECO's route still stops on DRT-1231 at times: release 1.1's first
+  attempt stopped once, at the SE pins of two scan flops on untouched
+  scan enable buffer nets, 24.3 and 17.7 um from the nearest change,
+  beyond the 8 um within which the ECO clears the nets of pins met
+  without a via; its retry cleared the two nets, and the second attempt
+  routed 14,664 nets to 0 violations (`runs/release-1.1.rst`, section 3).
+  The router rips up long nets whose wires pass a change and then fails
+  to reach a pin far from it;
+- the ECO reroutes more than the nets it changed: 12,483 nets of scan
+  flop pins met without a via near a change, cleared on purpose, and 64
+  kept nets that the router changed in its windows, all 10 clock tree
+  nets with the non-default rule among them (release 1.1).  Routing the
+  changed nets with every other net held works on the flow's gcd design
+  (0 kept nets changed, against 2 in place) but has not finished on the
+  whole block: run eco-03's first held route of 2,177 nets kept 6
+  violations against held nets from its 5th pass to its 20th and was
+  stopped (`runs/eco-03.rst`, `signoff/pending`, row hold_eco);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
-  on route-07, so it is not yet seen to work on a routed layout beyond a
-  trial on route-06's database;
-- the detailed route peaks at 46.1 GB on 8 threads (release-1.0), so a
+  on route-07 or release 1.1, so it is not yet seen to work on a routed
+  layout beyond a trial on route-06's database;
+- the detailed route peaks at 46.7 GB on 8 threads and the ECO's route at
+  47.3 GB (release 1.1; the machine used 1.0 and 1.2 GB of swap), so a
   48 GB machine needs swap.  The cause lies in the router: it keeps every
   finished window of a batch (a quarter of its 3,696 windows) until the
   batch ends, about 32 MB each, whatever the thread count, and handing
-  freed pages back at once changed nothing (run eco-02, section 6).
+  freed pages back at once changed nothing (run eco-02, section 6).  A
+  route of 2,177 nets with every other net held still peaked at 38.3 GB
+  (run eco-03), since its first passes visit every window;
+- the detailed route of release 1.1 differs from release 1.0's from its
+  first pass (42,582 violations against 42,362) although its inputs are
+  byte for byte the same as far as compared; the cause was not found
+  (`runs/release-1.1.rst`, section 2).
 
 The clock tree's branch balance (commit f157944) resizes one net at a
 time with `est::estimate_parasitic_net`, an internal OpenROAD command.
@@ -206,7 +211,7 @@ picture.
 
 The detailed route of the block (`make route`, the ECO's route in place
 and its full reroute) peaks at 46.1 to 48.5 GB on 8 threads (runs
-route-04, route-05, route-07, release-1.0 and eco-02).  On a machine with
+route-04, route-05, route-07, release-1.0, eco-02 and release-1.1).  On a machine with
 48 GB of memory it needs swap beside it; these runs had a 32 GB swap
 file.  The router holds every finished window of a batch until the batch
 ends, whatever the thread count (`runs/eco-02.rst`, section 6).  CI stops
