@@ -15,19 +15,18 @@ read master on the west edge, writes finished texels through an AXI4 write
 master on the east edge, and is set up through a register port on the south
 edge.  ``core_clk`` runs at 1.0625 GHz and ``cfg_clk`` at 200 MHz.
 
-The layout figures in these notes come from run route-07 (RTL of commit
-bd5ec98, flow of commits 0fa680a and e3e97b6): its outline, pins, supply
-straps, keep-out, clock insertion, port timing, IR drop and view checks.
-Release 1.0 (commit ac0aed0, run release-1.0) built the same final
-netlist and DEF from a clean checkout, byte for byte, and its sign-off
-figures equal route-07's; it gave SIGNOFF PASS, also under the release
-bars.  Each table names the run
+The clock insertion, port timing, IR drop and view checks in these notes
+come from run release-1.1, the clean-checkout sign-off of release 1.1
+(commit c4d0b04), which gave SIGNOFF PASS, also under the release bars.
+The outline, pins, supply straps and keep-out come from run route-07 (RTL
+of commit bd5ec98, flow of commits 0fa680a and e3e97b6); release 1.0
+(commit ac0aed0) built route-07's final netlist and DEF byte for byte,
+and release 1.1 the same floorplan and placement (its ECO differs), so
+they hold for both releases.  Each table names the run
 and the tool that gave its figures.  ``scripts/integration_tables.py``
-prints the figures of sections 6, 7 and 10 from a finished build; on the
-release run's build (the sign-off report of its ``make signoff`` and its
-``make views``) it printed the same figures as on route-07's, apart from
-the checksums of the GDS and database and the verdict of route-07's first
-sign-off run.
+prints the figures of sections 6, 7 and 10 from a finished build; the
+tables of those sections are its output on release 1.1's build (the
+sign-off report of its ``make signoff`` and its ``make views``).
 
 2. Hand-off views
 =================
@@ -127,21 +126,21 @@ asynchronous to each other, and every crossing between them is
 synchronized inside the block.  The insertion delays below run from each
 clock port to the clock pins of the block's registers.  The minimum and
 maximum are the rising clock tree arcs of the flat timing of the views
-check of run route-07 (build/stch/views/flat_ss.txt and flat_ff.txt), which
+check of run release-1.1 (build/stch/views/flat_ss.txt and flat_ff.txt), which
 the hand-off models equal to 0.00 ps (section 10), without derates.  The
 mean is the clock arrival in the functional mode from the sign-off run of
-route-07 (build/signoff/stch/report.json), midway between early and late
+release-1.1 (build/signoff/stch/report.json), midway between early and late
 arrival and with the 5 % derates.
 
-.. table:: Clock insertion at the rising edge (run route-07)
+.. table:: Clock insertion at the rising edge (run release-1.1)
 
    ==========  ======  ==========  ==========  ==========
    Clock       Corner  Minimum     Mean        Maximum
    ==========  ======  ==========  ==========  ==========
-   core_clk    SS      226.2 ps    310.6 ps    327.7 ps
-   core_clk    FF      158.8 ps    205.4 ps    227.2 ps
-   cfg_clk     SS      67.3 ps     104.4 ps    88.8 ps
-   cfg_clk     FF      45.5 ps     63.5 ps     57.9 ps
+   core_clk    SS      226.8 ps    311.0 ps    327.2 ps
+   core_clk    FF      159.3 ps    205.7 ps    227.0 ps
+   cfg_clk     SS      67.3 ps     104.3 ps    89.1 ps
+   cfg_clk     FF      45.4 ps     63.5 ps     58.4 ps
    ==========  ======  ==========  ==========  ==========
 
 The sign-off mean includes the BUFx4 driver that the constraints put on
@@ -151,28 +150,28 @@ written with the driver at SS, it added 15.0 ps on average to the insertion
 arcs (7.7 to 9.6 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
 chip adds the delay of its own clock driver to the models' figures.  The
 minimum and maximum span every register of the clock, gated branches
-included, so their spread (101.5 ps on ``core_clk`` at SS in run route-07)
+included, so their spread (100.4 ps on ``core_clk`` at SS in run release-1.1)
 is the tree's skew across the block and not the skew at the ports.
 
 The port budgets count from the mean arrival at the block's registers.  The
 chip must therefore clock the flops that face the block at that mean, for
 example by balancing its tree to the block's clock port with the mean
 insertion as the block's latency.  The clock check of the sign-off run of
-route-07 (build/signoff/stch/report.json) measured the port skew below as
+release-1.1 (build/signoff/stch/report.json) measured the port skew below as
 the largest distance of a port register's clock arrival from the mean, and
 every item passed.  The limit of 47.05 ps on ``core_clk`` in the functional
 mode is the specification's.  The clock-pin slew item passed too, with
-38.5 ps at TT against 60 ps in both modes.
+39.2 ps at TT against 60 ps in both modes.
 
-.. table:: Port register skew around the mean (run route-07, sign-off)
+.. table:: Port register skew around the mean (run release-1.1, sign-off)
 
    ==========  ==========  =========  =========  ========  ========  ========
    Clock       Mode        Limit      Registers  SS        TT        FF
    ==========  ==========  =========  =========  ========  ========  ========
-   core_clk    functional  47.05 ps   339        15.2 ps   10.2 ps   10.1 ps
-   cfg_clk     functional  250 ps     77         12.0 ps   9.3 ps    7.9 ps
-   core_clk    scan shift  500 ps     348        15.2 ps   10.2 ps   10.1 ps
-   cfg_clk     scan shift  500 ps     80         12.0 ps   9.3 ps    7.9 ps
+   core_clk    functional  47.05 ps   339        15.1 ps   10.5 ps   10.4 ps
+   cfg_clk     functional  250 ps     77         12.0 ps   9.3 ps    8.0 ps
+   core_clk    scan shift  500 ps     348        15.1 ps   10.5 ps   10.4 ps
+   cfg_clk     scan shift  500 ps     80         12.0 ps   9.3 ps    8.0 ps
    ==========  ==========  =========  =========  ========  ========  ========
 
 7. Port timing
@@ -180,53 +179,53 @@ mode is the specification's.  The clock-pin slew item passed too, with
 
 Every AXI input is captured in a flop and every AXI output comes from a
 flop.  The budgets are the external delays of the specification, counted
-from the mean clock arrival.  The sign-off run of route-07 found the worst
+from the mean clock arrival.  The sign-off run of release-1.1 found the worst
 slack at the ports given below (its endpoint slacks in
 build/signoff/stch/timing/func/SS/sta.tsv and FF/sta.tsv), in the
 functional mode with the 5 % derates and the clock uncertainty.
 
-.. table:: Worst port slack in the functional mode (run route-07, sign-off)
+.. table:: Worst port slack in the functional mode (run release-1.1, sign-off)
 
    ====================  =======  ==========  ==========  ==========  ==========  ==========
    Interface             Budget   Corner      In setup    In hold     Out setup   Out hold
    ====================  =======  ==========  ==========  ==========  ==========  ==========
-   AXI4 read master      420 ps   SS          179.5 ps    40.0 ps     161.0 ps    117.9 ps
-   AXI4 read master      420 ps   FF          327.4 ps    9.2 ps      294.6 ps    63.1 ps
-   AXI4 write master     380 ps   SS          64.1 ps     53.8 ps     173.5 ps    84.1 ps
-   AXI4 write master     380 ps   FF          291.0 ps    15.2 ps     326.8 ps    41.3 ps
-   register port         2.5 ns   SS          2114.6 ps   35.0 ps     2158.1 ps   92.7 ps
-   register port         2.5 ns   FF          2240.3 ps   8.2 ps      2249.1 ps   42.4 ps
+   AXI4 read master      420 ps   SS          177.2 ps    38.6 ps     160.5 ps    119.3 ps
+   AXI4 read master      420 ps   FF          326.8 ps    9.0 ps      294.3 ps    64.1 ps
+   AXI4 write master     380 ps   SS          63.7 ps     53.7 ps     174.1 ps    84.6 ps
+   AXI4 write master     380 ps   FF          290.9 ps    15.6 ps     327.1 ps    41.6 ps
+   register port         2.5 ns   SS          2114.6 ps   35.1 ps     2157.8 ps   92.7 ps
+   register port         2.5 ns   FF          2239.9 ps   7.9 ps      2249.2 ps   42.7 ps
    ====================  =======  ==========  ==========  ==========  ==========  ==========
 
 Every port meets setup and hold in the functional mode at SS, TT and FF.
-The smallest hold slack is 8.2 ps at FF, on ``cfg_addr[6]``, and 9.2 ps on
-the read data (``axi_rd_rdata[96]``).  The worst output setup paths of both
+The smallest hold slack is 7.9 ps at FF, on ``cfg_addr[6]``, and 9.0 ps on
+the read data (``axi_rd_rdata[102]``).  The worst output setup paths of both
 AXI masters end at the handshake outputs (``axi_rd_rready``,
 ``axi_wr_bready``), which the core reset synchronizer gates.  The paths
 from the reset ports straight to the handshake outputs are left out of the
-table, and their smallest slack is 144.7 ps at SS (``core_rst_n`` to
+table, and their smallest slack is 144.2 ps at SS (``core_rst_n`` to
 ``axi_rd_rready``).
 
 The models give each port's own figures.  The ranges below come from the
-flat timing of the hand-off netlist in the views check of run route-07
+flat timing of the hand-off netlist in the views check of run release-1.1
 (build/stch/views/flat_ss.txt and flat_ff.txt), without derates and clock
 uncertainty, at 5 fF of output load.  A Liberty arc carries one delay for
 setup and hold, so the SS model holds the latest clock-to-output and the FF
 model the earliest.  A chip that checks setup at FF or hold at SS must take
 the clock-to-output of the other column from this table.
 
-.. table:: Port figures of the models (run route-07, views check)
+.. table:: Port figures of the models (run release-1.1, views check)
 
    ==================  ======  ===========  ===========  =================  =================
    Interface           Corner  Setup, max   Hold, max    Clock-to-output,   Clock-to-output,
                                                          latest             earliest
    ==================  ======  ===========  ===========  =================  =================
-   AXI4 read master    SS      -46.0 ps     218.6 ps     622.8 ps           427.2 ps
-   AXI4 read master    FF      -70.3 ps     159.1 ps     392.1 ps           271.9 ps
-   AXI4 write master   SS      83.1 ps      215.6 ps     649.0 ps           391.7 ps
-   AXI4 write master   FF      -4.3 ps      157.7 ps     399.4 ps           249.0 ps
-   register port       SS      122.0 ps     32.1 ps      266.0 ps           184.3 ps
-   register port       FF      39.1 ps      33.7 ps      151.6 ps           106.2 ps
+   AXI4 read master    SS      -45.8 ps     220.8 ps     624.0 ps           428.7 ps
+   AXI4 read master    FF      -70.3 ps     159.7 ps     392.8 ps           273.2 ps
+   AXI4 write master   SS      82.8 ps      215.6 ps     649.2 ps           392.2 ps
+   AXI4 write master   FF      -4.7 ps      157.5 ps     399.7 ps           249.5 ps
+   register port       SS      122.0 ps     32.0 ps      266.2 ps           184.2 ps
+   register port       FF      39.1 ps      33.6 ps      151.7 ps           106.2 ps
    ==================  ======  ===========  ===========  =================  =================
 
 8. Resets, assumptions and firmware
@@ -282,13 +281,13 @@ each sample at the centre of its ring cell.
 9. Power and IR drop
 ====================
 
-The sign-off run of route-07 found the static drop below, at SS with the
+The sign-off run of release-1.1 found the static drop below, at SS with the
 activity of the bench's workload run (74.77 mW in all, of which 40.80 mW
 are the memories' stated figures), with each M9 strap held at the supply
 over its whole length.  The figures come from the IR check of its
 report, which passed.
 
-.. table:: Static IR drop of the block alone (run route-07, sign-off)
+.. table:: Static IR drop of the block alone (run release-1.1, sign-off)
 
    =====  =========  ================  ========================================
    Rail   Drop       Share of 0.63 V   Worst point
@@ -309,16 +308,16 @@ as sources.
 =======================
 
 ``make views`` checks every view against the layout or the timing it came
-from, and fails on a difference.  On the final database of route-07 it
+from, and fails on a difference.  On the final database of release-1.1 it
 ended with PASS, and the table below gives the results from its logs
 (build/stch/views/lef_check.log, liberty_check_ss.log, liberty_check_ff.log
 and gds_check.log).  The GDS check compares the files only; the layout
 that they hold is the one whose sign-off run passed (section 1).
 
-.. table:: View checks (run route-07, make views)
+.. table:: View checks (run release-1.1, make views)
 
    ===========================  ============================================================  ======
-   Check                        Run on route-07                                               Result
+   Check                        Run on release-1.1                                            Result
    ===========================  ============================================================  ======
    abstract against database    478 pins against 478 ports by name, direction, use, layer     pass
                                 and rectangle; M1 to M8 obstructed over the die except the
@@ -330,8 +329,8 @@ that they hold is the one whose sign-off run passed (section 1).
    FF model against flat        as at SS, clock-to-output as the earliest arrival, worst      pass
    timing                       difference 0.00 ps
    GDS against sign-off         SHA-256 of the GDS and of the database equal to the files     pass
-                                that the sign-off run of route-07 judged; top cell ``stch``,
-                                bounding box equal to the die
+                                that the sign-off run of release-1.1 judged; top cell
+                                ``stch``, bounding box equal to the die
    ===========================  ============================================================  ======
 
 The tolerance of the model check is 2 ps.  The models and the flat timing
@@ -354,7 +353,7 @@ own driver in front of the model.  Each corner is written in a session of
 its own, because with both corners loaded the fast model takes the slow
 clock-to-output.  OpenSTA writes an output table from the port's driver cell
 alone and leaves out the wire to the port, which moved clock-to-output by up
-to 69.7 ps at SS in run route-07 (build/stch/views/model_ss.log; 71.6 ps
+to 69.0 ps at SS in run release-1.1 (build/stch/views/model_ss.log; 71.6 ps
 on the scan outputs of route-04), so each output table is shifted to pass
 through the flat arrival at 5 fF.  The output transition tables and the
 input capacitances are left as OpenSTA writes them and are not checked.  The

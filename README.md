@@ -156,10 +156,10 @@ The tree stage's check for open clock pins (FLW-0947) was seen to fail on
 route-06's tree database, run as a copy of its code outside the stage; no
 case in tests/cases makes that bad input yet.  A fanout limit at
 placement was tried and taken out (`runs/place-08.rst`).
-`doc/integration.rst` gives route-07's outline, pins, straps, clock
-insertion, port timing, IR drop and view checks
-(`scripts/integration_tables.py` prints the timing and view figures from a
-finished build).
+`doc/integration.rst` gives the outline, pins and straps of route-07 (the
+same floorplan in both releases) and release 1.1's clock insertion, port
+timing, IR drop and view checks (`scripts/integration_tables.py` prints
+the timing and view figures from a finished build).
 
 CI aims at 20 minutes.  A fresh clone of commit 548acb0 with an empty
 home folder ran `.ci/run` in 24 minutes 7 seconds on 8 threads, beside a
