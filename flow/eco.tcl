@@ -619,7 +619,9 @@ proc stch_held_in_markers { block report } {
     if { ![regexp {^\s*srcs:(.*)$} $line -> sources] } {
       continue
     }
-    foreach source $sources {
+    # Split on white space, not as a Tcl list, which would drop the
+    # backslashes of escaped names such as a\[2\].
+    foreach source [regexp -all -inline {\S+} $sources] {
       if { ![regexp {^net:(.+)$} $source -> name] } {
         continue
       }
