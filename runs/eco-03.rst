@@ -30,8 +30,9 @@ repair through ``make``, the route and scratch sessions with the
 Makefile's commands).  The whole-block run used the working tree that
 became commit 565df68 before three additions made after it: the retry of
 held nets named by violations, the 16-pass end of attempts that can
-retry, and the retry file's ``pin``/``net`` lines.  The whole-block run was stopped
-in its first scratch route (section 4).  Nothing of this record went
+retry, and the retry file's ``pin``/``net`` lines.  The first whole-block run was
+stopped in its first scratch route (section 4); a second one, with the
+retries, routed to 0 violations and changed no kept net (section 5).  Nothing of this record went
 through the sign-off command.
 
 2. Holding nets in the database's own session
@@ -122,15 +123,80 @@ for eco-02's 15,001 nets in place.  Its first two passes still visit every
 window of the die, each window with every held shape in it, which fits
 the router's batch behaviour found in eco-02 (section 6 there).
 
-5. What is open
+5. The held route on the whole block with retries
+=================================================
+
+After the release run had finished, the ECO stage ran again on the same
+build folder with ``STCH_ECO_HOLD=1`` (commit 772f26b): extraction and
+repair through ``make`` on 3 threads beside CI (the make was stopped in
+attempt 1's scratch session once CI had ended), then the route and
+scratch sessions of attempt 1 again, and after them attempt 2, on 12
+threads with the Makefile's commands.
+
+Attempt 1, ended after 16 passes: the same 2,177 nets and the same
+violation counts as in section 4 (1,196 / 115 / 55 / 8 / 8 / 6, then 6 to
+the 16th pass), so the route repeats across 6 and 12 threads; session 19
+minutes, router peak 39.3 GB.  Its report held 6 violations on 3 places,
+each between a net routed by the ECO and a held net:
+
+.. table:: Violations left by the first held attempt
+
+   ===========================  ========================================  =====
+   Rule (layer M2)              Nets                                      Count
+   ===========================  ========================================  =====
+   short                        ``net15097`` (held), ``net18605``         1
+   short                        ``u_dir_gen.g_component[2].low_q[15]``    1
+                                (held), ``net18615``
+   spacing, end-of-line         ``u_map_l1.u_axis.g_step[8].side_q[15]``  4
+                                (held), ``net18589``
+   ===========================  ========================================  =====
+
+The session named only ``net15097`` for the retry: it read each report
+line as a Tcl list, which dropped the backslashes of the escaped names,
+so the other two were not found (fixed in commit 7da8df1, seen on a fake
+report).  The retry file was completed by hand with the two names, and
+attempt 2 cleared the 3 nets and routed 2,180.
+
+Attempt 2 (route session 04:04, scratch to 04:21, splice to 04:25):
+2,180 nets routed with 157,014 held, pin access 2.1 minutes with 0 pins
+without an access point, violations 1,210 / 115 / 41 / 2 / 2 / 0 by pass,
+route 14.3 minutes, router peak 39.2 GB; 2,180 wires copied back and
+read back equal; FLW-0970 found 0 kept nets changed; 0 antenna
+violations; the ECO's own report after extraction: setup +11.2 ps at SS,
+hold +3.5 ps (func).  No DRT-1231 stop in either attempt.
+
+.. table:: The ECO's route on release 1.0's routed database
+
+   ==================================  ====================  ====================
+   Figure                              eco-02 (in place)     eco-03 (held)
+   ==================================  ====================  ====================
+   nets routed                         15,001                2,177, then 2,180
+   kept nets cleared on purpose        12,824                3 (named by the
+                                                             first attempt)
+   kept nets changed by the router     80 (8 of 10 with the  0
+                                       non-default rule)
+   DRT-1231 stops                      0                     0
+   router violations at the end        0                     0
+   route sessions                      47 min (8 threads)    19 + 17 min (12
+                                                             threads)
+   router peak                         46.6 GB               39.3 GB
+   setup / hold, the ECO's report      +6.5 / +3.4 ps        +11.2 / +3.5 ps
+   ==================================  ====================  ====================
+
+This layout did not go through the final stage, the GDS or the sign-off
+command: the session had no time left for them.
+
+6. What is open
 ===============
 
-- The held route has not finished on the whole block, nor gone through
-  the final stage and the sign-off command.  ``STCH_ECO_HOLD`` stays 0 by
-  default, so that ``make`` builds release 1.1's ECO.
-- Its first two passes take 26 minutes for 2,177 nets, against 39
-  minutes for eco-02's whole in-place route; an attempt with a retry adds
-  pin access and those passes again.
+- The held route finished on the whole block (section 5) but has not gone
+  through the final stage and the sign-off command, nor through a
+  clean-checkout ``make signoff``.  ``STCH_ECO_HOLD`` stays 0 by default,
+  so that ``make`` builds release 1.1's ECO.
+- Its retry was completed by hand once (the bug of commit 7da8df1); the
+  fixed retry has not run on the whole block.
+- Each attempt's first two passes still visit every window of the die
+  (11 to 16 minutes on 6 to 12 threads), and the retry repeats them.
 - The widened boxes keep new wires at the rule's spacing from the ten
   clock nets on M4 to M7 only; on M1 to M3 the held shapes keep the
   layer's own spacing.

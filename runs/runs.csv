@@ -84,3 +84,5 @@ eco-03,2026-12-26,565df68 STCH_ECO_HOLD=1 on the flow's gcd design (4 threads),h
 eco-03,2026-12-26,working tree of 565df68 before its retry additions; STCH_ECO_HOLD=1 on release-1.0's routed database (6 threads),held ECO route attempt 1 (2177 nets; 157017 held; 6 violations from pass 5 to 20; stopped by a memory guard in pass 21; peak 38.3 GB),,,,,6,,
 release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),make signoff (SIGNOFF PASS; 28 passed; own checks pass),12.9,0.0,3.8,,routing drc lvs pass,24610.4,152453
 release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),12.9,0.0,3.8,,routing drc lvs pass,24610.4,152453
+eco-03,2026-12-27,772f26b STCH_ECO_HOLD=1 on release-1.0's routed database (12 threads),held ECO route attempt 1 (2177 nets; 16 passes; 6 violations against 3 held nets; peak 39.3 GB),,,,,6,,
+eco-03,2026-12-27,772f26b STCH_ECO_HOLD=1 on release-1.0's routed database (12 threads; retry completed by hand),held ECO route attempt 2 and splice (2180 nets; no DRT-1231; 0 router violations; 0 kept nets changed; peak 39.2 GB; not signed off),11.2,0.0,3.5,,0,,

@@ -129,11 +129,13 @@ Open or weak, each with its cause:
   flop pins met without a via near a change, cleared on purpose, and 64
   kept nets that the router changed in its windows, all 10 clock tree
   nets with the non-default rule among them (release 1.1).  Routing the
-  changed nets with every other net held works on the flow's gcd design
-  (0 kept nets changed, against 2 in place) but has not finished on the
-  whole block: run eco-03's first held route of 2,177 nets kept 6
-  violations against held nets from its 5th pass to its 20th and was
-  stopped (`runs/eco-03.rst`, `signoff/pending`, row hold_eco);
+  changed nets with every other net held (`STCH_ECO_HOLD=1`, off by
+  default) did that on release 1.0's routed database in run eco-03: its
+  first attempt left 6 violations against 3 held nets, the second routed
+  2,180 nets (those 3 included) to 0 violations without a DRT-1231 stop,
+  and 0 kept nets changed (in place, run eco-02: 15,001 nets routed, 80
+  kept nets changed).  That layout has not gone through sign-off
+  (`runs/eco-03.rst`, `signoff/pending`, row hold_eco);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07 or release 1.1, so it is not yet seen to work on a routed
   layout beyond a trial on route-06's database;
