@@ -24,8 +24,10 @@ cleared first.  Its final layout carries 0 router violations (release
 1.0: 69), but its ECO still stopped once on DRT-1231 and was routed again
 by its retry, and it reroutes more than the nets it changed (see below).
 The commits after it add records, documents and an opt-in ECO route with
-every other net held (`STCH_ECO_HOLD=1`, commits 565df68 and 772f26b, run
-eco-03), which has not finished on the whole block; with the default
+every other net held (`STCH_ECO_HOLD=1`, commits 565df68, 772f26b and
+7da8df1, run eco-03), which routed release 1.0's routed database to 0
+violations without changing a kept net but has not gone through sign-off;
+with the default
 `make` at the head runs release 1.1's ECO, but the ECO's input stamp
 changed, so a kept build folder redoes its ECO.  Release 1.0 stays
 buildable from commit ac0aed0.  Every figure below is release 1.1's.
