@@ -437,9 +437,9 @@ if { $step eq "repair" } {
 #   splice   the database's session: the wires copied back, antennas,
 #            fill, the database, extraction and timing
 #
-# With STCH_ECO_HOLD at 0, the default until held routing has been judged
-# through sign-off on the whole block, the route session routes in place as
-# run eco-02 and release 1.1 did, after clearing the nets of scan flop pins
+# Held routing is the default (the Makefile sets STCH_ECO_HOLD to 1).  With
+# STCH_ECO_HOLD at 0 the route session routes in place as run eco-02 and
+# release 1.1 did, after clearing the nets of scan flop pins
 # met without a via near a change, and the scratch and splice sessions do
 # nothing.
 #
