@@ -190,9 +190,17 @@ command: the session had no time left for them.
 ===============
 
 - The held route finished on the whole block (section 5) but has not gone
-  through the final stage and the sign-off command, nor through a
-  clean-checkout ``make signoff``.  ``STCH_ECO_HOLD`` stays 0 by default,
-  so that ``make`` builds release 1.1's ECO.
+  through the sign-off command, nor through a clean-checkout ``make
+  signoff``.  Later, with commit 9d77896 (which makes the held route the
+  default), the final stage and the GDS were made from section 5's
+  5_route.odb (``make -o`` on that database, 6 threads, 04:53 to 05:05 on
+  December 27); ``scripts/final_checks.sh`` then ran there, but the
+  sign-off command reads the layout from the checkout's build/ folder,
+  which did not hold this build, and failed on a missing 6_final.odb
+  (with check_floorplan and layout_metrics, for the same reason).  It was
+  not run again: the clean-checkout run release-1.2 of commit 9d77896,
+  which routes with held nets by default, needed the machine's memory,
+  and two sign-off runs at once had filled it in run release-1.1.
 - Its retry was completed by hand once (the bug of commit 7da8df1); the
   fixed retry has not run on the whole block.
 - Each attempt's first two passes still visit every window of the die

@@ -23,13 +23,15 @@ a session, and nets of scan flop pins met without a via near a change
 cleared first.  Its final layout carries 0 router violations (release
 1.0: 69), but its ECO still stopped once on DRT-1231 and was routed again
 by its retry, and it reroutes more than the nets it changed (see below).
-The commits after it add records, documents and an opt-in ECO route with
+The commits after it add records, documents and an ECO route with
 every other net held (`STCH_ECO_HOLD=1`, commits 565df68, 772f26b and
 7da8df1, run eco-03), which routed release 1.0's routed database to 0
-violations without changing a kept net but has not gone through sign-off;
-with the default
-`make` at the head runs release 1.1's ECO, but the ECO's input stamp
-changed, so a kept build folder redoes its ECO.  Release 1.0 stays
+violations without changing a kept net.  Commit 9d77896 makes that route
+the default; `STCH_ECO_HOLD=0` gives release 1.1's route in place.  A
+clean-checkout `make signoff` of commit 9d77896 (run release-1.2) was
+started to judge it through sign-off; until its result stands here, the
+held route has not passed sign-off on the whole block, and a kept build
+folder redoes its ECO, whose input stamp changed.  Release 1.0 stays
 buildable from commit ac0aed0.  Every figure below is release 1.1's.
 
 Setup is met at SS by 12.9 ps, hold in both modes at SS, TT and FF (worst
@@ -131,12 +133,15 @@ Open or weak, each with its cause:
   flop pins met without a via near a change, cleared on purpose, and 64
   kept nets that the router changed in its windows, all 10 clock tree
   nets with the non-default rule among them (release 1.1).  Routing the
-  changed nets with every other net held (`STCH_ECO_HOLD=1`, off by
-  default) did that on release 1.0's routed database in run eco-03: its
+  changed nets with every other net held (`STCH_ECO_HOLD=1`, the
+  default from commit 9d77896) did that on release 1.0's routed database in run eco-03: its
   first attempt left 6 violations against 3 held nets, the second routed
   2,180 nets (those 3 included) to 0 violations without a DRT-1231 stop,
   and 0 kept nets changed (in place, run eco-02: 15,001 nets routed, 80
-  kept nets changed).  That layout has not gone through sign-off
+  kept nets changed).  That layout went through the final stage and the
+  GDS, but its sign-off run could not read it from a build folder other
+  than the checkout's (the sign-off configuration names build/), and it
+  was not run again, as the release-1.2 run needed the machine's memory
   (`runs/eco-03.rst`, `signoff/pending`, row hold_eco);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07 or release 1.1, so it is not yet seen to work on a routed
