@@ -11,6 +11,15 @@ RESULTS=$BUILD/orfs/results/asap7/stch/base
 FINAL=$RESULTS/6_final.odb
 LOGS=$BUILD/stch/final_checks
 SIGNOFF_OUT=$BUILD/signoff/stch
+
+# The sign-off configuration names its files under build/ (signoff/stch.toml,
+# [files]), so the sign-off run reads the checkout's build folder whatever
+# BUILD says.  Another folder would be judged on files it does not hold, and
+# --record would overwrite runs/signoff.csv with that run's figures.
+if [ "$(realpath -m "$BUILD")" != "$(realpath -m build)" ]; then
+    echo "final_checks: FAIL (BUILD $BUILD is not the checkout's build folder, $(realpath -m build), which the sign-off configuration reads)"
+    exit 1
+fi
 mkdir -p "$LOGS"
 
 PREFIX=signoff
@@ -47,7 +56,7 @@ grep -q "^layout_metrics: PASS" "$LOGS/layout_metrics.log" || status=1
 record layout_metrics $status
 
 # floorplan and scan targets
-make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(pwd)/$FINAL" \
+make check-floorplan BUILD="$BUILD" NUM_CORES="$NUM_CORES" CHECK_DB="$(realpath -m "$FINAL")" \
     > "$LOGS/check_floorplan.log" 2>&1
 record check_floorplan $?
 
