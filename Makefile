@@ -218,11 +218,16 @@ $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute.sha1
 # session, finds pins without access names them in 5_4_eco_retry.txt and
 # fails, and the next one starts again from 5_4_eco.odb.  STCH_ECO_HOLD=1
 # routes the changed nets with every other net held, in a scratch session,
-# and the splice session copies their wires into the database (the default
-# since run eco-03, where it routed release 1.0's ECO to 0 violations with
-# no kept net changed); with STCH_ECO_HOLD=0 the route session routes in
-# place as release 1.1 did, and the scratch and splice sessions do nothing.
-STCH_ECO_HOLD ?= 1
+# and the splice session copies their wires into the database.  It routed
+# to 0 router violations with no kept net changed (runs eco-03 and
+# release-1.2), but the final layout of run release-1.2 failed sign-off:
+# the kit deck found corner-to-corner and M4 spacing errors between new
+# wires and held ones, which the router's report did not show (the main
+# route's wires, routed together, have none), and a scan-enable net of 67
+# pins that the held route laid missed the slew limit.  So STCH_ECO_HOLD=0 is the default again: the route
+# session routes in place as release 1.1 did, and the scratch and splice
+# sessions do nothing.
+STCH_ECO_HOLD ?= 0
 $(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
 	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_retry.txt \
 	    $(RESULTS)/5_4_eco_clear.odb $(RESULTS)/5_4_eco_wires.txt

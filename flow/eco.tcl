@@ -437,9 +437,11 @@ if { $step eq "repair" } {
 #   splice   the database's session: the wires copied back, antennas,
 #            fill, the database, extraction and timing
 #
-# Held routing is the default (the Makefile sets STCH_ECO_HOLD to 1).  With
-# STCH_ECO_HOLD at 0 the route session routes in place as run eco-02 and
-# release 1.1 did, after clearing the nets of scan flop pins
+# Held routing is not the default (the Makefile sets STCH_ECO_HOLD to 0):
+# run release-1.2's held route left corner-to-corner spacing errors between
+# new and held wires, which the router's report did not show and the kit
+# deck found at sign-off.  With STCH_ECO_HOLD at 0
+# the route session routes in place as run eco-02 and release 1.1 did, after clearing the nets of scan flop pins
 # met without a via near a change, and the scratch and splice sessions do
 # nothing.
 #
