@@ -86,3 +86,12 @@ release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),make signoff (SIGNOFF
 release-1.1,2026-12-27,c4d0b04 (clean checkout; 8 threads),signoff --release on the same build (SIGNOFF PASS; 29 passed),12.9,0.0,3.8,,routing drc lvs pass,24610.4,152453
 eco-03,2026-12-27,772f26b STCH_ECO_HOLD=1 on release-1.0's routed database (12 threads),held ECO route attempt 1 (2177 nets; 16 passes; 6 violations against 3 held nets; peak 39.3 GB),,,,,6,,
 eco-03,2026-12-27,772f26b STCH_ECO_HOLD=1 on release-1.0's routed database (12 threads; retry completed by hand),held ECO route attempt 2 and splice (2180 nets; no DRT-1231; 0 router violations; 0 kept nets changed; peak 39.2 GB; not signed off),11.2,0.0,3.5,,0,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),synth (netlist equal to release-1.1's),,,,,,,152451
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),placement (setup repair),40.5,0.0,,,,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),clock tree,0.1,,5.0,,,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),global route (setup repair; equal to release-1.1),1.9,0.0,-2.6,0,,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),detailed route (0 violations; passes equal to release-1.1's; routed db equal; peak 47.2 GB; 0.5 GB swap),-5.4,-5.4,-6.1,,0,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),ECO held route attempt 1 (2179 nets; 1 violation left: M2 short against held net _000026_ at new hold buffer hold18809),,,,,,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),ECO held route attempt 2 (2180 nets; 0 router violations; no DRT-1231; 0 kept nets changed; peak 38.3 GB),12.4,0.0,4.2,,0,,
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),make signoff (SIGNOFF FAIL: routing 266 violations between ECO-routed and held nets; drc 56 markers; electrical 22 SE pins over 320 ps at FF; 25 passed; other own checks pass),12.4,0.0,4.2,,routing drc fail; lvs pass,24610.4,152453
+release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),signoff --release on the same build (SIGNOFF FAIL; 26 passed; record compared and passed),12.4,0.0,4.2,,routing drc fail; lvs pass,24610.4,152453

@@ -23,16 +23,20 @@ a session, and nets of scan flop pins met without a via near a change
 cleared first.  Its final layout carries 0 router violations (release
 1.0: 69), but its ECO still stopped once on DRT-1231 and was routed again
 by its retry, and it reroutes more than the nets it changed (see below).
-The commits after it add records, documents and an ECO route with
-every other net held (`STCH_ECO_HOLD=1`, commits 565df68, 772f26b and
-7da8df1, run eco-03), which routed release 1.0's routed database to 0
-violations without changing a kept net.  Commit 9d77896 makes that route
-the default; `STCH_ECO_HOLD=0` gives release 1.1's route in place.  A
-clean-checkout `make signoff` of commit 9d77896 (run release-1.2) was
-started to judge it through sign-off; until its result stands here, the
-held route has not passed sign-off on the whole block, and a kept build
-folder redoes its ECO, whose input stamp changed.  Release 1.0 stays
-buildable from commit ac0aed0.  Every figure below is release 1.1's.
+The commits after it add records, documents and an opt-in ECO route
+with every other net held (`STCH_ECO_HOLD=1`, flow/eco_hold.tcl).  A
+clean-checkout `make signoff` of commit 9d77896, which made that route
+the default (run release-1.2, `runs/release-1.2.rst`), routed the ECO to
+0 router violations with no DRT-1231 stop and no kept net changed, but
+gave SIGNOFF FAIL: the command's router check found 266 violations,
+264 of them corner spacing and end-of-line rules, each between a net
+that the ECO routed and a held net, which the scratch session's router
+had not reported; the kit deck found 56 spacing errors in its sampled
+windows; and 22 scan-enable pins of clock gates missed the slew limit at
+FF.  Release 1.2 was therefore not made, and commit e3bca9d makes the
+route in place the default again, so that `make` at the head builds
+release 1.1's flow.  Release 1.0 stays buildable from commit ac0aed0.
+Every figure below is release 1.1's.
 
 Setup is met at SS by 12.9 ps, hold in both modes at SS, TT and FF (worst
 +3.8 ps), no pin misses the slew limit, and the gate-level, equivalence,
@@ -97,7 +101,10 @@ margin.
 release-1.1: `make signoff` from a clean checkout with an empty build
 folder (SIGNOFF PASS, own checks pass) and `signoff run
 signoff/stch.toml --release` on that build (SIGNOFF PASS).  Release 1.0
-is commit ac0aed0 (run release-1.0, the same two runs).
+is commit ac0aed0 (run release-1.0, the same two runs).  Commit 9d77896
+(the held ECO route by default) was run the same way as run release-1.2
+and gave SIGNOFF FAIL in both runs (routing, drc, electrical), so no
+release 1.2 was made.
 
 ## Closed and open
 
@@ -133,16 +140,27 @@ Open or weak, each with its cause:
   flop pins met without a via near a change, cleared on purpose, and 64
   kept nets that the router changed in its windows, all 10 clock tree
   nets with the non-default rule among them (release 1.1).  Routing the
-  changed nets with every other net held (`STCH_ECO_HOLD=1`, the
-  default from commit 9d77896) did that on release 1.0's routed database in run eco-03: its
-  first attempt left 6 violations against 3 held nets, the second routed
-  2,180 nets (those 3 included) to 0 violations without a DRT-1231 stop,
-  and 0 kept nets changed (in place, run eco-02: 15,001 nets routed, 80
-  kept nets changed).  That layout went through the final stage and the
-  GDS, but its sign-off run could not read it from a build folder other
-  than the checkout's (the sign-off configuration names build/), and it
-  was not run again, as the release-1.2 run needed the machine's memory
-  (`runs/eco-03.rst`, `signoff/pending`, row hold_eco);
+  changed nets with every other net held (`STCH_ECO_HOLD=1`, opt-in)
+  does not reroute them, but does not pass sign-off.  On release 1.0's
+  routed database (run eco-03) and in the clean-checkout run release-1.2
+  on release 1.1's (the same repaired database), its first attempt left
+  violations against held nets at new cells' pins (3 nets, then 1), and
+  its second, with those nets cleared, routed
+  2,180 nets to 0 router violations with no DRT-1231 stop and 0 kept nets
+  changed (in place: 14,664 nets routed, 64 kept nets changed).  The
+  final layout of release-1.2 then failed the sign-off command's routing
+  item (266 violations: corner spacing on M2 to M5 and end-of-line rules
+  on M2, M4 and M5, each between a net that the ECO routed and a held
+  net; the router sees held nets as special wiring and did not report
+  them), its drc item (56 markers of M2.S.6, M3.S.6 and M4.S.2 in the
+  125 sampled windows; each of the 6 read lies between a new wire and a
+  held one) and its electrical item (scan-enable pins of clock gates over
+  the 320 ps slew limit, 3 at SS and 22 at FF, up to 337.6 ps, the worst
+  on the 67-pin net `net18612` that the ECO's repair made; release 1.1
+  routed that net in place with 3 um less wire, and its worst pin
+  anywhere was at 296.4 ps).  The three attempts are listed in
+  `signoff/pending`, row hold_eco (`runs/release-1.2.rst`, sections 3
+  and 4);
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07 or release 1.1, so it is not yet seen to work on a routed
   layout beyond a trial on route-06's database;
@@ -153,11 +171,18 @@ Open or weak, each with its cause:
   batch ends, about 32 MB each, whatever the thread count, and handing
   freed pages back at once changed nothing (run eco-02, section 6).  A
   route of 2,177 nets with every other net held still peaked at 38.3 GB
-  (run eco-03), since its first passes visit every window;
+  (runs eco-03 and release-1.2), since its first passes visit every
+  window.  Run release-1.2's main route, alone on the machine, peaked at
+  47.2 GB with 0.5 GB of swap;
 - the detailed route of release 1.1 differs from release 1.0's from its
   first pass (42,582 violations against 42,362) although its inputs are
-  byte for byte the same as far as compared; the cause was not found
-  (`runs/release-1.1.rst`, section 2).
+  byte for byte the same as far as compared.  Run release-1.2, alone on
+  the machine, repeated release 1.1's route exactly (every pass, the same
+  routed database), so the route repeats at 8 threads; release 1.0 also
+  wrote two derate lines of its SDC in another order, which fits an order
+  that follows memory addresses in the tool (release 1.0 ran in a checkout
+  folder of another name).  Not proven (`runs/release-1.2.rst`, section
+  2).
 
 The clock tree's branch balance (commit f157944) resizes one net at a
 time with `est::estimate_parasitic_net`, an internal OpenROAD command.
@@ -222,9 +247,9 @@ picture.
 
 The detailed route of the block (`make route`, the ECO's route in place
 and its full reroute) peaks at 46.1 to 48.5 GB on 8 threads (runs
-route-04, route-05, route-07, release-1.0, eco-02 and release-1.1).  On a machine with
-48 GB of memory it needs swap beside it; these runs had a 32 GB swap
-file.  The router holds every finished window of a batch until the batch
+route-04, route-05, route-07, release-1.0, eco-02, release-1.1 and
+release-1.2).  On a machine with 48 GB of memory it needs swap beside
+it; these runs had a 32 GB swap file.  The router holds every finished window of a batch until the batch
 ends, whatever the thread count (`runs/eco-02.rst`, section 6).  CI stops
 before routing.
 
