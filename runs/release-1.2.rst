@@ -122,8 +122,9 @@ new swap), against 47.3 GB for release 1.1's route in place.
    router peak                             38.3 GB               47.3 GB
    ======================================  ====================  ====================
 
-Attempt 1 routed 2,179 nets with 157,015 held and ended its 16 passes
-with one violation: a short on M2 at (63.135, 45.810) to (63.167, 45.828)
+Attempt 1 routed 2,179 nets with 157,015 held, on a limit of 16 passes;
+its count fell to 1 by its ninth report and stayed there to its end, one
+violation: a short on M2 at (63.135, 45.810) to (63.167, 45.828)
 um between the held net ``_000026_`` and the ECO's net ``_026524_``.  Read
 from 5_4_eco.odb: ``_026524_`` is the input of the new hold buffer
 ``hold18809`` (HB4xp67, at 63.126, 45.630 um), which the ECO placed
