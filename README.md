@@ -195,10 +195,10 @@ same floorplan in both releases) and release 1.1's clock insertion, port
 timing, IR drop and view checks (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit 0bb4360 (release 1.1's
-records) with an empty home folder ran `.ci/run` in 25 minutes 53
-seconds, beside a 3-thread ECO trial on the same machine, and passed all
-9 checks.  A fresh clone of commit 548acb0 ran it in 24 minutes 7 seconds
+CI aims at 20 minutes.  A fresh clone of commit 9a118cb with an empty
+home folder ran `.ci/run` in 24 minutes 15 seconds, alone on the
+machine, and passed all 9 checks (commit 0bb4360: 25 minutes 53 seconds,
+beside a 3-thread ECO trial).  A fresh clone of commit 548acb0 ran it in 24 minutes 7 seconds
 on 8 threads, beside a sign-off run, and passed every check (model, global
 placement and its checks, placement, scan shift, floorplan, early
 sign-off, reset X-check, function); the same checks took 28 minutes at
