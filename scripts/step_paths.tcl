@@ -83,30 +83,30 @@ if {$spef eq ""} {
     read_spef $spef
     set timing "routed, $sdc, $spef, propagated clocks, OCV"
 
-    # Drivers without a load (dummy clock loads, spare tie outputs) have
-    # nothing to annotate.
+    # The report lists each driver one space in, and a partly annotated
+    # driver's missing loads two spaces in.  Drivers without a load (dummy
+    # clock loads, spare tie outputs) have nothing to annotate.
     sta::redirect_string_begin
     report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
     if {[regexp -all {Found \d+} $annotation] != 2} {
         fail "cannot read report_parasitic_annotation"
     }
-    set block [ord::get_db_block]
     set unloaded 0
     set missing {}
-    foreach line [lrange [split $annotation "\n"] 1 end] {
-        set name [string map {\\ {}} [string trim $line]]
-        if {$name eq "" || [string match Found* $name]} {
+    foreach line [split $annotation "\n"] {
+        if {![regexp {^ (\S.*)$} $line -> name]} {
             continue
         }
-        set term [$block findITerm $name]
-        if {$term eq "NULL"} {
-            set term [$block findBTerm $name]
-        }
-        if {$term eq "NULL"} {
+        set pin [get_pins -quiet $name]
+        set port [get_ports -quiet $name]
+        if {$pin ne ""} {
+            set net [[sta::sta_to_db_pin $pin] getNet]
+        } elseif {$port ne ""} {
+            set net [[sta::sta_to_db_port $port] getNet]
+        } else {
             fail "unknown driver $name in the annotation report"
         }
-        set net [$term getNet]
         if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
             incr unloaded
             continue
