@@ -1,17 +1,17 @@
 /* ===========================================================================
- * texel_path.c : cycle model of the face-job texel path
+ * texel_path.c : cycle model of the job texel path
  * ===========================================================================
  *
- * Input file: int32 texels, W, frame_w, frame_h; int16 ix0, iy0, ix1, iy1
- * per texel in job order; uint8 skip0, skip1 per span.  Arguments after the
- * file override W and ask for the cycle at which every STRIP_TEXELS-th
- * texel left the join.
+ * Input file: int32 texels, texels per span (4 face, 1 ring), frame_w,
+ * frame_h; int16 ix0, iy0, ix1, iy1 per texel in job order; uint8 skip0,
+ * skip1 per span.
  */
 
 #include <stdint.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
+#include <unistd.h>
 
 /* integration assumptions and queue sizes */
 #ifndef READ_LATENCY
@@ -24,6 +24,15 @@
 #endif
 #define POINT_CREDITS     24
 #define MAP_LATENCY       64
+#define MAP_FOLD          1
+
+/* pt_valid to the buffer's head register, and pop to a usable credit */
+#ifndef POINT_BUFFER
+#define POINT_BUFFER      2
+#endif
+#ifndef CREDIT_RETURN
+#define CREDIT_RETURN     2
+#endif
 #ifndef LOAD_TO_READ
 #define LOAD_TO_READ      3
 #endif
@@ -37,6 +46,7 @@
 #define MAX_BOX           16
 #define RING              64
 #define REQUEST_RING      512
+#define REQUEST_FIFO      4
 
 typedef struct {
     int tx, ty, slot;
@@ -56,7 +66,8 @@ typedef struct {
     int fills_pending[SLOTS];
 
     /* tag stage */
-    long points_popped;
+    long points_popped, points_credited, last_pop, span_pop;
+    long pop_time[RING];
     int have_span, lookup_index, box_count;
     int box_slot[MAX_BOX], box_tx[MAX_BOX], box_ty[MAX_BOX];
     long spans_pushed;
@@ -81,13 +92,15 @@ typedef struct {
     long join_head, join_tail;
 
     /* counters */
-    long loads, fills, allocation_waits, pending_fill_waits;
+    long loads, fills, allocation_waits, pending_fill_waits, request_waits;
     long wait_span, wait_ahead, wait_user, wait_tile, wait_port;
     long read_wait_schedule, read_wait_ready, read_wait_join;
 } lens_t;
 
-static int width_w, frame_w, frame_h;
+static int width_w, frame_w, frame_h, span_texels;
 static long texel_count, span_count, point_count;
+static long map_latency = MAP_LATENCY;
+static int tag_timed;
 
 static int row_base(int iy)
 {
@@ -104,17 +117,25 @@ static int tile_slot(int tx, int ty)
     return ((ty & 3) << 3) | (tx & 7);
 }
 
-/* points: five per block row, k = 0 starts the row */
+/* Face points are five per block row, and k = 0 only starts the row.  A
+ * ring point is a span of its own. */
+static int point_opens_row(long point)
+{
+    return span_texels == 4 && point % 5 == 0;
+}
+
 static long span_of_point(long point)
 {
+    if (span_texels == 1)
+        return point;
     return (point / 5) * 4 + (point % 5) - 1;
 }
 
 static void span_box(lens_t *lens, long span)
 {
     int min_x = 1 << 30, max_x = -1, min_b = 1 << 30, max_b = -1;
-    for (int m = 0; m < 4; m++) {
-        long n = 4 * span + m;
+    for (int m = 0; m < span_texels; m++) {
+        long n = span_texels * span + m;
         int b = row_base(lens->iy[n]);
         if (lens->ix[n] < min_x)
             min_x = lens->ix[n];
@@ -201,7 +222,7 @@ static void read_stage(lens_t *lens, long t)
         lens->read_wait_join++;
         return;
     }
-    for (int k = 0; k < 2 && !lens->skip[n / 4]; k++) {
+    for (int k = 0; k < 2 && !lens->skip[n / span_texels]; k++) {
         if (!column_readable(lens, lens->ix[n] + k, t)) {
             lens->read_wait_ready++;
             return;
@@ -232,7 +253,7 @@ static int slot_free_in_time(lens_t *lens, int slot, long t)
         return 0;
     for (long v = lens->read; v <= last; v++) {
         long when = t + 1 + (v - lens->read);
-        for (int k = 0; k < 2 && !lens->skip[v / 4]; k++) {
+        for (int k = 0; k < 2 && !lens->skip[v / span_texels]; k++) {
             if (!column_readable(lens, lens->ix[v] + k, when))
                 return 0;
         }
@@ -252,7 +273,7 @@ static void schedule_stage(lens_t *lens, long t)
         lens->wait_ahead++;
         return;
     }
-    long span = n / 4;
+    long span = n / span_texels;
     if (span >= lens->spans_pushed || lens->push_time[span % RING] >= t) {
         lens->wait_span++;
         return;
@@ -296,7 +317,7 @@ static void schedule_stage(lens_t *lens, long t)
     }
 
     /* last texel of a span releases the span's box */
-    if (n % 4 == 3) {
+    if (n % span_texels == span_texels - 1) {
         int entry = span % RING;
         for (int b = 0; b < lens->span_box_count[entry]; b++)
             lens->use[lens->span_box_slot[entry][b]]--;
@@ -305,90 +326,193 @@ static void schedule_stage(lens_t *lens, long t)
     lens->schedule++;
 }
 
-/* tag stage: one point or one tile lookup a cycle */
-static void tag_stage(lens_t *lens, long t, const long *issue_time, long points_issued)
+/* One tile of the span box; returns 0 while the lookup has to wait.  A
+ * request limit above zero holds allocation while that many fetch requests
+ * wait for the read address channel. */
+static int lookup_tile(lens_t *lens, int request_limit)
 {
-    if (!lens->have_span) {
-        long p = lens->points_popped;
-        if (p >= points_issued || issue_time[p % RING] + MAP_LATENCY > t)
-            return;
-        lens->points_popped++;
-        if (p % 5 == 0)
-            return;
-        if (lens->skip[span_of_point(p)])
-            lens->box_count = 0;
-        else
-            span_box(lens, span_of_point(p));
-        lens->have_span = 1;
-        lens->lookup_index = 0;
+    int i = lens->lookup_index;
+    int slot = lens->box_slot[i];
+    int tx = lens->box_tx[i], ty = lens->box_ty[i];
+    if (lens->tag_tx[slot] == tx && lens->tag_ty[slot] == ty) {
+        lens->use[slot]++;
+        return 1;
     }
-
-    if (lens->lookup_index < lens->box_count) {
-        int i = lens->lookup_index;
-        int slot = lens->box_slot[i];
-        int tx = lens->box_tx[i], ty = lens->box_ty[i];
-        if (lens->tag_tx[slot] == tx && lens->tag_ty[slot] == ty) {
-            lens->use[slot]++;
-        } else if (lens->use[slot] != 0) {
-            lens->allocation_waits++;
-            return;
-        } else if (lens->fills_pending[slot] != 0) {
-            lens->pending_fill_waits++;
-            return;
-        } else {
-            lens->tag_tx[slot] = tx;
-            lens->tag_ty[slot] = ty;
-            lens->valid[slot] = 0;
-            lens->use[slot] = 1;
-            lens->fills_pending[slot]++;
-            if (lens->request_tail - lens->request_head >= REQUEST_RING) {
-                fprintf(stderr, "fetch request ring full\n");
-                exit(2);
-            }
-            request_t *r = &lens->requests[lens->request_tail % REQUEST_RING];
-            r->tx = tx;
-            r->ty = ty;
-            r->slot = slot;
-            lens->request_tail++;
-        }
-        lens->lookup_index++;
-        if (lens->lookup_index < lens->box_count)
-            return;
+    if (lens->use[slot] != 0) {
+        lens->allocation_waits++;
+        return 0;
     }
+    if (lens->fills_pending[slot] != 0) {
+        lens->pending_fill_waits++;
+        return 0;
+    }
+    if (request_limit > 0 && lens->request_tail - lens->request_head >= request_limit) {
+        lens->request_waits++;
+        return 0;
+    }
+    lens->tag_tx[slot] = tx;
+    lens->tag_ty[slot] = ty;
+    lens->valid[slot] = 0;
+    lens->use[slot] = 1;
+    lens->fills_pending[slot]++;
+    if (lens->request_tail - lens->request_head >= REQUEST_RING) {
+        fprintf(stderr, "fetch request ring full\n");
+        exit(2);
+    }
+    request_t *r = &lens->requests[lens->request_tail % REQUEST_RING];
+    r->tx = tx;
+    r->ty = ty;
+    r->slot = slot;
+    lens->request_tail++;
+    return 1;
+}
 
-    if (lens->spans_pushed - (lens->schedule / 4) >= SPAN_QUEUE)
-        return;
+static int push_span(lens_t *lens, long t)
+{
+    if (lens->spans_pushed - (lens->schedule / span_texels) >= SPAN_QUEUE)
+        return 0;
     int entry = lens->spans_pushed % RING;
     lens->push_time[entry] = t;
     lens->span_box_count[entry] = lens->box_count;
     memcpy(lens->span_box_slot[entry], lens->box_slot, sizeof(lens->box_slot));
     lens->spans_pushed++;
     lens->have_span = 0;
+    return 1;
+}
+
+static void pop_point(lens_t *lens, long p, long t)
+{
+    lens->pop_time[p % RING] = t;
+    lens->last_pop = t;
+    lens->points_popped++;
+}
+
+static void open_span(lens_t *lens, long p, long t)
+{
+    if (lens->skip[span_of_point(p)])
+        lens->box_count = 0;
+    else
+        span_box(lens, span_of_point(p));
+    lens->have_span = 1;
+    lens->lookup_index = 0;
+    lens->span_pop = t;
+}
+
+/* tag stage: one point or one tile lookup a cycle */
+static void tag_stage(lens_t *lens, long t, const long *issue_time, long points_issued)
+{
+    if (!lens->have_span) {
+        long p = lens->points_popped;
+        if (p >= points_issued ||
+            issue_time[p % RING] + map_latency + POINT_BUFFER > t)
+            return;
+        pop_point(lens, p, t);
+        if (point_opens_row(p))
+            return;
+        open_span(lens, p, t);
+    }
+
+    if (lens->lookup_index < lens->box_count) {
+        if (!lookup_tile(lens, 0))
+            return;
+        lens->lookup_index++;
+        if (lens->lookup_index < lens->box_count)
+            return;
+    }
+
+    push_span(lens, t);
+}
+
+/* Tag stage with the RTL's timing.  A closing point is taken two cycles
+ * after it reaches the buffer head, once its box has settled, and a ring
+ * point three, because it is first copied as the span start.  Lookups start
+ * in the next cycle, the span leaves in the cycle after its last lookup, and
+ * the next point may be taken in that same cycle.  A row-start point is
+ * taken as soon as it is at the head. */
+static void tag_stage_timed(lens_t *lens, long t, const long *issue_time, long points_issued)
+{
+    if (lens->have_span && t > lens->span_pop) {
+        if (lens->lookup_index < lens->box_count) {
+            if (lookup_tile(lens, REQUEST_FIFO))
+                lens->lookup_index++;
+            return;
+        }
+        if (!push_span(lens, t))
+            return;
+    }
+
+    long p = lens->points_popped;
+    if (p >= points_issued)
+        return;
+    long head = issue_time[p % RING] + map_latency + POINT_BUFFER;
+    if (head < lens->last_pop + 1)
+        head = lens->last_pop + 1;
+    if (point_opens_row(p)) {
+        if (t >= head)
+            pop_point(lens, p, t);
+        return;
+    }
+    if (lens->have_span || t < head + (span_texels == 1 ? 3 : 2))
+        return;
+    pop_point(lens, p, t);
+    open_span(lens, p, t);
+}
+
+static void usage(void)
+{
+    fprintf(stderr, "usage: texel_path -w W [-s STRIP_TEXELS] [-f FOLD] [-l LATENCY] [-t] FILE\n");
+    exit(2);
 }
 
 int main(int argc, char **argv)
 {
-    if (argc < 2 || argc > 4) {
-        fprintf(stderr, "usage: texel_path FILE [W [STRIP_TEXELS]]\n");
-        return 2;
+    long strip_texels = 0;
+    int fold = MAP_FOLD;
+    int option;
+    width_w = 0;
+    while ((option = getopt(argc, argv, "w:s:f:l:t")) != -1) {
+        switch (option) {
+        case 'w':
+            width_w = atoi(optarg);
+            break;
+        case 's':
+            strip_texels = atol(optarg);
+            break;
+        case 'f':
+            fold = atoi(optarg);
+            break;
+        case 'l':
+            map_latency = atol(optarg);
+            break;
+        case 't':
+            tag_timed = 1;
+            break;
+        default:
+            usage();
+        }
     }
-    FILE *file = fopen(argv[1], "rb");
+    if (optind != argc - 1 || width_w < 2 || width_w > MAX_W || fold < 1 ||
+        map_latency < 1)
+        usage();
+
+    FILE *file = fopen(argv[optind], "rb");
     if (!file) {
-        perror(argv[1]);
+        perror(argv[optind]);
         return 2;
     }
     int32_t header[4];
     if (fread(header, sizeof(int32_t), 4, file) != 4)
         return 2;
     texel_count = header[0];
-    width_w = argc >= 3 ? atoi(argv[2]) : header[1];
-    long strip_texels = argc == 4 ? atol(argv[3]) : 0;
+    span_texels = header[1];
     frame_w = header[2];
     frame_h = header[3];
-    if (width_w < 2 || width_w > MAX_W || texel_count % 64 != 0)
+    if ((span_texels != 1 && span_texels != 4) || texel_count % 64 != 0) {
+        fprintf(stderr, "%s: bad header\n", argv[optind]);
         return 2;
-    span_count = texel_count / 4;
-    point_count = texel_count / 16 * 5;
+    }
+    span_count = texel_count / span_texels;
+    point_count = span_texels == 4 ? texel_count / 16 * 5 : texel_count;
 
     int16_t *data = malloc(sizeof(int16_t) * 4 * texel_count);
     if (fread(data, sizeof(int16_t), 4 * texel_count, file) != (size_t)(4 * texel_count))
@@ -402,6 +526,7 @@ int main(int argc, char **argv)
     for (int l = 0; l < 2; l++) {
         lens_t *lens = &lenses[l];
         memset(lens, 0, sizeof(*lens));
+        lens->last_pop = -1;
         lens->ix = data + (2 * l) * texel_count;
         lens->iy = data + (2 * l + 1) * texel_count;
         lens->skip = skip + l * span_count;
@@ -423,7 +548,7 @@ int main(int argc, char **argv)
     long points_issued = 0;
     burst_t bursts[MAX_OUTSTANDING];
     int burst_head = 0, burst_count = 0, round_robin = 0;
-    long output = 0, t = 0, r_stall = 0;
+    long output = 0, t = 0, r_stall = 0, slot_waits = 0;
     long strips = strip_texels > 0 ? texel_count / strip_texels : 0;
     long *strip_end = calloc(strips + 1, sizeof(long));
 
@@ -487,14 +612,31 @@ int main(int argc, char **argv)
         }
 
         for (int l = 0; l < 2; l++)
-            tag_stage(&lenses[l], t, issue_time, points_issued);
+            if (tag_timed)
+                tag_stage_timed(&lenses[l], t, issue_time, points_issued);
+            else
+                tag_stage(&lenses[l], t, issue_time, points_issued);
 
-        /* direction generator: a point for both lenses with a credit each */
+        /* credit return */
+        for (int l = 0; l < 2; l++) {
+            lens_t *lens = &lenses[l];
+            while (lens->points_credited < lens->points_popped &&
+                   lens->pop_time[lens->points_credited % RING] + CREDIT_RETURN <= t)
+                lens->points_credited++;
+        }
+
+        /* The slot count runs from reset, which is taken as the job's first
+         * cycle.  A point pair goes only in slot 0 and with a credit for
+         * both lenses. */
         if (points_issued < point_count &&
-            points_issued - lenses[0].points_popped < POINT_CREDITS &&
-            points_issued - lenses[1].points_popped < POINT_CREDITS) {
-            issue_time[points_issued % RING] = t;
-            points_issued++;
+            points_issued - lenses[0].points_credited < POINT_CREDITS &&
+            points_issued - lenses[1].points_credited < POINT_CREDITS) {
+            if (t % fold == 0) {
+                issue_time[points_issued % RING] = t;
+                points_issued++;
+            } else {
+                slot_waits++;
+            }
         }
 
         if (t > 100L * texel_count + 100000) {
@@ -517,11 +659,12 @@ int main(int argc, char **argv)
 
     long cycles = t + TAIL_CYCLES;
     printf("texels %ld cycles %ld loads0 %ld loads1 %ld fills0 %ld fills1 %ld "
-           "alloc_waits %ld pending_waits %ld r_stalls %ld ",
+           "alloc_waits %ld pending_waits %ld request_waits %ld r_stalls %ld slot_waits %ld ",
            texel_count, cycles, lenses[0].loads, lenses[1].loads,
            lenses[0].fills, lenses[1].fills,
            lenses[0].allocation_waits + lenses[1].allocation_waits,
-           lenses[0].pending_fill_waits + lenses[1].pending_fill_waits, r_stall);
+           lenses[0].pending_fill_waits + lenses[1].pending_fill_waits,
+           lenses[0].request_waits + lenses[1].request_waits, r_stall, slot_waits);
     for (int l = 0; l < 2; l++)
         printf("lens%d_wait_span %ld lens%d_wait_ahead %ld lens%d_wait_user %ld "
                "lens%d_wait_tile %ld lens%d_wait_port %ld lens%d_read_wait_schedule %ld "
