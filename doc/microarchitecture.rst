@@ -154,3 +154,78 @@ packer.  Ring mode goes to ``stch_seam_cost``, which writes ``cost_0`` and
 ``stch_seam_solve`` owns the three seam macros' other ports by mode.  The
 offset table has a blend read port (``col[7:0]`` -> ``offset[4:0]``), a
 traceback write port, and a register port of four offsets a word.
+
+5. Unit rates
+=============
+
+Face rendering sets the rate of every unit.  The block must deliver 0.85
+output texels per cycle on the worst face.  Six 1,920 x 1,920 faces are
+22,118,400 texels a frame, which at 0.85 texels per cycle take 26.02
+million cycles, or 24.49 ms at 1.0625 GHz.  That is 73.5 % of the 33.33 ms
+frame at 30 frames/s, and it leaves 8.84 ms (9.40 million cycles) for the
+ring and solve jobs.  Each lens maps five points for every 16 texels, so
+the mapping path needs 0.266 points per cycle and lens at 0.85 texels per
+cycle, and 0.3125 at the filters' peak of one texel per cycle.  The seam
+recursion advances one column every two cycles, which the requirements fix.
+
+The seam pass of a frame takes about 112,000 cycles (105 us).  A Verilator
+run of the bench's seam_overlap test on release 1.1's RTL took 110,916
+cycles for the 16 ring jobs and 903 for the solve job.  The register
+transfers between its 17 jobs add about 9 us, and the whole pass uses
+1.3 % of the spare time.  Ring sampling runs at about 0.074 samples per
+cycle, bound by tile fills through the read port (run record: cycle model),
+so neither job sets a unit's rate.
+
+The table below gives each unit of the size table (the specification,
+section 8) with its required rate at 0.85 texels per cycle, the rate that
+the RTL provides and the margin between them, beside run route-07's cells,
+area and flops (release 1.1's synthesis is the same netlist).  Rates of a
+unit with one instance per lens are per lens.  A unit is listed when it is
+more than twice as fast as needed and holds more than 5,000 cells.
+
+.. table:: Required and provided rates by unit, release 1.1
+
+   ==================================  =========================  ========  ==========  ======  ======  ========  =====  ======
+   Unit                                Rate                       Required  Provided    Margin  Cells   Area um2  Flops  Listed
+   ==================================  =========================  ========  ==========  ======  ======  ========  =====  ======
+   mapping pipelines (two)             points a cycle             0.266     1           3.76    55,636  7,414     9,015  yes
+   direction generator                 point pairs a cycle        0.266     0.353       1.33    3,521   455       615
+   point buffers and tag stages        points a cycle             0.266     0.385       1.45    14,966  2,472     5,093
+   fetcher and tile caches             column loads a cycle       0.818     1           1.22    3,689   553       928
+   lookahead queues and interpolators  texels a cycle             0.85      1           1.18    11,966  1,981     4,169
+   window controllers                  texels a cycle             0.85      1           1.18    9,080   1,155     1,370
+   texel register file                 2 x 2 reads a cycle        0.85      1           1.18    5,325   815       1,920
+   bilinear filters (two)              texels a cycle             0.85      1           1.18    8,519   1,044     872
+   join, gain and blend                texels a cycle             0.85      1           1.18    12,730  1,600     1,712
+   packer and AXI write master         beats a cycle              0.2125    1           4.71    3,854   610       1,313
+   seam pass and offset table          recursion columns a cycle  0.5       0.5         fixed   14,426  1,859     2,329
+   register port and bank              transfers a second         15,000    40,000,000  2,700   8,367   1,059     1,239  yes
+   resets and top level                                                                         372     32        10
+   ==================================  =========================  ========  ==========  ======  ======  ========  =====  ======
+
+The direction generator can issue a point pair every cycle, but its 24
+credits return through a 68-cycle loop (run record: cycle model, section 2),
+which sustains 0.353.  The tag stage takes a span in three cycles while its
+box holds up to two tiles, k + 1 cycles for k tiles, and a row-start point
+in one, so five points take at least 13 cycles.  The tile caches serve one
+column load or one fill pair a cycle.  The load rate needed is that of a
+block row on a tangential strip at the specified sensor scale of 0.9
+(16s + 1 loads for 16 texels).  Over whole faces the cycle model's mean is
+at most 0.151 loads per texel and lens.  The read port carries one beat a
+cycle against a face mean of at most 0.171 beats per texel (0.145 per
+cycle), and it is busy in about 90 % of the cycles of a ring pass.  The
+offset table's blend port gives one read a cycle against 0.85.  The
+register port completes a transfer in 5 ``cfg_clk`` cycles (the bench's
+reset_cfg test), and firmware needs about 500 transfers a frame.
+
+At F = 3 the mapping pipelines provide 0.333 points per cycle and lens, a
+margin of 1.25 over face rendering and 1.07 over the filters' peak.  The
+cycle model puts the cost on the worst face of the specified range at
+0.00003 texels per cycle, and at 0.0004 with the RTL's tag stage timing.
+
+Two units are listed.  The mapping pipelines are the subject of the fold to
+F = 3.  The register port and bank are listed by the rule, but their cells
+hold the job registers and their read selection, which the transfer rate
+does not set.  The packer and AXI write master are 4.71 times as fast as
+needed and hold under 5,000 cells.  The seam pass runs far faster than the
+spare time needs, but the requirements fix the rate of its recursion.
