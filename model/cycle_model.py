@@ -5,6 +5,7 @@
 
 import argparse
 import concurrent.futures
+import itertools
 import math
 import os
 import subprocess
@@ -208,7 +209,8 @@ def largest_scale(scales, geometry):
                for face in geo.FACES)
 
 
-def heading(lines, title):
+def heading(lines, title, sections=itertools.count(1)):
+    title = "%d. %s" % (next(sections), title)
     lines.extend([title, "=" * len(title), ""])
 
 
@@ -251,6 +253,10 @@ def write_csv(command, folds, results, timed, rings):
                                      loads, 16 * fills))
 
 
+def latency_range(mapping):
+    return [mapping[1] + step for step in range(0, 12, 2)]
+
+
 def credit_loop_cycles(mapping):
     """Ring pass cycles if the credit loop alone set the sample rate."""
     fold, latency = mapping
@@ -274,8 +280,9 @@ def wrap_lines(lines):
     return text
 
 
-def write_report(command, folds, results, timed, rings, scales, strips,
-                 strip_rows, step, elapsed, jobs, slowest):
+def write_report(command, folds, results, timed, rings, latencies,
+                 latency_face, scales, strips, strip_rows, step, elapsed, jobs,
+                 slowest):
     os.makedirs(RUNS, exist_ok=True)
     write_csv(command, folds, results, timed, rings)
 
@@ -300,7 +307,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
              "with -O2)." % command.replace(" ", "\0"),
              ""]
 
-    heading(lines, "1. Run")
+    heading(lines, "Run")
     lines.append(
         "The model rendered %s at 1,920 x 1,920 texels, one face job each, "
         "in two lens geometries, for W = 6 to 12 and for %s (%.0f s on %d "
@@ -340,7 +347,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
         "read.  The CSV file holds the write rule for both geometries.")
     lines.append("")
 
-    heading(lines, "2. Mapping latency")
+    heading(lines, "Mapping latency")
     lines.append(
         "The mapping latency of release 1.1's RTL at F = 1 is counted below "
         "in cycles from the direction generator's issue cycle (a credit "
@@ -378,7 +385,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
         "15-cycle latency.")
     lines.append("")
 
-    heading(lines, "3. Lens geometries")
+    heading(lines, "Lens geometries")
     lines.append(
         "Both geometries keep the test cases' rig, calibration rotations, "
         "distortion polynomial, THETA_MAX of 97 degrees and 240 x 240 tile "
@@ -415,7 +422,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
     table(lines, ("Geometry", "Face", "Lens 0 row", "Lens 0 column",
                   "Lens 1 row", "Lens 1 column"), rows)
 
-    heading(lines, "4. Results at %s" % fold_name(reference))
+    heading(lines, "Results at %s" % fold_name(reference))
     lines.append("The worst face and the mean over the six faces (total "
                  "texels over total cycles) are listed below for each "
                  "geometry, W and rule at %s." % fold_name(reference))
@@ -475,7 +482,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
                           max(beats)))
     lines.append("")
 
-    heading(lines, "5. Folded mapping")
+    heading(lines, "Folded mapping")
     lines.append(
         "The worst face of each geometry, W and rule is listed below for "
         "every mapping rate, with its change against %s, first with the "
@@ -532,7 +539,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
         "stall of the window stage.")
     lines.append("")
 
-    heading(lines, "6. Tag stage timing")
+    heading(lines, "Tag stage timing")
     lines.append(
         "The model's tag stage takes a point and makes its first lookup in "
         "one cycle.  The RTL's tag stage (``stch_tag_stage``) takes a point "
@@ -567,7 +574,43 @@ def write_report(command, folds, results, timed, rings, scales, strips,
                 fold_name(mapping), timed_base - timed_folded))
         lines.append("")
 
-    heading(lines, "7. Workload strip")
+    heading(lines, "Latency margin")
+    lines.append(
+        "The 24 credits allow at most 24 points per credit loop, which is "
+        "the latency plus four cycles, rounded up to a multiple of F.  At "
+        "the filters' peak of 0.3125 points a cycle the loop must therefore "
+        "stay within 76 cycles, and at F = 3 the slot rate of 0.333 holds "
+        "only up to 72.  The range geometry's worst face at %s (%s) "
+        "was run again at W = %d with the write rule for the latencies "
+        "below, with both tag stage timings." % (
+            fold_name(reference), latency_face, BUILT_WIDTH))
+    lines.append("")
+    rows = []
+    for mapping in folds:
+        for latency in latency_range(mapping):
+            rows.append([fold_name(mapping), "%d" % latency] +
+                        ["%.4f" % latencies[(mapping, latency, tag)]
+                         for tag in (False, True)])
+    table(lines, ("Mapping", "Latency", "One-cycle tag stage",
+                  "RTL tag stage"), rows)
+    for mapping in folds[1:]:
+        for tag, name in ((False, "one-cycle"), (True, "RTL")):
+            base = latencies[(reference, reference[1], tag)]
+            within = [latency for latency in latency_range(mapping)
+                      if base - latencies[(mapping, latency, tag)]
+                      <= FOLD_COST_LIMIT]
+            if within:
+                reach = "up to a latency of %d cycles" % max(within)
+            else:
+                reach = "at none of the latencies run"
+            lines.append(
+                "With the %s tag stage, the face at %s stays within %.3f of "
+                "its figure at %s and %d cycles %s." % (
+                    name, fold_name(mapping), FOLD_COST_LIMIT,
+                    fold_name(reference), reference[1], reach))
+            lines.append("")
+
+    heading(lines, "Workload strip")
     lines.append("The bench's workload strip (face %s, rows %d to %d, "
                  "120 x 1 blocks, test geometry) gives the figures below in "
                  "the same model, start-up latency included." % strip_rows)
@@ -587,7 +630,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
     lines.append("")
 
     if slowest:
-        heading(lines, "8. Slowest strips")
+        heading(lines, "Slowest strips")
         lines.append("Inside the face jobs, the slowest 16-row strip of each "
                      "face (texels over the cycles between the ends of "
                      "consecutive strips) is listed below for W = 8 and "
@@ -615,7 +658,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
             "the specification." % test_scale)
         lines.append("")
 
-    heading(lines, "%d. Ring sampling" % (9 if slowest else 8))
+    heading(lines, "Ring sampling")
     lines.append(
         "The same kernel ran the 16 ring jobs of a seam pass (16 columns x "
         "32 offsets each, one sample per span, columns outer) at W = %d "
@@ -648,7 +691,7 @@ def write_report(command, folds, results, timed, rings, scales, strips,
     lines.append("")
     lines.append(
         "The RTL's tag stage takes at least four cycles for a ring sample "
-        "(section 6), which holds ring sampling to 0.25 samples a cycle "
+        "(section 6), which holds ring sampling to 0.25 samples a cycle, "
         "below either credit-loop figure.")
     lines.append("")
     inner, outer = (geo.lens_radius(math.radians(
@@ -796,6 +839,26 @@ def main():
             for path in paths:
                 os.remove(path)
 
+        # latency margin, worst face of the range geometry
+        rows = [r for r in results[(folds[0], "range", "write")]
+                if r[0] == BUILT_WIDTH]
+        latency_face = min(rows, key=lambda r: r[4])[1]
+        paths, _ = face_paths(folder, latency_face, args.step,
+                              geo.RANGE_CIRCLE_RADIUS)
+        runs = [(m, latency, tag) for m in folds
+                for latency in latency_range(m) for tag in (False, True)]
+        futures = {(run, path): pool.submit(
+            run_kernel, binaries["write"], path, BUILT_WIDTH,
+            (run[0][0], run[1]), 0, run[2])
+            for run in runs for path in paths}
+        latencies = {}
+        for run in runs:
+            texels = sum(futures[(run, p)].result()["texels"] for p in paths)
+            cycles = sum(futures[(run, p)].result()["cycles"] for p in paths)
+            latencies[run] = texels / cycles
+        for path in paths:
+            os.remove(path)
+
         # bench workload strip, test geometry
         path = os.path.join(folder, "strip")
         write_job(path, args.strip_face, 0, args.strip_row, 120, 1,
@@ -811,7 +874,8 @@ def main():
         strips = {key: [r["texels"] / r["cycles"] for r in value]
                   for key, value in strips.items()}
 
-    summaries = write_report(command, folds, results, timed, rings, scales,
+    summaries = write_report(command, folds, results, timed, rings,
+                             latencies, latency_face, scales,
                              strips, (args.strip_face, args.strip_row,
                                       args.strip_row + 15),
                              args.step, time.time() - started, args.jobs,
