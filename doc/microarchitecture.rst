@@ -222,6 +222,10 @@ At F = 3 the mapping pipelines provide 0.333 points per cycle and lens, a
 margin of 1.25 over face rendering and 1.07 over the filters' peak.  The
 cycle model puts the cost on the worst face of the specified range at
 0.00003 texels per cycle, and at 0.0004 with the RTL's tag stage timing.
+That holds while the latency from issue to ``pt_valid`` stays within 70
+cycles.  The 24 credits allow 24 points per credit loop of that latency
+plus four cycles, so a longer folded pipeline needs more credits and
+point-buffer entries to keep 0.333.
 
 Two units are listed.  The mapping pipelines are the subject of the fold to
 F = 3.  The register port and bank are listed by the rule, but their cells
