@@ -20,7 +20,7 @@ module map_pipe_tb;
     } lens_t;
 
     typedef struct packed {
-        logic [31:0]        set;
+        logic [31:0]        lens_set;
         logic [31:0]        line;
         logic signed [19:0] x;
         logic signed [19:0] y;
@@ -168,7 +168,9 @@ module map_pipe_tb;
             text = "";
             if ($fgets(text, fd) == 0) break;
             number++;
-            if (text.len() > 0 && text[text.len() - 1] == "\n") text = text.substr(0, text.len() - 2);
+            if (text.len() > 0 && text[text.len() - 1] == "\n") begin
+                text = text.substr(0, text.len() - 2);
+            end
 
             // blank and comment lines
             if (text.len() == 0 || text[0] == "/") continue;
@@ -203,8 +205,10 @@ module map_pipe_tb;
                     point.pt_theta = 16'(word[6]);
                     point.pt_phi = 16'(word[7]);
                     point.pt_flags = 3'(word[8]);
-                    if (lenses.size() == 0) fail_read($sformatf("line %0d has no lens set", number));
-                    point.set = 32'(lenses.size() - 1);
+                    if (lenses.size() == 0) begin
+                        fail_read($sformatf("line %0d has no lens set", number));
+                    end
+                    point.lens_set = 32'(lenses.size() - 1);
                     point.line = 32'(number);
                     points.push_back(point);
                 end
@@ -243,7 +247,7 @@ module map_pipe_tb;
         errors++;
         if (errors <= 10) begin
             $display("map_pipe_tb: line %0d, set %0d, in %05x %05x %05x %x: %s", point.line,
-                     point.set, point.x & 20'hFFFFF, point.y & 20'hFFFFF, point.z & 20'hFFFFF,
+                     point.lens_set, point.x & 20'hFFFFF, point.y & 20'hFFFFF, point.z & 20'hFFFFF,
                      point.flags, what);
         end
     endtask
@@ -258,8 +262,10 @@ module map_pipe_tb;
 
         if (flight.size() == 0) begin
             errors++;
-            if (errors <= 10) $display("map_pipe_tb: output %0d in cycle %0d with no point in flight",
-                                       outputs, cycle);
+            if (errors <= 10) begin
+                $display("map_pipe_tb: output %0d in cycle %0d with no point in flight", outputs,
+                         cycle);
+            end
             return;
         end
         front = flight.pop_front();
@@ -295,7 +301,7 @@ module map_pipe_tb;
     // difference of the two counts.
     initial begin
         int          index;
-        int          set;
+        int          active_set;
         int unsigned next_entry;
         int unsigned last_entry;
         int unsigned spacing;
@@ -313,7 +319,7 @@ module map_pipe_tb;
         reset = 1'b0;
 
         index = 0;
-        set = 0;
+        active_set = 0;
         next_entry = 3 * step + phase;
         done = 1'b0;
 
@@ -322,15 +328,16 @@ module map_pipe_tb;
             check_output();
 
             // register set changes only on an empty pipeline
-            if (index < points.size() && int'(points[index].set) != set
+            if (index < points.size() && int'(points[index].lens_set) != active_set
                     && flight.size() == 0 && cycle >= last_output + 8) begin
-                set = int'(points[index].set);
-                regs = lenses[set];
+                active_set = int'(points[index].lens_set);
+                regs = lenses[active_set];
                 next_entry = cycle + 8 * step;
                 next_entry = next_entry + (step + phase - next_entry % step) % step;
             end
 
-            if (index < points.size() && int'(points[index].set) == set && cycle == next_entry) begin
+            if (index < points.size() && int'(points[index].lens_set) == active_set
+                    && cycle == next_entry) begin
                 in_valid = 1'b1;
                 in_x = points[index].x;
                 in_y = points[index].y;
@@ -371,7 +378,8 @@ module map_pipe_tb;
             end
 
             // a quiet tail catches outputs beyond the last point
-            if (index == points.size() && flight.size() == 0 && cycle >= last_output + idle_limit) begin
+            if (index == points.size() && flight.size() == 0
+                    && cycle >= last_output + idle_limit) begin
                 done = 1'b1;
             end
         end
@@ -386,9 +394,10 @@ module map_pipe_tb;
         $display("map_pipe_tb: entries %0d to %0d cycles apart, %0d of them not a multiple of 3",
                  spacing_low, spacing_high, spacing_off);
         if (latency_low != latency_high) begin
-            $display("map_pipe_tb: latency varies from %0d to %0d cycles", latency_low, latency_high);
+            $display("map_pipe_tb: latency varies from %0d to %0d cycles", latency_low,
+                     latency_high);
         end
-        $display("map_pipe_tb: %0d points fed, %0d outputs checked, latency %0d cycles, %0d cycles run, %0d errors",
+        $display("map_pipe_tb: %0d points fed, %0d checked, latency %0d, %0d cycles, %0d errors",
                  index, outputs, latency, cycle, errors);
         if (errors == 0) begin
             $display("MAP_PIPE PASS");
