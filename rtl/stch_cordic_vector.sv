@@ -1,5 +1,5 @@
 // ===========================================================================
-// stch_cordic_vector.sv : 15-stage vectoring CORDIC
+// stch_cordic_vector.sv : vectoring CORDIC, three steps per stage
 // ===========================================================================
 module stch_cordic_vector #(
     parameter int X_WIDTH     = 23,
@@ -30,7 +30,9 @@ module stch_cordic_vector #(
     // -----------------------------------------------------------------------
     // Angle table and widths
     // -----------------------------------------------------------------------
-    localparam int STEPS = 15;
+    localparam int STEPS  = 15;
+    localparam int FOLD   = 3;
+    localparam int STAGES = STEPS / FOLD;
 
     function automatic int step_angle(input int n);
         case (n)
@@ -69,9 +71,9 @@ module stch_cordic_vector #(
     endfunction
 
     // The angle depends only on the step directions, so the stages carry one
-    // direction bit each instead of an accumulator.  The sum of +/-A[n] is
-    // 2 * (sum of A[n] over the steps taken with y >= 0) - sum(A), formed
-    // for all but the last step in the second to last stage.
+    // direction bit per step instead of an accumulator.  The sum of +/-A[n]
+    // is 2 * (sum of A[n] over the steps taken with y >= 0) - sum(A), formed
+    // for all but the last step in the second to last step.
     function automatic logic [A_WIDTH-1:0] partial_angle(input logic [STEPS:0] direction);
         logic [A_WIDTH-1:0] total;
         total = A_WIDTH'(ANGLE_BASE - angle_sum());
@@ -96,124 +98,204 @@ module stch_cordic_vector #(
     endfunction
 
     // -----------------------------------------------------------------------
+    // Valid chain
+    // -----------------------------------------------------------------------
+    // Points enter three cycles apart or more, so at most one of the three
+    // valid bits of a stage is set, and that bit names the step it performs.
+    logic [STEPS:0] valid;
+
+    assign valid[0] = in_valid;
+
+    for (genvar n = 0; n < STEPS; n++) begin : g_valid
+        always_ff @(posedge clk) begin
+            if (reset) begin
+                valid[n+1] <= 1'b0;
+            end else begin
+                valid[n+1] <= valid[n];
+            end
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Stage chain
     // -----------------------------------------------------------------------
-    logic                      valid     [STEPS+1];
-    logic [X_WIDTH-1:0]        x         [STEPS+1];
-    logic signed [Y_WIDTH-1:0] y         [STEPS];
-    logic [STEPS:0]            direction [STEPS-1];
-    logic [SIDE_WIDTH-1:0]     side      [STEPS+1];
+    logic [X_WIDTH-1:0]        x         [STAGES+1];
+    logic signed [Y_WIDTH-1:0] y         [STAGES];
+    logic [STEPS:0]            direction [STAGES];
+    logic [SIDE_WIDTH-1:0]     side      [STAGES+1];
     logic [A_WIDTH-1:0]        partial_q;
     logic [A_WIDTH-1:0]        angle_q;
 
-    assign valid[0]     = in_valid;
     assign x[0]         = in_x;
     assign y[0]         = in_y;
     assign direction[0] = {in_turn, STEPS'(0)};
     assign side[0]      = in_side;
 
-    for (genvar n = 0; n < STEPS; n++) begin : g_step
-        localparam int W = y_width(n);
+    for (genvar m = 0; m < STAGES; m++) begin : g_stage
+        localparam int FIRST = FOLD * m;
+        localparam int LAST  = FIRST + FOLD - 1;
+        localparam int W     = y_width(FIRST);
+        localparam int W1    = y_width(FIRST + 1);
 
-        logic                  positive;
-        logic [X_WIDTH-1:0]    y_shift;
-        logic                  y_round;
-        logic                  x_carry;
-        logic [X_WIDTH-1:0]    x_next;
-        logic [X_WIDTH-1:0]    x_q;
-        logic [SIDE_WIDTH-1:0] side_q;
-        logic                  valid_q;
-        logic                  stage_clk;
+        logic [FOLD-1:0]           select;
+        logic                      stage_clk;
+        logic                      load_clk;
+        logic [X_WIDTH-1:0]        x_q;
+        logic signed [W-1:0]       y_q;
+        logic [STEPS:0]            direction_q;
+        logic [SIDE_WIDTH-1:0]     side_q;
 
-        // rsh(v, n) is (v >>> n) plus bit n-1, taken here as the carry-in
-        assign positive = ~y[n][Y_WIDTH-1];
-        assign y_shift  = X_WIDTH'(y[n] >>> n);
-        if (n == 0) begin : g_exact
-            assign y_round = 1'b0;
-        end else begin : g_round
-            assign y_round = y[n][n-1];
+        logic [X_WIDTH-1:0]        x_source [FOLD];
+        logic signed [Y_WIDTH-1:0] y_source [FOLD];
+        logic [FOLD-1:0]           negative_at;
+        logic [X_WIDTH-1:0]        y_shift  [FOLD];
+        logic [FOLD-1:0]           y_round_at;
+        logic [W-1:0]              x_shift  [FOLD];
+        logic [FOLD-1:0]           x_round_at;
+
+        logic                      negative;
+        logic                      positive;
+        logic [X_WIDTH-1:0]        y_term;
+        logic                      y_round;
+        logic [W-1:0]              x_term;
+        logic                      x_round;
+        logic                      x_carry;
+        logic                      y_carry;
+        logic [X_WIDTH-1:0]        x_base;
+        logic [W-1:0]              y_base;
+        logic [X_WIDTH-1:0]        x_next;
+        logic [W-1:0]              y_next;
+
+        // Step select.  Stage 0 forms its first-step select from its own
+        // registered bits, so that in_valid drives only the clock gates.
+        if (m == 0) begin : g_select_input
+            assign select = {valid[2], valid[1], ~(valid[1] | valid[2])};
+        end else begin : g_select_chain
+            assign select = valid[LAST:FIRST];
         end
-
-        // y >= 0: x += rsh(y, n), y -= rsh(x, n), angle += A[n]
-        assign x_carry = y_round ^ ~positive;
-        assign x_next  = x[n] + (y_shift ^ {X_WIDTH{~positive}}) + X_WIDTH'(x_carry);
 
         stch_clock_gate u_gate (
             .clk         (clk),
-            .enable      (valid[n]),
+            .enable      (|valid[LAST:FIRST]),
             .reset       (reset),
             .test_enable (scan_en),
             .gated_clk   (stage_clk)
         );
 
-        always_ff @(posedge stage_clk) begin
-            x_q    <= x_next;
-            side_q <= side[n];
-        end
+        stch_clock_gate u_gate_load (
+            .clk         (clk),
+            .enable      (valid[FIRST]),
+            .reset       (reset),
+            .test_enable (scan_en),
+            .gated_clk   (load_clk)
+        );
 
-        always_ff @(posedge clk) begin
-            if (reset) begin
-                valid_q <= 1'b0;
-            end else begin
-                valid_q <= valid[n];
+        // Step operands.  y after the second step is kept in W1 bits, so
+        // the third step reads it sign-extended from there.
+        assign x_source[0] = x[m];
+        assign x_source[1] = x_q;
+        assign x_source[2] = x_q;
+        assign y_source[0] = y[m];
+        assign y_source[1] = Y_WIDTH'(y_q);
+        assign y_source[2] = Y_WIDTH'($signed(y_q[W1-1:0]));
+
+        // rsh(v, n) is (v >>> n) plus bit n-1, taken here as the carry-in
+        for (genvar j = 0; j < FOLD; j++) begin : g_operand
+            localparam int N = FIRST + j;
+
+            assign negative_at[j] = y_source[j][Y_WIDTH-1];
+            assign y_shift[j]     = X_WIDTH'(y_source[j] >>> N);
+
+            // the last step leaves y alone
+            if (N < STEPS - 1) begin : g_shift
+                assign x_shift[j] = W'(x_source[j] >> N);
+            end else begin : g_none
+                assign x_shift[j] = '0;
             end
-        end
 
-        assign valid[n+1] = valid_q;
-        assign side[n+1]  = side_q;
-        assign x[n+1]     = x_q;
-
-        if (n < STEPS - 1) begin : g_next
-            logic [STEPS:0]      direction_next;
-            logic [W-1:0]        x_shift;
-            logic                x_round;
-            logic                y_carry;
-            logic [W-1:0]        y_next;
-            logic signed [W-1:0] y_q;
-
-            assign x_shift = W'(x[n] >> n);
-            if (n == 0) begin : g_exact
-                assign x_round = 1'b0;
+            if (N == 0) begin : g_exact
+                assign y_round_at[j] = 1'b0;
+                assign x_round_at[j] = 1'b0;
             end else begin : g_round
-                assign x_round = x[n][n-1];
+                assign y_round_at[j] = y_source[j][N-1];
+                assign x_round_at[j] = x_source[j][N-1];
             end
-            assign y_carry        = x_round ^ positive;
-            assign y_next         = W'(y[n]) + (x_shift ^ {W{positive}}) + W'(y_carry);
-            assign direction_next = direction[n] | ((STEPS+1)'(positive) << n);
+        end
+
+        // Selected operands.  The shift is chosen in the same AND-OR level
+        // as the source, and the unshifted operand by one 2:1 select.
+        always_comb begin
+            y_term = '0;
+            x_term = '0;
+            for (int j = 0; j < FOLD; j++) begin
+                y_term = y_term | ({X_WIDTH{select[j]}} & y_shift[j]);
+                x_term = x_term | ({W{select[j]}} & x_shift[j]);
+            end
+        end
+
+        assign negative = |(select & negative_at);
+        assign positive = ~negative;
+        assign y_round  = |(select & y_round_at);
+        assign x_round  = |(select & x_round_at);
+        assign x_base   = select[0] ? x_source[0] : x_q;
+        assign y_base   = select[0] ? W'(y_source[0]) : y_q;
+
+        // y >= 0: x += rsh(y, n), y -= rsh(x, n)
+        assign x_carry = y_round ^ negative;
+        assign y_carry = x_round ^ positive;
+        assign x_next  = x_base + (y_term ^ {X_WIDTH{negative}}) + X_WIDTH'(x_carry);
+        assign y_next  = y_base + (x_term ^ {W{positive}}) + W'(y_carry);
+
+        always_ff @(posedge stage_clk) begin
+            x_q <= x_next;
+            y_q <= y_next;
+        end
+
+        // Side data and the direction bits of earlier stages are taken on
+        // the first step and held for the other two.
+        always_ff @(posedge load_clk) begin
+            direction_q <= direction[m] | ((STEPS+1)'(positive) << FIRST);
+            side_q      <= side[m];
+        end
+
+        assign x[m+1]    = x_q;
+        assign side[m+1] = side_q;
+
+        if (m < STAGES - 1) begin : g_next
+            logic second_q;
+            logic third_q;
 
             always_ff @(posedge stage_clk) begin
-                y_q <= y_next;
+                if (select[1]) begin
+                    second_q <= positive;
+                end
+                third_q <= positive;
             end
 
-            assign y[n+1] = Y_WIDTH'(y_q);
+            assign y[m+1]         = Y_WIDTH'($signed(y_q[y_width(LAST)-1:0]));
+            assign direction[m+1] = direction_q
+                                  | ((STEPS+1)'(second_q) << (FIRST + 1))
+                                  | ((STEPS+1)'(third_q) << LAST);
+        end else begin : g_angle
+            logic second_positive;
+            logic third_positive;
 
-            if (n < STEPS - 2) begin : g_direction
-                logic [STEPS:0] direction_q;
-
-                always_ff @(posedge stage_clk) begin
-                    direction_q <= direction_next;
-                end
-
-                assign direction[n+1] = direction_q;
-            end else begin : g_partial
-                always_ff @(posedge stage_clk) begin
-                    partial_q <= partial_angle(direction_next);
-                end
-            end
-        end else begin : g_last
-            logic [A_WIDTH-1:0] angle_next;
-
-            assign angle_next = partial_q + (A_WIDTH'(2 * step_angle(n)) & {A_WIDTH{positive}});
+            // The second step forms the partial angle and the third adds its
+            // own term.  Both take the direction straight from y, because
+            // each is read only after its own step.
+            assign second_positive = ~y_q[W-1];
+            assign third_positive  = ~y_q[W1-1];
 
             always_ff @(posedge stage_clk) begin
-                angle_q <= limit_angle(angle_next);
+                partial_q <= partial_angle(direction_q | ((STEPS+1)'(second_positive) << (FIRST + 1)));
+                angle_q   <= limit_angle(partial_q + (A_WIDTH'(2 * step_angle(LAST)) & {A_WIDTH{third_positive}}));
             end
         end
     end
 
     assign out_valid = valid[STEPS];
-    assign out_x     = x[STEPS];
+    assign out_x     = x[STAGES];
     assign out_angle = angle_q;
-    assign out_side  = side[STEPS];
+    assign out_side  = side[STAGES];
 
 endmodule
