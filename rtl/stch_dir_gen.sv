@@ -48,14 +48,28 @@ module stch_dir_gen (
     localparam logic [4:0]  CREDITS    = 5'd24;
 
     // -----------------------------------------------------------------------
-    // Credits
+    // Credits and issue slot
     // -----------------------------------------------------------------------
     logic       active;
     logic       issue;
+    logic [1:0] slot;
     logic [4:0] credit_l0;
     logic [4:0] credit_l1;
 
-    assign issue = active && !job_start && (credit_l0 != '0) && (credit_l1 != '0);
+    // Points are issued in slot 0 only, so that they enter the mapping
+    // pipelines a multiple of three cycles apart.  The lens polynomial's
+    // shared multipliers depend on that spacing.
+    assign issue = active && !job_start && (slot == 2'd0) && (credit_l0 != '0) && (credit_l1 != '0);
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot <= 2'd0;
+        end else if (slot == 2'd2) begin
+            slot <= 2'd0;
+        end else begin
+            slot <= slot + 2'd1;
+        end
+    end
 
     // Credits are only loaded at reset, so that entries still held from an
     // earlier job are never counted twice.
