@@ -30,6 +30,33 @@ module stch_map_pipe (
 );
 
     // -----------------------------------------------------------------------
+    // Entry slot check
+    // -----------------------------------------------------------------------
+    // A copy of the generator's slot count, from the same reset.  Points are
+    // issued in slot 0 and leave the generator's output registers two cycles
+    // later, so every point must arrive in slot 2.  Only the assertion reads
+    // the count, so synthesis leaves no cells of it.
+    localparam logic [1:0] ENTRY_SLOT = 2'd2;
+
+    logic [1:0] slot;
+
+    always_ff @(posedge clk) begin
+        if (reset) begin
+            slot <= 2'd0;
+        end else if (slot == 2'd2) begin
+            slot <= 2'd0;
+        end else begin
+            slot <= slot + 2'd1;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!reset && in_valid) begin
+            assert (slot == ENTRY_SLOT);
+        end
+    end
+
+    // -----------------------------------------------------------------------
     // Azimuth pre-rotation
     // -----------------------------------------------------------------------
     // Both vectoring angles start at 8, the rounding term of rsh(a, 4).
