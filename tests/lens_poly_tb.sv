@@ -87,8 +87,8 @@ module lens_poly_tb;
     // -----------------------------------------------------------------------
     // Reference from the specification's formulas
     // -----------------------------------------------------------------------
-    int saturated_high = 0;
-    int saturated_low = 0;
+    int saturated_high [3] = '{0, 0, 0};
+    int saturated_low  [3] = '{0, 0, 0};
 
     function automatic longint sat_18(input longint value, inout int high, inout int low);
         if (value > 131071) begin
@@ -101,16 +101,16 @@ module lens_poly_tb;
         return value;
     endfunction
 
-    function automatic logic [18:0] model_radius(input logic [15:0] theta, inout int high, inout int low);
+    function automatic logic [18:0] model_radius(input logic [15:0] theta, inout int high [3], inout int low [3]);
         longint s;
         longint p;
         longint r;
         // s keeps 17 bits, which only matters above the clamp of 32768
         s = ((longint'(theta) * longint'(theta) + 8192) >>> 14) & 64'h1FFFF;
         p = longint'(k7);
-        p = sat_18(longint'(k5) + ((p * s + 8192) >>> 14), high, low);
-        p = sat_18(longint'(k3) + ((p * s + 8192) >>> 14), high, low);
-        p = sat_18(longint'(k1) + ((p * s + 8192) >>> 14), high, low);
+        p = sat_18(longint'(k5) + ((p * s + 8192) >>> 14), high[0], low[0]);
+        p = sat_18(longint'(k3) + ((p * s + 8192) >>> 14), high[1], low[1]);
+        p = sat_18(longint'(k1) + ((p * s + 8192) >>> 14), high[2], low[2]);
         r = (p * longint'(theta) + 8192) >>> 14;
         return r[18:0];
     endfunction
@@ -127,6 +127,7 @@ module lens_poly_tb;
 
     point_t new_expected [$];
     point_t old_expected [$];
+    point_t old_outputs  [$];
     int     errors = 0;
     int     compared = 0;
 
@@ -153,6 +154,16 @@ module lens_poly_tb;
                                      new_radius, new_theta, new_side,
                                      $signed(expected.radius), expected.theta, expected.side));
                 end
+                if (old_outputs.size() == 0) begin
+                    report("new design: output ahead of the released design's");
+                end else begin
+                    expected = old_outputs.pop_front();
+                    if (new_radius !== expected.radius || new_theta !== expected.theta
+                            || new_side !== expected.side) begin
+                        report($sformatf("new design: radius %0d, released design %0d",
+                                         new_radius, $signed(expected.radius)));
+                    end
+                end
                 compared++;
             end
         end
@@ -161,6 +172,7 @@ module lens_poly_tb;
                 report("released design: output with no point in flight");
             end else begin
                 expected = old_expected.pop_front();
+                old_outputs.push_back('{cycle, old_radius, old_theta, old_side});
                 if (cycle != expected.cycle + RELEASED_LATENCY) begin
                     report($sformatf("released design: latency %0d", cycle - expected.cycle));
                 end
@@ -204,6 +216,7 @@ module lens_poly_tb;
         int     burst;
         int     wait_cycles;
         int     issued;
+        bit     every_step_saturated;
 
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
@@ -267,9 +280,17 @@ module lens_poly_tb;
             report($sformatf("%0d points never left the new design, %0d the released one",
                              new_expected.size(), old_expected.size()));
         end
-        $display("points %0d, compared %0d, steps saturated high %0d and low %0d, spacing %0d x 1..%0d",
-                 issued, compared, saturated_high, saturated_low, spacing_unit, spacing_most);
-        if (errors == 0 && compared == points && saturated_high != 0 && saturated_low != 0) begin
+        $display("points %0d, compared %0d, spacing %0d x 1..%0d, saturated high %0d %0d %0d, low %0d %0d %0d",
+                 issued, compared, spacing_unit, spacing_most,
+                 saturated_high[0], saturated_high[1], saturated_high[2],
+                 saturated_low[0], saturated_low[1], saturated_low[2]);
+        every_step_saturated = 1'b1;
+        for (int step = 0; step < 3; step++) begin
+            if (saturated_high[step] == 0 || saturated_low[step] == 0) begin
+                every_step_saturated = 1'b0;
+            end
+        end
+        if (errors == 0 && compared == points && old_outputs.size() == 0 && every_step_saturated) begin
             $display("PASS");
             $finish;
         end else begin
