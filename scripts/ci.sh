@@ -23,6 +23,16 @@ function_job=$!
 python3 model/test_model.py > "$LOGS/model.log" 2>&1
 record model $?
 
+# folded mapping pipeline against release 1.1's units and the model; the
+# first two take release 1.1's RTL from the history
+CORDIC_FOLD_DIR="$BUILD/cordic_fold" tests/cordic_fold.sh > "$LOGS/cordic_fold.log" 2>&1
+record cordic_fold $?
+BUILD="$BUILD" tests/lens_poly_diff.sh > "$LOGS/lens_poly_diff.log" 2>&1
+record lens_poly_diff $?
+# a point enters the pipeline in slot 2 of its count from reset
+MAP_PIPE_DIR="$BUILD/map_pipe" tests/map_pipe.sh --phase 2 > "$LOGS/map_pipe.log" 2>&1
+record map_pipe $?
+
 # flow through global placement; its own checks (check-gpl, about a
 # minute) run beside the next stages, which need only the database
 make gpl-db BUILD="$BUILD" NUM_CORES="$NUM_CORES" > "$LOGS/gpl.log" 2>&1
