@@ -75,11 +75,17 @@ columns outer and offsets inner.  The ring column of the sample is
 
 The angle table holds ``A[n] = round(atan(2^-n) / 2pi * 2^20)``, n = 0..14:
 131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81, 41,
-20, 10.  Vectoring and rotation run 15 micro-rotations each, one per pipeline
-stage, updating x, y and the angle accumulator a together from their old
-values.  The accumulator counts 2^20 to the turn and is held in 21 signed
-bits, because the off-axis angle of a direction near the lens's back axis
-runs past half a turn before the last steps bring it back.
+20, 10.  Vectoring and rotation run 15 micro-rotations each, updating x, y
+and the angle accumulator a together from their old values.  The
+accumulator counts 2^20 to the turn and is held in 21 signed bits, because
+the off-axis angle of a direction near the lens's back axis runs past half a
+turn before the last steps bring it back.
+
+Each CORDIC has five stages.  Stage m performs micro-rotations 3m, 3m + 1
+and 3m + 2 of a point in three consecutive cycles, one micro-rotation a
+cycle, so a CORDIC takes 15 cycles and accepts a point every third cycle.
+The folding changes only where a micro-rotation is performed, and every
+result stays exactly as given below.
 
 Vectoring step n: if y >= 0 then x += rsh(y, n), y -= rsh(x, n), a += A[n];
 otherwise x -= rsh(y, n), y += rsh(x, n), a -= A[n].
@@ -277,10 +283,22 @@ it, needs it, and this includes the tile below a column based at rows 5 to 7.
 Each lens queues 16 spans between the tag stage and the window stage.  At
 0.85 texels per cycle the queue covers 75 cycles, which hides the 64-cycle
 read latency of the integration assumptions for most fills.  A 24-entry
-point buffer ahead of the tag stage absorbs the mapping pipeline's 64 cycles
-of latency at the face-mode point rate (5 points in 16 texels), because the
-pipeline itself never stalls.  The direction generator issues a point only
-when both lenses' point buffers have a free credit.
+point buffer ahead of the tag stage absorbs the mapping latency at the
+face-mode point rate (5 points in 16 texels), because the mapping pipeline
+itself never stalls.  The mapping latency is 66 cycles from the direction
+generator's issue to ``pt_valid``, of which two are the generator's output
+registers and 64 the mapping pipeline.
+
+The direction generator issues a point pair only when both lenses' point
+buffers have a free credit, and only in slot 0 of a modulo-3 slot count
+that runs from reset.  Points therefore enter the mapping pipelines three
+cycles apart or a multiple of three cycles apart, which the folded CORDIC
+stages (section 3.2) and the lens polynomial's shared multipliers need.  An
+issue whose credits become free in slot 1 or 2 waits for the next slot 0,
+and a job may start in any slot, so its first issue can move by up to two
+cycles.  A point that entered at any other spacing could give wrong
+results, and an assertion in the mapping pipeline fails on it in
+simulation.
 
 5.4 Window and register file
 ----------------------------
@@ -322,16 +340,19 @@ The cycle model of the texel path was run over all six faces at 1,920
 scale for W from 6 to 12 in two lens geometries (run record: cycle model).
 In the range geometry, whose 830-texel image circle keeps s within 0.893
 on every face, the worst face (+y) at W = 8 reaches 0.872 texels per cycle
-and the mean 0.893.  The test cases' geometry images a 950-texel circle
-and reaches s of 1.024 near the seam, beyond the specified range.  It is
-kept as a stress case, in which the worst face at W = 8 reaches 0.849 and
-the mean 0.873, and strips along the seam of faces +y and -y run at about
-0.73.  These figures follow the window controller's overwrite check, under
+and the mean 0.893.  Folding the mapping pipelines by three, with the slot
+rule and 66 cycles from issue to ``pt_valid``, costs that face 0.00003
+texels per cycle in the model.  The test cases' geometry images a
+950-texel circle and reaches s of 1.024 near the seam, beyond the specified
+range.  It is kept as a stress case, in which the worst face at W = 8
+reaches 0.849 and the mean 0.873, and strips along the seam of faces +y
+and -y run at about 0.73.  These figures follow the window controller's overwrite check, under
 which a load may go while the last two earlier users of its slot are still
 unread.  If a load had to wait until every earlier user is read, the
 range geometry's worst face at W = 8 would reach 0.839.  The bench's
 workload strip (face -x, rows 1824 to 1839, the steepest footprint motion)
-measures 0.8807 texels per cycle on the RTL, where the model gives 0.896,
+measures 0.8805 texels per cycle on the RTL with the slot rule and the
+shared multipliers (0.8807 on release 1.1's), where the model gives 0.896,
 so the model's figures may stand about 0.015 above the RTL's.
 
 8. Size
