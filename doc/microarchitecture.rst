@@ -46,17 +46,17 @@ is undefined after a cycle with ``ce`` low or ``we`` high.
 
 .. table:: Unit files
 
-   =================================  =====================================================
+   =================================  ======================================================
    File                               Unit
-   =================================  =====================================================
+   =================================  ======================================================
    stch.sv                            top, port flops, instances
    stch_cfg_port.sv                   cfg_clk side of the register handshake, cfg_irq
    stch_reg_bank.sv                   registers, job start and done, status, crossings
-   stch_dir_gen.sv                    direction generator and credits
+   stch_dir_gen.sv                    direction generator, credits and issue slot
    stch_map_pipe.sv                   one mapping pipeline (vectoring, polynomial, rotation)
-   stch_cordic_vector.sv              15-stage vectoring CORDIC
-   stch_cordic_rotate.sv              15-stage rotation CORDIC
-   stch_lens_poly.sv                  degree-7 odd polynomial
+   stch_cordic_vector.sv              vectoring CORDIC, five stages of three micro-rotations
+   stch_cordic_rotate.sv              rotation CORDIC, five stages of three micro-rotations
+   stch_lens_poly.sv                  degree-7 odd polynomial on two shared multipliers
    stch_mult_2stage.sv                multiplier over two stages, carry-save pair registered
    stch_point_fifo.sv                 24-entry point buffer of one lens
    stch_tag_stage.sv                  span forming, boxes, tags, use counts, fetch requests
@@ -73,7 +73,7 @@ is undefined after a cycle with ``ce`` low or ``we`` high.
    stch_seam_cost.sv                  ring costs, cost words, sums
    stch_seam_solve.sv                 recursion, traceback, gain loop
    stch_offset_table.sv               256 x 5-bit offset table with blend and register ports
-   =================================  =====================================================
+   =================================  ======================================================
 
 4. Internal interfaces
 ======================
@@ -99,11 +99,21 @@ job.  Each lens's point buffer returns ``point_credit_lN`` pulses, and the
 generator starts with 24 credits per lens and issues only with a credit for
 both.  ``gen_done`` pulses once after the last point.
 
+The generator also keeps a modulo-3 slot count (``slot[1:0]``).  It is 0
+after reset and advances every cycle, from 2 back to 0, whether a job runs
+or not.  A point pair is issued only in slot 0.  The issue passes through
+the generator's two output registers, so ``gen_valid`` is high only in slot
+2, and successive points reach the mapping pipelines a multiple of three
+cycles apart.  The folded mapping pipelines depend on this spacing (section
+6).
+
 4.3 Mapping pipeline output
 ---------------------------
 
-Fixed latency, never stalls: ``pt_valid``, ``pt_x[15:0]``, ``pt_y[15:0]``,
-``pt_theta[15:0]``, ``pt_phi[15:0]``, ``pt_flags[2:0]``.
+``pt_valid``, ``pt_x[15:0]``, ``pt_y[15:0]``, ``pt_theta[15:0]``,
+``pt_phi[15:0]`` and ``pt_flags[2:0]`` follow ``gen_valid`` after exactly
+64 cycles, 66 after the issue, and the pipeline never stalls.  Points leave
+in the order and at the spacing at which they entered.
 
 4.4 Tag stage
 -------------
@@ -225,7 +235,10 @@ cycle model puts the cost on the worst face of the specified range at
 That holds while the latency from issue to ``pt_valid`` stays within 70
 cycles.  The 24 credits allow 24 points per credit loop of that latency
 plus four cycles, so a longer folded pipeline needs more credits and
-point-buffer entries to keep 0.333.
+point-buffer entries to keep 0.333.  The folded RTL takes 66 cycles from
+issue to ``pt_valid`` (section 6), within that bound.  A credit taken in
+slot 0 is free again 70 cycles later, in slot 1, and is next used in slot 0
+after 72 cycles, so the 24 credits sustain exactly the slot rate of 0.333.
 
 Two units are listed.  The mapping pipelines are the subject of the fold to
 F = 3.  The register port and bank are listed by the rule, but their cells
@@ -233,3 +246,165 @@ hold the job registers and their read selection, which the transfer rate
 does not set.  The packer and AXI write master are 4.71 times as fast as
 needed and hold under 5,000 cells.  The seam pass runs far faster than the
 spare time needs, but the requirements fix the rate of its recursion.
+
+6. Folded mapping pipeline
+==========================
+
+Each mapping pipeline is folded by three.  A point enters at most every
+third cycle, so every CORDIC stage performs three consecutive
+micro-rotations and the lens polynomial's five multiplies share two
+multipliers.  The arithmetic is the specification's (section 3), and every
+output is bit-exact with release 1.1's, two cycles later.
+
+6.1 Latency
+-----------
+
+The latency of one mapping pipeline is made up as below, from ``in_valid``
+(``gen_valid``) to ``pt_valid``.
+
+.. table:: Mapping latency
+
+   ============================  ==================  ======  =====
+   Step                          Module              Cycles  Total
+   ============================  ==================  ======  =====
+   azimuth pre-rotation          stch_map_pipe       1       1
+   azimuth vectoring             stch_cordic_vector  15      16
+   off-axis pre-rotation         stch_map_pipe       1       17
+   off-axis vectoring            stch_cordic_vector  15      32
+   lens polynomial               stch_lens_poly      15      47
+   rotation                      stch_cordic_rotate  15      62
+   centre add                    stch_map_pipe       1       63
+   frame clamp                   stch_map_pipe       1       64
+   ============================  ==================  ======  =====
+
+The direction generator's two output registers add two cycles, so a point
+reaches ``pt_valid`` 66 cycles after its issue.  Release 1.1 took 62 and 64
+cycles, and the two extra cycles are the polynomial's.  The pipeline never
+stalls, and its latency does not depend on the data or on the spacing of the
+points.
+
+6.2 CORDIC stage
+----------------
+
+Both CORDICs keep one reset flop per micro-rotation in their valid chain.
+Bit ``valid[n]`` is set in cycle n after the point enters, and stage m
+performs micro-rotation n = 3m + j while bit ``valid[n]`` is set.  Because
+points enter at least three cycles apart, at most one of the three bits of
+a stage is set, and that bit selects the step.  Stage 0 forms the select of
+its first step as the complement of ``valid[1] | valid[2]``, so that
+``in_valid`` drives only the clock gates and never the data path.  The
+schedule of stage m is below.
+
+.. table:: Schedule of CORDIC stage m
+
+   =====  ================  ==============  ===============================  ============================
+   Cycle  Select            Micro-rotation  Operands                         Registers written
+   =====  ================  ==============  ===============================  ============================
+   3m     ``valid[3m]``     3m              registers of stage m - 1         data, side data, carried
+                                            (the inputs for stage 0)         direction bits
+   3m+1   ``valid[3m+1]``   3m + 1          the stage's own registers        data, direction bit 3m + 1
+   3m+2   ``valid[3m+2]``   3m + 2          own registers, y (vectoring) or  data, direction bit 3m + 2
+                                            the angle (rotation) from the
+                                            width kept after step 3m + 1
+   =====  ================  ==============  ===============================  ============================
+
+The data registers are x and y, and the angle in the rotation CORDIC.
+Direction bits are kept in the vectoring CORDIC only.
+
+Each step's shifts are fixed, so the shifted operand of each candidate step
+is only wiring.  The three candidates are combined in one AND-OR level
+under the select bits, which picks source and shift together, and the
+rounding bit and the step's direction are picked the same way.  The
+unshifted operand is a 2:1 select between the previous stage's register and
+the stage's own.  The y register of a vectoring stage and the angle
+register of a rotation stage are as wide as the stage's first step needs,
+and the third step reads the narrower value that the second step leaves.
+
+Side data and, in the vectoring CORDIC, the direction bits of earlier
+stages are taken on the first step and held for the other two.  Each stage
+therefore has two clock gates:
+
+* stage gate, enabled by any of the stage's three valid bits, for the data
+  registers and the direction bits of steps 3m + 1 and 3m + 2
+* load gate, enabled by ``valid[3m]``, for the side data and the carried
+  direction bits
+
+The vectoring CORDIC carries one direction bit per step instead of an
+accumulator.  Its last stage forms the partial angle from the bits of steps
+0 to 13 in cycle 13 and adds the term of step 14 in cycle 14.  The rotation
+CORDIC performs its pre-rotation as step 0 of stage 0, on the adders of
+steps 1 and 2.  Either CORDIC still takes 15 cycles.
+
+6.3 Lens polynomial
+-------------------
+
+The polynomial's five multiplies run on two ``stch_mult_2stage``
+multipliers, whose product is available two cycles after the operands.  The
+front multiplier takes operands selected ahead of its Booth stage, and the
+back multiplier takes them from its own operand register.  Cycles in the
+schedule below count from the point's entry.
+
+.. table:: Schedule of the lens polynomial
+
+   =====  ================  ===============  ==================================
+   Cycle  Front multiplier  Back multiplier  Other
+   =====  ================  ===============  ==================================
+   0      theta * theta
+   2      K7 * s
+   4                                         K5 sum, operand load
+   5                        p * s
+   7                                         K3 sum
+   8                                         operand load
+   9                        p * s
+   11                                        K1 sum
+   12                                        operand load
+   13                       p * theta
+   15                                        radius out
+   =====  ================  ===============  ==================================
+
+Multiplies of two points on one multiplier meet only when the points'
+spacing equals the difference of the multiplies' cycles.  The front
+multiplier's cycles differ by 2 and the back multiplier's by 4 and 8, none a
+multiple of three, so at the spacings that the slot rule allows no two
+multiplies meet.  The operand and sum registers are written at cycles that
+differ by 4 and 8 as well.  The valid bits steer every select, and the
+operands of an idle multiplier stay still (zero at the front, held at the
+back).
+
+The sums saturate into a sum register in cycles 7 and 11, except the K5 sum,
+which goes straight into the operand register in cycle 4.  The operand
+register ahead of the second and third back multiplies costs the two added
+cycles, and keeps the back Booth stage starting from a flop.  Theta and the
+side data move on in cycles 0, 3, 6, 9 and 12 through registers written once
+per point, and s is held in cycles 3 and 6.
+
+6.4 Slot check
+--------------
+
+``stch_map_pipe`` holds its own modulo-3 slot count, reset with the
+generator's.  A point issued in slot 0 enters the pipeline in slot 2, and an
+immediate assertion fails in simulation when ``in_valid`` is high in any
+other slot.  Only the assertion reads the count, so synthesis removes it.
+
+6.5 Tests
+---------
+
+The folded units are tested beside the locked testbench by the scripts
+below.  Each has bad inputs in tests/cases, on which it has been seen to
+fail.
+
+.. table:: Tests of the folded mapping pipeline
+
+   ========================  ============================================================
+   Script                    Check
+   ========================  ============================================================
+   tests/cordic_fold.sh      folded CORDICs against release 1.1's, with the three
+                             parameter sets of ``stch_map_pipe``, ``out_valid`` in every
+                             cycle and the data whenever it is set, at random spacings
+                             of a multiple of three and with random resets
+   tests/lens_poly_diff.sh   polynomial against release 1.1's copy and the
+                             specification's formulas, at spacings of 3 to 36 cycles,
+                             with every Horner step saturating both ways
+   tests/map_pipe.sh         one mapping pipeline against the reference model's vectors,
+                             in order, with the output count and a constant latency
+   ========================  ============================================================
