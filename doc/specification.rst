@@ -83,9 +83,9 @@ turn before the last steps bring it back.
 
 Each CORDIC has five stages.  Stage m performs micro-rotations 3m, 3m + 1
 and 3m + 2 of a point in three consecutive cycles, one micro-rotation a
-cycle, so a CORDIC takes 15 cycles and accepts a point every third cycle.
-The folding changes only where a micro-rotation is performed, and every
-result stays exactly as given below.
+cycle, so a CORDIC takes 15 cycles and accepts at most one point in three
+cycles.  The folding changes only where a micro-rotation is performed, and
+every result stays exactly as given below.
 
 Vectoring step n: if y >= 0 then x += rsh(y, n), y -= rsh(x, n), a += A[n];
 otherwise x -= rsh(y, n), y += rsh(x, n), a -= A[n].
