@@ -36,7 +36,7 @@ ROUTE = $(call orfs,route.mk)
 
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk
+SYNTH_INPUTS     = $(STCH_RTL) $(STCH_SDC) flow/flow.sdc flow/synth.mk flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/floorplan.tcl flow/cell_units.tcl flow/pins.tcl \
                    flow/pdn.tcl flow/scan.tcl
 PLACE_INPUTS     = flow/config.mk flow/scan_stitch.tcl flow/supply.tcl flow/place_repair.tcl

@@ -31,14 +31,15 @@ include $(STCH_FLOW)/synth.mk
 # ===========================================================================
 # Floorplan
 # ===========================================================================
-# The flat synthesis with the area script gives 21,048 um2 of cells, so at
-# 53 % the core holds (21,048 + 9,129) / 0.53 = 56,938 um2.  At a width of
-# 1.18 times the height this is 812 rows (219.24 um) by 259.74 um (4,810
-# sites).  The row count is 4 modulo 8 and the core starts at 1.08 um, so
-# that the M4 pins of macros in R0 or MY, and of macros flipped in y, can
-# all sit on M4 tracks.
-export STCH_CORE_WIDTH  ?= 259.74
-export STCH_CORE_HEIGHT ?= 219.24
+# The flat synthesis with the area script gives 17,861 um2 of cells, so at
+# 53 % the core holds (17,861 + 9,129) / 0.53 = 50,924 um2.  The height is
+# 780 rows (210.60 um), which leaves two 19.4 um channels above and below
+# the 171.72 um cache columns, and the width 241.81 um (4,478 sites),
+# aspect 1.15.  The row count is 4 modulo 8 and the core starts at 1.08 um,
+# so that the M4 pins of macros in R0 or MY, and of macros flipped in y,
+# can all sit on M4 tracks.
+export STCH_CORE_WIDTH  ?= 241.812
+export STCH_CORE_HEIGHT ?= 210.60
 export STCH_CORE_MARGIN  = 1.08
 
 export DIE_AREA  = 0 0 $(shell echo "$(STCH_CORE_WIDTH) + 2 * $(STCH_CORE_MARGIN)" | bc) \
@@ -47,11 +48,12 @@ export CORE_AREA = $(STCH_CORE_MARGIN) $(STCH_CORE_MARGIN) \
                    $(shell echo "$(STCH_CORE_WIDTH) + $(STCH_CORE_MARGIN)" | bc) \
                    $(shell echo "$(STCH_CORE_HEIGHT) + $(STCH_CORE_MARGIN)" | bc)
 
-# The west region takes the mapping pipelines, two thirds of the logic,
-# in the same share of the width as before the core was resized.  The
-# channel holds the 48 um wide texel regions and the hold buffers of the
-# cache inputs on either side.
-export STCH_WEST_WIDTH    ?= 121.0
+# The east side keeps the 45.3 um that the seam macros need, and the
+# channel its 60 um.  The west side takes the rest, 103.1 um, which places
+# its cells at the same density as those between the cache columns
+# (flow/unit_sides.tcl on the placed release layout, with the mapping
+# pipelines at the new synthesis' area).
+export STCH_WEST_WIDTH    ?= 103.1
 export STCH_CHANNEL_WIDTH ?= 60.0
 export STCH_KEEPOUT       = 22.0
 
@@ -78,5 +80,5 @@ export MAX_ROUTING_LAYER     = M7
 export PLACE_DENSITY         = 0.62
 export POST_GLOBAL_PLACE_TCL = $(STCH_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL  = $(STCH_FLOW)/place_repair.tcl
-export STCH_PLACE_SETUP_MARGIN = 15
+export STCH_PLACE_SETUP_MARGIN = 40
 export POST_DETAIL_PLACE_TCL = $(STCH_FLOW)/supply.tcl

@@ -15,9 +15,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps, sparse M7 under the M8 and M9 mesh.
-# The M9 straps are the block's supply pins.  Twelve pairs of M7 and M9
-# straps fit across the core; an offset of 9.0 um centres them, so that
-# neither edge lies more than 9 um from a strap.  The worst VDD drop lies
+# The M9 straps are the block's supply pins.  Eleven pairs of M7 and M9
+# straps fit across the core; an offset of 10.8 um centres them, so that
+# neither edge lies more than 10.8 um from a strap.  The worst VDD drop lies
 # under the east seam macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -25,9 +25,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0   -pitch 21.6 -offset 9.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0   -pitch 21.6 -offset 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 9.0
+add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 10.8
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

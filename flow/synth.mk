@@ -15,6 +15,7 @@ export SYNTH_ARGS              = -noabc
 # equal registers merge.  Only registers keep their unit's path in their
 # names, and the flow finds a unit's logic from its registers.
 export SYNTH_HIERARCHICAL      = 0
+export SYNTH_CANONICALIZE_TCL  = $(STCH_FLOW)/synth_keep.tcl
 
 # ABC_AREA selects ABC's map script, which in spite of its name gives the
 # shallower netlist here, and fewer cells.  The default script relaxes
