@@ -122,61 +122,132 @@ if {$spef eq ""} {
 # ===========================================================================
 # Registers by stage
 # ===========================================================================
-# A stage is one micro-rotation of a CORDIC or one register stage of the
-# lens polynomial.  Synthesis names the last CORDIC stage after the
-# module's outputs and keeps the partial angle at module level.
-proc stage_of {name} {
-    if {![regexp {^u_map_(l[01])\.u_(azimuth|axis|rotate|poly)\.(.*)$} $name -> lens unit rest]} {
-        return ""
-    }
-    set step ""
+# Release 1.1 has a stage for each CORDIC micro-rotation (g_step) and for
+# each register stage of the five polynomial multiplies.  Synthesis names
+# the last CORDIC stage after the module's outputs and keeps the partial
+# angle at module level.
+proc released_stage {unit rest} {
     if {[regexp {^g_step\[(\d+)\]\.} $rest -> n]} {
-        set step [format "step %2d" $n]
+        return [format "step %2d" $n]
     } elseif {$unit ne "poly" && [regexp {^(out_|angle_q)} $rest]} {
-        set step "step 14"
+        return "step 14"
     } elseif {$unit ne "poly" && [regexp {^partial_q} $rest]} {
-        set step "step 13"
+        return "step 13"
     } elseif {$unit eq "rotate" && [regexp {^first_} $rest]} {
-        set step "step  0"
+        return "step  0"
     } elseif {[regexp {^u_(square|radius)\.(mid|out)_} $rest -> multiply half]} {
-        set step "$multiply [dict get {mid 1 out 2} $half]"
+        return "$multiply [dict get {mid 1 out 2} $half]"
     } elseif {[regexp {^g_horner\[(\d)\]\.u_mult\.(mid|out)_} $rest -> h half]} {
-        set step "horner$h [dict get {mid 1 out 2} $half]"
+        return "horner$h [dict get {mid 1 out 2} $half]"
     } elseif {[regexp {^g_horner\[(\d)\]\.(p|s|theta|side)_q} $rest -> h]} {
-        set step "horner$h add"
+        return "horner$h add"
     }
-    if {$step eq ""} {
-        return ""
-    }
-    return [list $lens $unit $step]
+    return ""
 }
 
-set stages {}
+# The folded CORDICs have five stages (g_stage) of three micro-rotations.
+# Valid bit n selects micro-rotation n, so it goes with stage n / 3, where
+# synthesis may also name it after that stage's select.  The output, partial
+# angle and last valid bit belong to stage 4.  The polynomial has a front
+# and a back multiplier, the back one's operand register, the sum register,
+# and side registers for theta, s, the side data and the valid chain.
+proc folded_stage {unit rest} {
+    set labels {0 "stage 0 (0-2)" 1 "stage 1 (3-5)" 2 "stage 2 (6-8)" 3 "stage 3 (9-11)" 4 "stage 4 (12-14)"}
+    if {$unit ne "poly"} {
+        if {[regexp {^g_stage\[(\d)\]\.} $rest -> m] && [dict exists $labels $m]} {
+            return [dict get $labels $m]
+        } elseif {[regexp {^valid\[(\d+)\]} $rest -> n] && $n >= 1 && $n <= 15} {
+            return [dict get $labels [expr {min($n / 3, 4)}]]
+        } elseif {[regexp {^(out_|partial_q|angle_q)} $rest]} {
+            return [dict get $labels 4]
+        }
+    } elseif {[regexp {^u_(front|back)\.(mid|out)_} $rest -> multiply half]} {
+        return "$multiply [dict get {mid 1 out 2} $half]"
+    } elseif {[regexp {^back_[ab]\[} $rest]} {
+        return "operand"
+    } elseif {[regexp {^sum_q\[} $rest]} {
+        return "sum"
+    } elseif {[regexp {^(g_stage\[\d\]\.|s_first\[|s_second\[|out_theta\[|out_side\[|valid\[)} $rest]} {
+        return "side"
+    }
+    return ""
+}
+
+set registers {}
 foreach pin [all_registers -edge_triggered -data_pins] {
     if {[get_name $pin] ne "D"} {
         continue
     }
-    set key [stage_of [regsub {/[^/]+$} [get_full_name $pin] ""]]
-    if {$key ne ""} {
-        dict lappend stages $key $pin
+    set name [regsub {/[^/]+$} [get_full_name $pin] ""]
+    if {[regexp {^u_map_(l[01])\.u_(azimuth|axis|rotate|poly)\.(.*)$} $name -> lens unit rest]} {
+        lappend registers [list $lens $unit $rest $pin]
+    }
+}
+
+# The structure is told by the CORDICs' stage names, and a database with
+# both or neither is refused.
+set released 0
+set folded 0
+foreach register $registers {
+    lassign $register lens unit rest
+    if {$unit ne "poly" && [string match {g_step\[*} $rest]} {
+        incr released
+    } elseif {$unit ne "poly" && [string match {g_stage\[*} $rest]} {
+        incr folded
+    }
+}
+if {$released > 0 && $folded > 0} {
+    fail "unknown structure, $released CORDIC registers in g_step and $folded in g_stage"
+} elseif {$released > 0} {
+    set structure released
+} elseif {$folded > 0} {
+    set structure folded
+} else {
+    fail "unknown structure, no CORDIC registers in g_step or g_stage among [llength $registers] mapping pipeline registers"
+}
+
+# A folded register outside every group stops the run.  Release 1.1's
+# Horner valid flops stay out of its groups, as before.
+set stages {}
+foreach register $registers {
+    lassign $register lens unit rest pin
+    set step [${structure}_stage $unit $rest]
+    if {$step ne ""} {
+        dict lappend stages [list $lens $unit $step] $pin
+    } elseif {$structure eq "folded"} {
+        fail "unknown register u_map_$lens.u_$unit.$rest in the folded structure"
     }
 }
 
 set order {}
 foreach lens {l0 l1} {
-    foreach unit {azimuth axis} {
+    if {$structure eq "released"} {
+        foreach unit {azimuth axis} {
+            for {set n 0} {$n < 15} {incr n} {
+                lappend order [list $lens $unit [format "step %2d" $n]]
+            }
+        }
+        foreach multiply {square horner0 horner1 horner2 radius} {
+            lappend order [list $lens poly "$multiply 1"] [list $lens poly "$multiply 2"]
+            if {[string match horner* $multiply]} {
+                lappend order [list $lens poly "$multiply add"]
+            }
+        }
         for {set n 0} {$n < 15} {incr n} {
-            lappend order [list $lens $unit [format "step %2d" $n]]
+            lappend order [list $lens rotate [format "step %2d" $n]]
         }
-    }
-    foreach multiply {square horner0 horner1 horner2 radius} {
-        lappend order [list $lens poly "$multiply 1"] [list $lens poly "$multiply 2"]
-        if {[string match horner* $multiply]} {
-            lappend order [list $lens poly "$multiply add"]
+    } else {
+        foreach unit {azimuth axis} {
+            for {set m 0} {$m < 5} {incr m} {
+                lappend order [list $lens $unit [folded_stage $unit "g_stage\[$m\]."]]
+            }
         }
-    }
-    for {set n 0} {$n < 15} {incr n} {
-        lappend order [list $lens rotate [format "step %2d" $n]]
+        foreach group {{front 1} {front 2} operand {back 1} {back 2} sum side} {
+            lappend order [list $lens poly $group]
+        }
+        for {set m 0} {$m < 5} {incr m} {
+            lappend order [list $lens rotate [folded_stage rotate "g_stage\[$m\]."]]
+        }
     }
 }
 foreach key $order {
@@ -184,6 +255,7 @@ foreach key $order {
         fail "no registers for [join $key { }]"
     }
 }
+set width [tcl::mathfunc::max {*}[lmap key $order {string length [lindex $key 2]}]]
 
 # ===========================================================================
 # Worst path of each stage
@@ -193,9 +265,10 @@ proc ps {seconds} {
 }
 
 puts "step_paths: $timing"
+puts "step_paths: $structure mapping pipelines, [llength $order] register groups"
 puts "step_paths: setup WNS [ps [sta::worst_slack_cmd max]] ps over the block"
 puts ""
-puts [format "%-4s %-8s %-11s %8s %6s %7s %8s %8s  %s" \
+puts [format "%-4s %-8s %-${width}s %8s %6s %7s %8s %8s  %s" \
     lens unit stage slack_ps levels buf_inv arr_ps start_ps "start point -> endpoint"]
 
 set worst {}
@@ -230,7 +303,7 @@ foreach key $order {
     }
 
     set slack [ps [$end slack]]
-    puts [format "%-4s %-8s %-11s %8s %6d %7d %8s %8s  %s -> %s" {*}$key $slack \
+    puts [format "%-4s %-8s %-${width}s %8s %6d %7d %8s %8s  %s -> %s" {*}$key $slack \
         $levels $buffers [ps [$end data_arrival_time]] [ps [[[$end path] start_path] arrival]] \
         [get_full_name $start] [get_full_name [$end pin]]]
 
@@ -244,10 +317,10 @@ foreach key $order {
 # Worst stage of each unit
 # ===========================================================================
 puts ""
-puts [format "%-8s %-16s %8s" unit stage slack_ps]
+puts [format "%-8s %-[expr {$width + 5}]s %8s" unit stage slack_ps]
 foreach unit {azimuth axis poly rotate} {
     lassign [dict get $worst $unit] slack pin key
-    puts [format "%-8s %-16s %8s" $unit "[lindex $key 0] [lindex $key 2]" $slack]
+    puts [format "%-8s %-[expr {$width + 5}]s %8s" $unit "[lindex $key 0] [lindex $key 2]" $slack]
 }
 foreach unit {azimuth axis poly rotate} {
     lassign [dict get $worst $unit] slack pin key
