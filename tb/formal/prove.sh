@@ -135,9 +135,12 @@ copy "$work/reset_stage1" stch_reset_sync.sv stch_reset_sync_mutant "s/stage2_n 
 prove reset_stage1 differs prove
 
 # ---------------------------------------------------------------------------
-# Tag stage, reset value of slot_allocated[17] inverted
+# Tag stage, reset value of slot_allocated[17] or [6] inverted
 # ---------------------------------------------------------------------------
+# Bit 17 is the survivor of the draw on commit 9fd042c, bit 6 that of the
+# draw on the folded RTL, and the controls of bit 17 serve both.
 allocated_reset="0,/slot_allocated\\[i\\] <= 1'b0;/ s//slot_allocated[i] <= 1'(i == 17);/"
+allocated_reset6="0,/slot_allocated\\[i\\] <= 1'b0;/ s//slot_allocated[i] <= 1'(i == 6);/"
 pending_reset="0,/slot_pending\\[i\\]   <= 1'b0;/ s//slot_pending[i]   <= 1'(i == 17);/"
 active_reset="0,/lookup_active <= 1'b0;/ s//lookup_active <= reset;/"
 
@@ -145,7 +148,7 @@ active_reset="0,/lookup_active <= 1'b0;/ s//lookup_active <= reset;/"
 # mutant, then assumed in both copies of the miter, so that signal
 # correspondence can pair the copies' registers.
 for case in tag_unread:"":equal tag_unread_mutant:"$allocated_reset":equal \
-            tag_unread_control:"$active_reset":differs; do
+            tag_unread_slot6:"$allocated_reset6":equal tag_unread_control:"$active_reset":differs; do
     IFS=: read -r name expression expect <<< "$case"
     setup "$name"
     copy "$work/$name" stch_tag_stage.sv stch_tag_stage_proof "$expression" "$here/tag_unread.svh" &&
@@ -153,7 +156,8 @@ for case in tag_unread:"":equal tag_unread_mutant:"$allocated_reset":equal \
     prove "$name" "$expect" prove
 done
 
-for case in tag_allocated:"$allocated_reset":equal tag_allocated_control:"$pending_reset":differs; do
+for case in tag_allocated:"$allocated_reset":equal tag_allocated_slot6:"$allocated_reset6":equal \
+            tag_allocated_control:"$pending_reset":differs; do
     IFS=: read -r name expression expect <<< "$case"
     setup "$name"
     cp "$here/tag_allocated.sv" "$work/$name/"

@@ -58,7 +58,7 @@ module tag_allocated (
     );
 
 
-    // both copies carry the input rule and the proved slot 17 invariants
+    // both copies carry the input rule and the proved invariants
     always_comb begin
         assert (gold_out == mutant_out);
     end
