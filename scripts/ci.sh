@@ -32,6 +32,8 @@ record lens_poly_diff $?
 # a point enters the pipeline in slot 2 of its count from reset
 MAP_PIPE_DIR="$BUILD/map_pipe" tests/map_pipe.sh --phase 2 > "$LOGS/map_pipe.log" 2>&1
 record map_pipe $?
+TAG_SLOTS_DIR="$BUILD/tag_slots" tests/tag_slots.sh > "$LOGS/tag_slots.log" 2>&1
+record tag_slots $?
 
 # flow through global placement; its own checks (check-gpl, about a
 # minute) run beside the next stages, which need only the database
