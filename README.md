@@ -10,6 +10,49 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
+## Release 2.0 in progress
+
+The head folds the two mapping pipelines by three to the rate that face
+rendering needs, and re-cuts the outline at 53 % of the smaller
+synthesis.  It is not signed off, and release 1.1 (below) stays the
+release.  The direction generator now issues a point pair only in slot 0
+of a modulo-3 count from reset, so points enter the pipelines three
+cycles apart or a multiple of that.  Each CORDIC stage performs three
+micro-rotations in three cycles, selected by its registered valid bits,
+and the lens polynomial's five multiplies share two multipliers on fixed
+slots, which adds 2 cycles (66 from issue to `pt_valid`).  The arithmetic
+is unchanged: the 12 bench runs are bit-exact, and three tests beside the
+locked bench compare the folded units with release 1.1's and one pipeline
+with the reference model (`tests/cordic_fold.sh`,
+`tests/lens_poly_diff.sh`, `tests/map_pipe.sh`).  Every folded step kept
+at least +91.4 ps of placed slack at SS in the trial placement, above the
++40.5 ps that the design review asks for (`runs/fold-01.rst`).
+
+The table gives release 1.1's figures beside the head's.  Synthesis,
+outline and stage figures come from run route-08 (`make signoff` of
+commit 01f6f63 on 8 threads, in progress), bench figures from the
+sign-off command's function checks on the same RTL (commit 1f386bc), the
+cycle model from `runs/cycle_model.rst`.
+
+| Figure | Release 1.1 | Head | Source of the head's figure |
+|---|---|---|---|
+| Logic cells (buffers and ties excluded) | 146,097 | 125,410 | route-08, synthesis unit report |
+| Cells of the two mapping pipelines | 55,636 | 33,637 | route-08, synthesis unit report |
+| Synthesized cell area | 21,048 um2 | 17,861 um2 | route-08, synthesis unit report |
+| Flops | 30,585 | 25,498 | route-08, synthesis unit report |
+| Core | 259.74 x 219.24 um (56,945 um2) | 241.81 x 210.60 um (50,925 um2) | flow/config.mk |
+| Die | 261.9 x 221.4 um (57,985 um2) | 243.97 x 212.76 um (51,907 um2) | flow/config.mk |
+| Workload throughput, bench | 0.8807 texels/cycle | 0.8805 | signoff function checks, commit 1f386bc |
+| Worst face, cycle model, range geometry, W = 8 | 0.87247 | 0.87244 | runs/cycle_model.rst |
+| Mutants caught (all, control) | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (each survivor answered, `tb/README.rst`) | signoff function checks, commit 1f386bc |
+| Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | route-08, placement stage |
+| Setup at SS, after the tree | +0.1 ps | +0.5 ps | route-08, tree stage |
+| Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow (1,138,063 um) | route-08, global route stage |
+
+Release 1.1 stays buildable: a fresh clone, `git checkout c4d0b04`, an
+empty build folder and `make signoff NUM_CORES=8` rebuild it, as run
+release-1.1 did.
+
 ![Final layout of release 1.1 (run release-1.1), flat netlist](runs/release-1.1/layout_final.png)
 
 **Release 1.1, signed off: SIGNOFF PASS.**  Release 1.1 is commit
@@ -34,9 +77,8 @@ that the ECO routed and a held net, which the scratch session's router
 had not reported; the kit deck found 56 spacing errors in its sampled
 windows; and 22 scan-enable pins of clock gates missed the slew limit at
 FF.  Release 1.2 was therefore not made, and commit e3bca9d makes the
-route in place the default again, so that `make` at the head builds
-release 1.1's flow.  Release 1.0 stays buildable from commit ac0aed0.
-Every figure below is release 1.1's.
+route in place the default again.  Release 1.0 stays buildable from
+commit ac0aed0.  Every figure below is release 1.1's, not the head's.
 
 Setup is met at SS by 12.9 ps, hold in both modes at SS, TT and FF (worst
 +3.8 ps), no pin misses the slew limit, and the gate-level, equivalence,
@@ -96,6 +138,22 @@ has fewer cells, so that outline started at 50.8 %, and it was re-cut at
 commit 0fa680a to 53 % of the new mapping: the core is 259.74 x 219.24 um
 (812 rows, aspect 1.18) and the die 261.9 x 221.4 um with the 1.08 um
 margin.
+
+The RTL changed after freeze for release 2.0.  The specification's size
+table put 55,636 cells, 7,414 um2 and 9,015 flops in the two mapping
+pipelines, which took a direction every cycle, while face rendering needs
+0.266 points a cycle (0.3125 at the filters' peak), and the outline is set
+by die cost.  The pipelines were therefore folded by three (commits
+82f3de7 and 1f386bc, after the budget of run fold-01, section 1), and the
+outline was re-cut at 53 % of the new synthesis (commit 01f6f63).  The
+seam recursion, the register file and every other unit stay as released.
+
+The rate table (`doc/microarchitecture.rst`, section 5) lists one more
+unit that is more than twice as fast as needed and holds more than 5,000
+cells: the register port and bank (8,367 cells, 1,059 um2, 1,239 flops;
+40 million transfers a second against about 15,000).  Its cells hold the
+job registers and their read selection, which the transfer rate does not
+set, so folding it would save little.  It is left for a later job.
 
 **Release.**  Release 1.1 is commit c4d0b04, signed off by run
 release-1.1: `make signoff` from a clean checkout with an empty build
@@ -195,7 +253,13 @@ same floorplan in both releases) and release 1.1's clock insertion, port
 timing, IR drop and view checks (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit 9a118cb with an empty
+CI aims at 20 minutes.  A fresh clone of commit 96e91cc (the folded
+RTL, with the three unit tests of the fold) with an empty home folder
+ran `.ci/run` in 30 minutes 48 seconds and passed all 12 checks, beside
+run route-08's tree and global route on 8 threads and a formal proof
+run, so on more than the machine's 15 cores.  Its long branch was the
+function checks (bench and coverage 868 s, mutants done at 1,846 s).
+Before the fold, a fresh clone of commit 9a118cb with an empty
 home folder ran `.ci/run` in 24 minutes 15 seconds, alone on the
 machine, and passed all 9 checks (commit 0bb4360: 25 minutes 53 seconds,
 beside a 3-thread ECO trial).  A fresh clone of commit 548acb0 ran it in 24 minutes 7 seconds
@@ -219,7 +283,8 @@ The test command, also run by CI:
 
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
-                        # including the scan shift (24 min on 8 threads)
+                        # including the scan shift and the fold's unit tests
+                        # (31 min on 8 threads beside a layout run)
 
 Other targets:
 
