@@ -359,40 +359,45 @@ so the model's figures may stand about 0.015 above the RTL's.
 =======
 
 The flat synthesis of the complete RTL at W = 8 counts the cells below
-(run route-07, flow of commit 0fa680a, before placement,
-build/stch/synth_units.txt; run release-1.1 wrote the same file, byte for
-byte, from the same netlist).  The flow maps the whole block flat with
+(run route-08, flow of commit 01f6f63, before placement,
+build/stch/synth_units.txt), beside release 1.1's (runs route-07 and
+release-1.1, the same netlist).  The flow maps the whole block flat with
 ABC's area script (``ABC_AREA``), which here gives the shallower netlist
-and fewer cells than the default script.  Cells of the flat netlist are
-given to the unit whose registers they feed (``flow/unit_report.tcl``).
-The sign-off size check of route-07 and of release-1.1 counts 146,097 logic cells (buffers
-and ties excluded) against its ceiling of 150,000.  The requirement's
-figure of 50,000 is an estimate, and the design is about three times it.
-The storage that the plan fixes makes up much of the difference: 30,585
-flops, of which the mapping pipelines hold 9,015, the lookahead queues
-3,690 and the point buffers 2,878.  Nothing was cut or padded to move the
-count.
+and fewer cells than the default script, and keeps one set of the mapping
+pipelines' valid registers a lens, which flat synthesis would otherwise
+merge.  Cells of the flat netlist are given to the unit whose registers
+they feed (``flow/unit_report.tcl``).  The folded mapping pipelines hold
+33,637 cells against 55,636, and the block 125,410 logic cells (buffers
+and ties excluded) against 146,097, under the size check's ceiling of
+150,000.  The requirement's figure of 50,000 is an estimate, and the
+design is about two and a half times it.  The storage that the plan
+fixes makes up much of the difference: 25,498 flops, of which the
+lookahead queues hold 3,690, the point buffers 2,878 and the mapping
+pipelines 3,926.  Nothing was cut or padded to move the count.  The units
+other than the mapping pipelines moved by up to 3 % from release 1.1 with
+unchanged RTL, because ABC maps the flat block as a whole.
 
-.. table:: Synthesized cells by unit, runs route-07 and release-1.1
+.. table:: Synthesized cells by unit, release 1.1 and run route-08
 
-   ===================================  ========  =========  ======
-   Unit                                 Cells     Area um2   Flops
-   ===================================  ========  =========  ======
-   mapping pipelines (two)              55,636    7,414      9,015
-   direction generator                  3,521     455        615
-   point buffers and tag stages         14,966    2,472      5,093
-   fetcher and tile caches              3,689     553        928
-   lookahead queues and interpolators   11,966    1,981      4,169
-   window controllers                   9,080     1,155      1,370
-   texel register file                  5,325     815        1,920
-   bilinear filters (two)               8,519     1,044      872
-   join, gain and blend                 12,730    1,600      1,712
-   packer and AXI write master          3,854     610        1,313
-   seam pass and offset table           14,426    1,859      2,329
-   register port and bank               8,367     1,059      1,239
-   resets and top level                 372       32         10
-   total                                152,451   21,048     30,585
-   ===================================  ========  =========  ======
+   ===================================  ========  =========  ======  ========  =========  ======
+   Unit                                 Cells     Area um2   Flops   Cells     Area um2   Flops
+                                        1.1       1.1        1.1     route-08  route-08   route-08
+   ===================================  ========  =========  ======  ========  =========  ======
+   mapping pipelines (two)              55,636    7,414      9,015   33,637    4,116      3,926
+   direction generator                  3,521     455        615     3,593     462        617
+   point buffers and tag stages         14,966    2,472      5,093   15,064    2,478      5,093
+   fetcher and tile caches              3,689     553        928     3,696     554        928
+   lookahead queues and interpolators   11,966    1,981      4,169   12,089    1,992      4,169
+   window controllers                   9,080     1,155      1,370   9,236     1,177      1,370
+   texel register file                  5,325     815        1,920   5,340     811        1,920
+   bilinear filters (two)               8,519     1,044      872     8,696     1,061      872
+   join, gain and blend                 12,730    1,600      1,712   13,094    1,631      1,712
+   packer and AXI write master          3,854     610        1,313   3,758     602        1,313
+   seam pass and offset table           14,426    1,859      2,329   14,645    1,877      2,329
+   register port and bank               8,367     1,059      1,239   8,555     1,067      1,239
+   resets and top level                 372       32         10      401       34         10
+   total                                152,451   21,048     30,585  131,804   17,861     25,498
+   ===================================  ========  =========  ======  ========  =========  ======
 
 The route-05 synthesis, with ABC's default script and the bilinear filters
 and azimuth CORDICs mapped as modules of their own, counted 161,178 cells
@@ -410,12 +415,13 @@ measured workload strip meets the target at W = 8.
 =========================
 
 The core is sized from the flat synthesis at 53 % starting utilization:
-21,048 um2 of cells (the area script's mapping) and 9,129 um2 of macros
-over 0.53 give 56,938 um2.  The core is 259.74 x 219.24 um (812 rows,
-aspect 1.18), inside a die of 261.9 x 221.4 um (57,985 um2, under the
-locked 60,500 um2) with a
-1.08 um margin.  The cache columns (two 84 um macros each) do not span the
-core's height, so they stand in the middle of it with rows above and
+17,861 um2 of cells (the area script's mapping, run route-08) and 9,129
+um2 of macros over 0.53 give 50,924 um2.  The core is 241.81 x 210.60 um
+(780 rows, aspect 1.15), inside a die of 243.97 x 212.76 um (51,907 um2,
+under the locked 60,500 um2) with a 1.08 um margin.  Release 1.1's core
+was 259.74 x 219.24 um and its die 57,985 um2.  The cache columns (two 84 um
+macros each) do not span the core's height, so they stand in the middle
+of it with 19.4 um of rows above and
 below, and each A macro stands on its B macro with a 3.72 um blocked gap.
 
 .. table:: Macro placement
@@ -432,7 +438,11 @@ below, and each A macro stands on its B macro with a 3.72 um blocked gap.
    seam_bp     R180         above cost_0
    ==========  ===========  ==============================================
 
-The mapping pipelines and the direction generator take the west 121 um.
+The mapping pipelines and the direction generator take the west 103.1 um.
+The seam macros keep the 45.3 um east of the cache columns, the channel its
+60 um, and the west side takes the rest, where its cells stand at about the
+density of those between the columns (``flow/unit_sides.tcl`` on release
+1.1's placement, with the pipelines at the folded synthesis' area).
 The 60 um channel between the cache columns holds one texel region per
 lens (that lens's half of the register file, its bilinear filter and the
 read-address registers), lens 0 above lens 1, centred on the macros'
