@@ -95,3 +95,12 @@ release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the de
 release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),ECO held route attempt 2 (2180 nets; 0 router violations; no DRT-1231; 0 kept nets changed; peak 38.3 GB),12.4,0.0,4.2,,0,,
 release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),make signoff (SIGNOFF FAIL: routing 266 violations between ECO-routed and held nets; drc 56 markers; electrical 22 SE pins over 320 ps at FF; 25 passed; other own checks pass),12.4,0.0,4.2,,routing drc fail; lvs pass,24610.4,152453
 release-1.2,2026-12-27,9d77896 (clean checkout; 8 threads; held ECO route the default),signoff --release on the same build (SIGNOFF FAIL; 26 passed; record compared and passed),12.4,0.0,4.2,,routing drc fail; lvs pass,24610.4,152453
+fold-01,2026-12-27,folded RTL (82f3de7 + 1f386bc); outline 240.408 x 210.60; repair margin 15 (trial 1),detailed place (worst step l1 polynomial front multiplier +26.6; valid registers merged across lenses),9.3,0.0,,,,17700.6,129880
+fold-01,2026-12-27,folded RTL; outline 240.408 x 210.60; valid registers kept a lens; repair margin 40 (trial 2),detailed place (every folded step +91.4 or more),39.7,0.0,10.0,,,17860.6,131804
+route-08,2026-12-27,01f6f63 (8 threads),synth,,,,,,17860.6,131804
+route-08,2026-12-27,01f6f63 (8 threads),place (after the repair; +16.8 before),41.1,0.0,,,,,
+route-08,2026-12-27,01f6f63 (8 threads),cts,0.5,0.0,4.8,,,,
+route-08,2026-12-27,01f6f63 (8 threads),grt,5.3,0.0,-0.6,0,,,
+route-08,2026-12-27,01f6f63 (8 threads),detailed route (0 violations after 6 passes; router peak 40.6 GB),,,,,0,,
+route-08,2026-12-27,01f6f63 (8 threads),ECO repair and route in place (11295 nets; no DRT-1231; 82 kept nets changed; router peak 42.0 GB),17.3,0.0,,,0,,
+route-08,2026-12-27,01f6f63 (8 threads),final report (flow's own figures),15.2,0.0,4.0,,,,

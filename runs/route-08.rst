@@ -1,0 +1,91 @@
+.. ===========================================================================
+.. route-08.rst : the folded block through the whole flow
+.. ===========================================================================
+
+===============================================
+Run route-08: The Folded Block Through the Flow
+===============================================
+
+1. What was run
+===============
+
+The checkout's build folder (a link to a folder under /var/cache) was
+emptied of its flow results, and ``make signoff NUM_CORES=8`` ran from
+commit 01f6f63 in one go from 12:31: synthesis, floorplan, placement,
+tree, global and detailed routing, the ECO, the final report, the GDS,
+``scripts/final_checks.sh`` with the sign-off command and the project's
+own checks.  Commit 01f6f63 holds the folded mapping pipelines (commits
+82f3de7 and 1f386bc), the outline re-cut at 53 % of their synthesis, the
+valid registers kept a lens in synthesis, and the placement repair margin
+of 40 ps (run fold-01, section 2).  The commits that landed during the
+run changed documents, tests and CI only, none of the flow's inputs.
+
+Beside the run, and not part of it: CI on a fresh clone of commit 96e91cc
+(12:58 to 13:29, 8 threads and 4 for the function checks), a formal
+proof run and short unit tests.  Memory was sampled every 30 s
+(``free``) from 13:38.
+
+2. Stages
+=========
+
+.. table:: Stages of run route-08 (8 threads, start 12:31)
+
+   ================================  ===========  ======================================
+   Stage                             Time         Result
+   ================================  ===========  ======================================
+   synthesis                         4 min        131,804 cells, 125,410 logic cells,
+                                                  17,861 um2, 25,498 flops
+   floorplan and placement           20 min       53.0 % starting utilization; setup
+                                                  +16.8 ps before the repair, +41.1 ps
+                                                  after it
+   clock tree                        25 min       25,414 registers; setup +0.5 ps,
+                                                  hold +4.8 ps
+   global route                      18 min       no overflow, 1,138,063 um, setup +5.3
+                                                  ps, hold -0.6 ps
+   pin access and detailed route     55 min       0 violations (passes 0 to 5: 37,012,
+                                                  5,411, 3,832, 118, 4, 0); router peak
+                                                  40.6 GB
+   ECO (repair and route in place)   50 min       setup -9.3 ps before, +17.3 ps after
+                                                  the repair; 426 cells on 837 nets;
+                                                  11,295 nets routed, no DRT-1231 stop,
+                                                  0 router violations; 82 kept nets
+                                                  changed; router peak 42.0 GB
+   final report and GDS              7 min        GDS written at 15:35; the flow's
+                                                  report: setup +15.2 ps, hold +4.0 ps
+   ================================  ===========  ======================================
+
+From start to GDS the run took 3 hours 4 minutes (release 1.1: 4 hours 25
+minutes).  Global routing needed 9 % less wire than release 1.1's
+(1,138,063 against 1,247,443 um), and the detailed route began with 13 %
+fewer violations and took 55 minutes against 84.
+
+3. Memory
+=========
+
+The detailed router peaked at 40.6 GB (41.5 GB for the whole process) and
+the ECO's router at 42.0 GB, against 46.7 and 47.3 GB in release 1.1.  The
+machine's used memory peaked at 41.4 GB during the main route's first
+pass, and 48 to 52 MB of swap were in use from then on, which the kernel
+moved out from idle processes while 6 GB of memory stayed free.  The
+smaller block therefore routes on a 48 GB machine without swap, with
+about 5 GB to spare, if nothing else of size runs beside it.  That was
+not tried with the swap file switched off.
+
+4. The ECO
+==========
+
+The ECO's repair found setup at -9.3 ps at SS on the routed layout
+(release 1.1: -5.4 ps) and hold at -4.9 ps, and left setup at +17.3 ps
+with 251 hold buffers in the functional mode, then repaired the shift
+mode's hold from -24.2 ps (RSZ-0064 left 4.1 ps of its 5 ps margin on one
+scan input, as release 1.1 left 7.4 ps).  It changed 426 cells on 837
+nets.  The route in place cleared 9,634 nets of pins met without a via
+within 8 um of a change and routed 11,295 nets in one attempt to 0
+violations, with no DRT-1231 stop (release 1.1: one stop and a retry,
+14,664 nets).  82 nets that kept their wires into the route were changed
+by it (release 1.1: 64), so the ECO's reroute of kept nets stays open
+(pending row hold_eco).
+
+The layout after the ECO is drawn in ``runs/route-08/layout_final.png``
+and its clock tree in ``runs/route-08/tree_final.png`` (``make
+layout-image`` on the final database).
