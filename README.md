@@ -30,7 +30,7 @@ at least +91.4 ps of placed slack at SS in the trial placement, above the
 
 The table gives release 1.1's figures beside the head's.  Synthesis,
 outline and stage figures come from run route-08 (`make signoff` of
-commit 01f6f63 on 8 threads, in progress), bench figures from the
+commit 01f6f63 on 8 threads, `runs/route-08.rst`), bench figures from the
 sign-off command's function checks on the same RTL (commit 1f386bc), the
 cycle model from `runs/cycle_model.rst`.
 
@@ -48,6 +48,10 @@ cycle model from `runs/cycle_model.rst`.
 | Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | route-08, placement stage |
 | Setup at SS, after the tree | +0.1 ps | +0.5 ps | route-08, tree stage |
 | Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow (1,138,063 um) | route-08, global route stage |
+| Detailed route | 0 violations after 6 passes, 84 min | 0 violations after 6 passes, 55 min | route-08, router report |
+| ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed, 0 violations | route-08, ECO logs |
+| Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB (no swap needed) | route-08, stage logs and `free` |
+| Start to GDS | 4 h 25 min | 3 h 4 min | route-08 |
 
 Release 1.1 stays buildable: a fresh clone, `git checkout c4d0b04`, an
 empty build folder and `make signoff NUM_CORES=8` rebuild it, as run
@@ -222,9 +226,10 @@ Open or weak, each with its cause:
 - the ECO's load split of wide nets (commit e3e97b6) found no net to split
   on route-07 or release 1.1, so it is not yet seen to work on a routed
   layout beyond a trial on route-06's database;
-- the detailed route peaks at 46.7 GB on 8 threads and the ECO's route at
-  47.3 GB (release 1.1; the machine used 1.0 and 1.2 GB of swap), so a
-  48 GB machine needs swap.  The cause lies in the router: it keeps every
+- release 1.1's detailed route peaks at 46.7 GB on 8 threads and its
+  ECO's route at 47.3 GB (the machine used 1.0 and 1.2 GB of swap), so a
+  48 GB machine needs swap to rebuild release 1.1; the folded block of
+  the head peaks at 41.5 and 42.0 GB (run route-08).  The cause lies in the router: it keeps every
   finished window of a batch (a quarter of its 3,696 windows) until the
   batch ends, about 32 MB each, whatever the thread count, and handing
   freed pages back at once changed nothing (run eco-02, section 6).  A
@@ -307,14 +312,17 @@ a link to a folder elsewhere.
 signed off), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`, platform
 asap7), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3 with NumPy, gcc, GNU make, jemalloc (Debian's `libjemalloc2`,
-which the detailed router runs under), and xvfb-run for the layout
-picture.
+which the detailed router runs under), xvfb-run for the layout
+picture, and git with the full history of the repository, from which
+two tests of the folded pipelines take release 1.1's RTL.
 
-The detailed route of the block (`make route`, the ECO's route in place
-and its full reroute) peaks at 46.1 to 48.5 GB on 8 threads (runs
-route-04, route-05, route-07, release-1.0, eco-02, release-1.1 and
-release-1.2).  On a machine with 48 GB of memory it needs swap beside
-it; these runs had a 32 GB swap file.  The router holds every finished window of a batch until the batch
+The detailed route of the folded block (`make route`) peaks at 41.5 GB
+on 8 threads and the ECO's route in place at 42.0 GB (run route-08), so
+it fits a 48 GB machine without swap if nothing else of size runs beside
+it.  Release 1.1's larger block peaked at 46.1 to 48.5 GB (runs route-04,
+route-05, route-07, release-1.0, eco-02, release-1.1 and release-1.2) and
+needed swap beside it; those runs had a 32 GB swap file.  The router
+holds every finished window of a batch until the batch
 ends, whatever the thread count (`runs/eco-02.rst`, section 6).  CI stops
 before routing.
 
