@@ -89,3 +89,70 @@ by it (release 1.1: 64), so the ECO's reroute of kept nets stays open
 The layout after the ECO is drawn in ``runs/route-08/layout_final.png``
 and its clock tree in ``runs/route-08/tree_final.png`` (``make
 layout-image`` on the final database).
+
+5. Sign-off
+===========
+
+``scripts/final_checks.sh`` ran the sign-off command with ``--record`` on
+the final layout from 15:35 to 16:24: SIGNOFF PASS, 28 passed, with
+frozen, antenna, rebuilt, levels, faults and record not applicable.  Its
+record is kept as ``runs/route-08/signoff.csv`` (written by the command),
+and ``runs/signoff.csv`` stays release 1.1's until a release run replaces
+it.  The project's own checks all passed (9 of 9, done at 16:30).
+
+.. table:: Sign-off figures of run route-08 against release 1.1
+
+   ==============================  ======================  ======================
+   Figure                          Release 1.1             route-08
+   ==============================  ======================  ======================
+   setup at SS (func)              +12.9 ps                +15.2 ps
+   hold, worst (FF, both modes)    +3.8 ps                 +0.6 ps
+   timed endpoints                 130,792                 108,930
+   placed cells                    158,365                 135,465
+   cell area, placed               24,610 um2              20,668 um2
+   die                             57,985 um2              51,907 um2
+   utilization, placed             59.6 %                  58.9 %
+   wire                            966,499 um              890,712 um
+   power on the workload, SS       74.77 mW                77.22 mW
+   clock power                     15.79 mW                13.41 mW
+   combinational power             8.42 mW                 13.24 mW
+   static IR drop                  1.48 %                  1.13 %
+   clock-pin slew                  39.2 ps                 43.5 ps
+   port skew (core_clk)            15.1 ps                 17.5 ps
+   mutants caught (all, control)   29 of 30, 19 of 20      28 of 30, 18 of 20
+   bench throughput, workload      0.8807                  0.8805
+   ==============================  ======================  ======================
+
+The own checks gave register insertion 235.3 / 250.6 / 264.5 ps (min,
+mean, max, TT, extracted), register skew 29.2 ps, clock-pin slew 49.4 ps,
+an SLVT share of 12.91 %, the longest texel read route 46.56 um, an
+empty keep-out, every scan chain shifting its pattern back, and no
+unknown control output after reset.
+
+Hold is met by 0.6 ps at FF, against 3.8 ps in release 1.1.  The worst
+hold path runs from the input port ``axi_rd_rdata[117]`` to
+``u_fetch.rdata_q[117]`` under the port budget's minimum input delay of 0
+ns, in both modes; the flow's ECO repaired hold to a 5 ps margin by its
+own estimate, which sign-off's extraction and derates took down to 0.6
+ps.  The worst internal hold path was not read.  The margin is thin for a
+top level, and it is written down as a weakness for the release run.
+The workload's power
+rose by 2.45 mW although the block has 14 % fewer cells.  Combinational
+power rose by 4.83 mW and clock power fell by 2.38 mW.  The cause is
+taken to be activity, not size: an unfolded stage saw the values of
+neighbouring directions, which differ little from one point to the next,
+while a folded stage and a shared multiplier see different
+micro-rotations and operands in consecutive cycles.  That was reasoned
+from the structure and not measured by unit.
+
+6. Not checked
+==============
+
+- The run is not a release run: the checkout's build folder was reused
+  (its flow results emptied), and commits that changed documents and
+  tests landed while it ran.
+- ``signoff run --release`` and ``make views`` were started on this
+  build after the run; their results are in section 7 if they ended
+  within the session.
+- The swap file was not switched off, so routing without swap is read
+  from the peaks, not tried.
