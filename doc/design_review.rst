@@ -75,11 +75,11 @@ testbench are named by their script, and layout runs by their record.
          gives one column every eight cycles, where            column every two cycles, and the fold's         rate unchanged in the size
          the requirements fix two                              expected totals leave it out                    table; bench run seam_overlap
    D25   A folded CORDIC step puts a source and      high      the step is budgeted from release 1.1's placed  run fold-01, section 1 (budget);
-         shift select ahead of its adder without a             and routed step paths before the RTL change,    the trial placement's step
-         timing budget, and a check at placement               and the selects are paid for inside the step;   slacks in section 2 of that
-         alone misses the 39 ps that routing cost              unless a trial placement reaches +40.5 ps, the  record, to come
-         release 1.1                                           CORDICs stay unfolded and only the multipliers
-                                                               are shared
+         shift select ahead of its adder without a             and routed step paths before the RTL change,    section 2: every folded step at
+         timing budget, and a check at placement               and the selects are paid for inside the step;   +91.4 ps or more placed; run
+         alone misses the 39 ps that routing cost              unless a trial placement reaches +40.5 ps, the  route-08, section 5: +97.4 ps or
+         release 1.1                                           CORDICs stay unfolded and only the multipliers  more routed at SS (front
+                                                               are shared                                      multiplier +31.8 ps)
    D26   Issue at credit returns gives spacings of   high      a modulo-3 slot count from reset, and a point   the slot rule; the assertion in
          4 or 5 cycles, and a point four cycles                pair is issued only in slot 0, so every         stch_map_pipe;
          behind another meets it on a shared                   spacing is a multiple of three                  tests/lens_poly_diff.sh and its
@@ -89,9 +89,9 @@ testbench are named by their script, and layout runs by their record.
    D27   The ring pass was taken to be bound by the  low       none in the design; the cycle model found the   cycle model, ring jobs; bench
          point rate: three times longer at F = 3,              plan's figure wrong, because tile fills bound   run seam_overlap: 110,916 cycles
          then, corrected, about 0.35 samples a                 the ring pass at about 0.074 samples a cycle    for the ring jobs on release
-         cycle and 24,600 cycles under the credit              (about 110,000 cycles at F = 1 and F = 3), and  1.1's RTL, 110,940 with the slot
-         loop                                                  the seam pass takes about 1.3 % of the 8.84 ms  rule and shared multipliers
-                                                               spare time, not well under 1 %
+         cycle and 24,600 cycles under the credit              (about 110,000 cycles at F = 1 and F = 3), and  1.1's RTL, 110,940 with the
+         loop                                                  the seam pass takes about 1.3 % of the 8.84 ms  folded pipelines (commit
+                                                               spare time, not well under 1 %                  1f386bc)
    ====  ==========================================  ========  ==============================================  ================================
 
 2. Second review

@@ -145,6 +145,28 @@ while a folded stage and a shared multiplier see different
 micro-rotations and operands in consecutive cycles.  That was reasoned
 from the structure and not measured by unit.
 
+The folded steps' routed slack at SS (design review D25) was read with
+``scripts/step_paths.sh`` on the final database and sign-off's SS
+parasitics (build/signoff/stch/parasitics/SS.spef) after the run.  The
+whole block reads +15.2 ps, as sign-off did.
+
+.. table:: Worst routed setup slack at SS by part of the mapping pipelines
+
+   ================  =====================  =====================
+   Part              Lens 0                 Lens 1
+   ================  =====================  =====================
+   azimuth           +97.4 ps (stage 1)     +107.3 ps (stage 1)
+   off-axis          +109.4 ps (stage 4)    +113.1 ps (stage 1)
+   rotation          +122.0 ps (stage 2)    +104.8 ps (stage 1)
+   polynomial        +95.5 ps (front 1)     +31.8 ps (front 1)
+   ================  =====================  =====================
+
+Every folded CORDIC stage keeps +97.4 ps or more.  The weakest part is
+the first stage of lens 1's front multiplier (+31.8 ps, 17 levels), whose
+path starts at the registered valid bit that selects its operands, as in
+trial 1 of run fold-01; release 1.1's polynomial had +117.3 ps routed at
+its worst.
+
 6. Not checked
 ==============
 

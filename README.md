@@ -14,10 +14,17 @@ and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 
 The head folds the two mapping pipelines by three to the rate that face
 rendering needs, and re-cuts the outline at 53 % of the smaller
-synthesis.  It is not signed off, and release 1.1 (below) stays the
-release.  The direction generator now issues a point pair only in slot 0
-of a modulo-3 count from reset, so points enter the pipelines three
-cycles apart or a multiple of that.  Each CORDIC stage performs three
+synthesis.  Run route-08 took it through the whole flow and the sign-off
+command gave SIGNOFF PASS, with every own check passing.  That run reused
+the checkout's build folder, so it is not a release run: release 2.0 still
+needs a clean-checkout `make signoff`, `signoff run --release` and `make
+views`, and until then release 1.1 (below) stays the release.
+
+![Final layout of the folded block (run route-08), flat netlist](runs/route-08/layout_final.png)
+
+The direction generator now issues a point pair only in slot 0 of a
+modulo-3 count from reset, so points enter the pipelines three cycles
+apart or a multiple of that.  Each CORDIC stage performs three
 micro-rotations in three cycles, selected by its registered valid bits,
 and the lens polynomial's five multiplies share two multipliers on fixed
 slots, which adds 2 cycles (66 from issue to `pt_valid`).  The arithmetic
@@ -52,6 +59,16 @@ cycle model from `runs/cycle_model.rst`.
 | ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed, 0 violations | route-08, ECO logs |
 | Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB (no swap needed) | route-08, stage logs and `free` |
 | Start to GDS | 4 h 25 min | 3 h 4 min | route-08 |
+| Setup at SS, routed | +12.9 ps | +15.2 ps (108,930 endpoints) | route-08, signoff slack |
+| Hold, both modes, SS / TT / FF | worst +3.8 ps at FF | worst +0.6 ps at FF, at the port `axi_rd_rdata[117]` | route-08, signoff slack |
+| Clock (TT, extracted) | insertion max 281.2 ps, register skew 35.2 ps, clock-pin slew 49.7 ps | 264.5 ps, 29.2 ps, 49.4 ps | route-08, layout_metrics |
+| Port skew, `core_clk` | 15.1 ps | 17.5 ps | route-08, signoff clocks |
+| Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | route-08, signoff |
+| Wire | 966,499 um | 890,712 um | route-08, signoff |
+| Power on the workload, SS | 74.77 mW | 77.22 mW (combinational +4.83, clock -2.38) | route-08, signoff power |
+| Static IR drop | 1.48 % | 1.13 % | route-08, signoff ir |
+| SLVT share | 11.74 % | 12.91 % | route-08, slvt_share |
+| Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 pass | route-08 |
 
 Release 1.1 stays buildable: a fresh clone, `git checkout c4d0b04`, an
 empty build folder and `make signoff NUM_CORES=8` rebuild it, as run
@@ -258,12 +275,14 @@ same floorplan in both releases) and release 1.1's clock insertion, port
 timing, IR drop and view checks (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit 96e91cc (the folded
-RTL, with the three unit tests of the fold) with an empty home folder
-ran `.ci/run` in 30 minutes 48 seconds and passed all 12 checks, beside
-run route-08's tree and global route on 8 threads and a formal proof
-run, so on more than the machine's 15 cores.  Its long branch was the
-function checks (bench and coverage 868 s, mutants done at 1,846 s).
+CI aims at 20 minutes.  A fresh clone of commit 0c351e4 (the folded
+RTL, with the four unit tests of the fold) with an empty home folder ran
+`.ci/run` in 26 minutes 34 seconds and passed all 13 checks, beside run
+route-08's sign-off run.  A fresh clone of commit 96e91cc ran it in 30
+minutes 48 seconds (12 checks, all passed) beside run route-08's tree
+and global route on 8 threads and a formal proof run, so on more than
+the machine's 15 cores; its long branch was the function checks (bench
+and coverage 868 s, mutants done at 1,846 s).
 Before the fold, a fresh clone of commit 9a118cb with an empty
 home folder ran `.ci/run` in 24 minutes 15 seconds, alone on the
 machine, and passed all 9 checks (commit 0bb4360: 25 minutes 53 seconds,
@@ -289,7 +308,7 @@ The test command, also run by CI:
     bash .ci/run        # make ci: function checks with coverage and mutants, flow through
                         # placement, early sign-off on the global placement, own checks
                         # including the scan shift and the fold's unit tests
-                        # (31 min on 8 threads beside a layout run)
+                        # (27 min on 8 threads beside a sign-off run)
 
 Other targets:
 
