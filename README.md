@@ -207,6 +207,30 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
+- release 2.0 is not made yet: the folded block passed sign-off in run
+  route-08, which reused the checkout's build folder, and the
+  clean-checkout `make signoff` of a release commit with `signoff run
+  --release` and `make views` on its build takes about five and a half
+  hours, more than was left in the session.  The integration notes
+  (`doc/integration.rst`) still give release 1.1's outline, pins,
+  straps, clock insertion, port timing, IR drop and view checks, and the
+  specification's clock tree paragraph route-07's;
+- hold is met by only 0.6 ps at FF in run route-08 (release 1.1: 3.8 ps),
+  on the port path from `axi_rd_rdata[117]`; the ECO repairs hold to a
+  5 ps margin by its own estimate, which sign-off's extraction took down;
+- the workload's power rose from 74.77 to 77.22 mW with the fold
+  (combinational +4.83 mW, clock -2.38 mW).  The cause is taken to be
+  activity, since a folded stage and a shared multiplier see different
+  operands in consecutive cycles where an unfolded stage saw neighbouring
+  points; reasoned, not measured by unit;
+- lens 1's front multiplier has the least routed slack of the folded
+  pipelines (+31.8 ps at SS), from the registered valid bit that selects
+  its operands;
+- the sign-off command's mutant draw on the folded RTL catches 28 of 30
+  and 18 of 20 (bars 26 and 14).  Survivor 24, lens 0's tag slot 27
+  clock gate, costs only throughput in the bench (0.8805 to 0.4618), and
+  no bench run fails on throughput; a unit test beside the bench catches
+  it (`tb/README.rst`, section 5);
 - the ECO's route still stops on DRT-1231 at times: release 1.1's first
   attempt stopped once, at the SE pins of two scan flops on untouched
   scan enable buffer nets, 24.3 and 17.7 um from the nearest change,
