@@ -116,7 +116,8 @@ it.  The project's own checks all passed (9 of 9, done at 16:30).
    power on the workload, SS       74.77 mW                77.22 mW
    clock power                     15.79 mW                13.41 mW
    combinational power             8.42 mW                 13.24 mW
-   static IR drop                  1.48 %                  1.13 %
+   static IR drop, VDD and VSS     1.48 %, 1.24 %          0.96 %, 1.13 %
+   signal slew, worst              296.4 ps (FF)           266.1 ps (FF)
    clock-pin slew                  39.2 ps                 43.5 ps
    port skew (core_clk)            15.1 ps                 17.5 ps
    mutants caught (all, control)   29 of 30, 19 of 20      28 of 30, 18 of 20

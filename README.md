@@ -66,7 +66,8 @@ cycle model from `runs/cycle_model.rst`.
 | Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | route-08, signoff |
 | Wire | 966,499 um | 890,712 um | route-08, signoff |
 | Power on the workload, SS | 74.77 mW | 77.22 mW (combinational +4.83, clock -2.38) | route-08, signoff power |
-| Static IR drop | 1.48 % | 1.13 % | route-08, signoff ir |
+| Static IR drop | VDD 1.48 %, VSS 1.24 % | VDD 0.96 %, VSS 1.13 % | route-08, signoff ir |
+| Signal slew, worst | 296.4 ps at FF | 266.1 ps at FF, 0 pins over 320 ps | route-08, signoff electrical |
 | SLVT share | 11.74 % | 12.91 % | route-08, slvt_share |
 | Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 pass | route-08 |
 
