@@ -467,11 +467,12 @@ resized one step toward the mean arrival.  Timing is repaired once the
 constraints are read again on the built tree, at the slow and fast corners
 together, and hold in scan shift as well.  The planned targets are 300 ps
 of insertion, 40 ps of skew and 60 ps of clock-pin slew at TT.  On run
-route-07's routed layout, with sign-off's extraction at TT, the tree
-reaches register insertion 245.4 / 259.8 / 281.6 ps (min / mean / max),
-register skew 36.2 ps and clock-pin slew 49.7 ps, and the macros are
-clocked 31.7 ps ahead of the registers on average, so the plan's figures
-are met.
+route-08's routed layout of the folded block, with sign-off's extraction
+at TT, the tree reaches register insertion 235.3 / 250.6 / 264.5 ps (min /
+mean / max), register skew 29.2 ps and clock-pin slew 49.4 ps, and the
+macros are clocked 30.2 ps ahead of the registers on average, so the
+plan's figures are met (release 1.1: 281.2 ps of insertion at most, 35.2
+ps of skew).
 
 In scan shift both clock ports are driven from one tester source at
 100 MHz.  Chains cross between the clocks at lockup latches, so the tester
