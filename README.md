@@ -214,8 +214,7 @@ Open or weak, each with its cause:
   --release` and `make views` on its build takes about five and a half
   hours, more than was left in the session.  The integration notes
   (`doc/integration.rst`) still give release 1.1's outline, pins,
-  straps, clock insertion, port timing, IR drop and view checks, and the
-  specification's clock tree paragraph route-07's;
+  straps, clock insertion, port timing, IR drop and view checks;
 - hold is met by only 0.6 ps at FF in run route-08 (release 1.1: 3.8 ps),
   on the port path from `axi_rd_rdata[117]`; the ECO repairs hold to a
   5 ps margin by its own estimate, which sign-off's extraction took down;
