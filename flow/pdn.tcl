@@ -16,8 +16,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # M1 and M2 rails, M5 and M6 straps, sparse M7 under the M8 and M9 mesh.
 # The M9 straps are the block's supply pins.  Eleven pairs of M7 and M9
-# straps fit across the core; an offset of 10.8 um centres them, so that
-# neither edge lies more than 10.8 um from a strap.  The worst VDD drop lies
+# straps fit across the core; at an offset of 10.8 um the west edge lies
+# 10.0 um and the east edge 11.6 um from the nearest strap.  The worst VDD drop lies
 # under the east seam macro.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 

@@ -213,8 +213,8 @@ Open or weak, each with its cause:
   clean-checkout `make signoff` of a release commit with `signoff run
   --release` and `make views` on its build takes about five and a half
   hours, more than was left in the session.  The integration notes
-  (`doc/integration.rst`) still give release 1.1's outline, pins,
-  straps, clock insertion, port timing, IR drop and view checks;
+  (`doc/integration.rst`) give run route-08's figures (its views: `make
+  views` PASS), which the release run must confirm;
 - hold is met by only 0.6 ps at FF in run route-08 (release 1.1: 3.8 ps),
   on the port path from `axi_rd_rdata[117]`; the ECO repairs hold to a
   5 ps margin by its own estimate, which sign-off's extraction took down;
@@ -294,9 +294,9 @@ The tree stage's check for open clock pins (FLW-0947) was seen to fail on
 route-06's tree database, run as a copy of its code outside the stage; no
 case in tests/cases makes that bad input yet.  A fanout limit at
 placement was tried and taken out (`runs/place-08.rst`).
-`doc/integration.rst` gives the outline, pins and straps of route-07 (the
-same floorplan in both releases) and release 1.1's clock insertion, port
-timing, IR drop and view checks (`scripts/integration_tables.py` prints
+`doc/integration.rst` gives the outline, pins, straps, clock insertion,
+port timing, IR drop and view checks of run route-08, with release 1.1's
+beside them where it compares (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
 CI aims at 20 minutes.  A fresh clone of commit 0c351e4 (the folded
