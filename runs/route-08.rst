@@ -174,8 +174,20 @@ its worst.
 - The run is not a release run: the checkout's build folder was reused
   (its flow results emptied), and commits that changed documents and
   tests landed while it ran.
-- ``signoff run --release`` and ``make views`` were started on this
-  build after the run; their results are in section 7 if they ended
-  within the session.
+- ``signoff run --release`` and ``make views`` ran on this build after
+  the run (section 7), not on a release build.
 - The swap file was not switched off, so routing without swap is read
   from the peaks, not tried.
+
+7. Release bars and views on this build
+=======================================
+
+After the run, ``signoff run signoff/stch.toml --release -j 6 --out
+build/signoff/release`` ran on the same build from 16:31 to 17:37, with
+the run's record in place of ``runs/signoff.csv`` for the comparison
+(restored afterwards): SIGNOFF PASS, 29 passed, record 17 of 17, with
+frozen, antenna, rebuilt, levels and faults not applicable.  ``make
+views NUM_CORES=4`` on the same build (16:31 to 16:43) gave PASS: the
+LEF check, the Liberty checks at SS and FF against flat timing, and the
+GDS check against the sign-off run.  Neither is a release run, because
+the build was not made from a clean checkout of one commit.

@@ -18,7 +18,10 @@ synthesis.  Run route-08 took it through the whole flow and the sign-off
 command gave SIGNOFF PASS, with every own check passing.  That run reused
 the checkout's build folder, so it is not a release run: release 2.0 still
 needs a clean-checkout `make signoff`, `signoff run --release` and `make
-views`, and until then release 1.1 (below) stays the release.
+views`, and until then release 1.1 (below) stays the release.  On
+route-08's build, `signoff run --release` also gave SIGNOFF PASS (29
+passed, the run's record compared) and `make views` PASS
+(`runs/route-08.rst`, section 7).
 
 ![Final layout of the folded block (run route-08), flat netlist](runs/route-08/layout_final.png)
 
