@@ -98,7 +98,8 @@ that.  A new request may be raised once ``cfg_ack`` is low.
 ============
 
 Registers are 32 bits wide at word addresses.  Unused bits read as zero.
-Unmapped addresses read as zero and ignore writes.
+Fields not marked signed are unsigned.  Unmapped addresses read as zero and
+ignore writes.
 
 .. table:: Register map
 
@@ -106,10 +107,14 @@ Unmapped addresses read as zero and ignore writes.
    Address    Name            Type  Reset        Fields
    =========  ==============  ====  ===========  ================================================
    0x00       ID              RO    0x53544301   block identifier
-   0x01       CTRL            WO    0            bit 0 START, bits 2:1 MODE (0 face, 1 ring, 2 solve;
-                                                 3 is ignored and sets START_IGNORED)
+   0x01       CTRL            WO    0            bit 0 START, bits 2:1 MODE (0 face, 1 ring,
+                                                 2 solve), reads as 0.  MODE 3 with START set
+                                                 starts nothing and sets START_IGNORED.  A
+                                                 write with START 0 has no effect.
    0x02       STATUS          RW1C  0            bit 0 BUSY (RO), 1 DONE, 2 RD_ERR, 3 WR_ERR,
-                                                 4 START_IGNORED, 5 WRITE_IGNORED
+                                                 4 START_IGNORED, 5 WRITE_IGNORED.  Apart from
+                                                 a core reset, bits 1 to 5 are cleared only by
+                                                 writing 1, and START clears none.
    0x03       IRQ_ENABLE      RW    0            bits 5:1 enable the STATUS bits of the same place
    0x04       FACE_BLOCKS     RW    0x00000101   bits 7:0 blocks across, 15:8 blocks down (1..255, 0 reserved)
    0x05       FRAME_SIZE      RW    0x0000F0F0   bits 7:0 FRAME_W, 15:8 FRAME_H in tiles (2..255)
@@ -146,8 +151,14 @@ Unmapped addresses read as zero and ignore writes.
    =========  ==============  ====  ===========  ================================================
 
 L is 0 or 1, so lens 0 occupies 0x10..0x1F and lens 1 0x20..0x2F.
+
+A face job ends (BUSY low, DONE set) after its last write response.  Read
+bursts that the job issued may still be outstanding when it ends, and their
+data is not used.
+
 ``cfg_irq`` is high while any STATUS bit 1..5 is set together with its
-IRQ_ENABLE bit.
+IRQ_ENABLE bit.  It follows a change of STATUS or IRQ_ENABLE within three
+``cfg_clk`` cycles and one ``core_clk`` cycle.
 
 4. Ordering and conflicts
 =========================
@@ -188,7 +199,9 @@ IRQ_ENABLE bit.
                         already raised completes its handshake.
    cfg_rst_n alone      cfg_ack falls at once and the pending request is dropped.  A write
                         that the core has already taken completes intact, and none is
-                        taken in part.  The core and a running job go on.
+                        taken in part.  The core and a running job go on.  cfg_irq is
+                        low from the second cfg_clk edge of the reset, and follows
+                        STATUS again from the fourth cfg_clk edge after the reset ends.
    both together        as both rows above.
    ===================  ==============================================================
 
@@ -206,6 +219,8 @@ Each reset must be held low for at least 4 ``cfg_clk`` periods (20 ns at 200
 MHz) with both clocks running.  The ``cfg_rst_n`` figure holds while
 ``core_clk`` is faster than about 470 MHz, because a late acknowledge of a
 dropped request takes one ``cfg_clk`` period and seven ``core_clk`` periods
-to clear.  At slower core clocks ``cfg_rst_n`` needs 16 ``cfg_clk`` periods.  A request raised in the first ``cfg_clk``
+to clear.  At slower core clocks ``cfg_rst_n`` needs 16 ``cfg_clk`` periods.
+These lengths hold for ``core_clk`` from 100 MHz to 1.0625 GHz with
+``cfg_clk`` at 200 MHz or slower.  A request raised in the first ``cfg_clk``
 cycle after ``cfg_rst_n`` rises is served.  In scan shift ``test_mode`` is 1
 and the synchronizers are bypassed.

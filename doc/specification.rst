@@ -37,7 +37,10 @@ A job is started by writing ``CTRL.START`` with a mode.  Three modes exist.
    ====  ===========  ====================================================
 
 A seam pass is sixteen ring jobs (``RING_SEGMENT`` 0 to 15, with the vectors
-of each segment loaded before its job) followed by one solve job.  Tile
+of each segment loaded before its job) followed by one solve job.  The cost
+memories are not reset.  Where a ring column has not been written since
+power-up, or its ring job was abandoned by ``core_rst_n``, the offsets of
+the next solve are undefined, and its gains follow section 3.10.  Tile
 caches are invalidated at the start of every job, because the sensor frames
 change between frames while their addresses do not.
 

@@ -62,7 +62,7 @@ reason = "scan flops are swapped and stitched into eight chains by the flow afte
 [[allow]]
 what   = "latch"
 names  = ["scan_lockup_*"]
-reason = "DLLx1 lockup latch where a scan chain passes from a cfg_clk flop to a core_clk flop"
+reason = "DLLx1 lockup latch where a scan chain passes from a core_clk flop to a cfg_clk flop"
 
 # ---------------------------------------------------------------------------
 # Fixed AXI fields and unused inputs
