@@ -450,7 +450,7 @@ module stch (
     logic        span_ready_l0;
     logic [63:0] span_start_l0;
     logic [63:0] span_end_l0;
-    logic [2:0]  span_flags_l0;
+    logic [5:0]  span_flags_l0;
     logic        req_valid_l0;
     logic        req_ready_l0;
     logic [7:0]  req_tx_l0;
@@ -503,7 +503,7 @@ module stch (
     logic        span_ready_l1;
     logic [63:0] span_start_l1;
     logic [63:0] span_end_l1;
-    logic [2:0]  span_flags_l1;
+    logic [5:0]  span_flags_l1;
     logic        req_valid_l1;
     logic        req_ready_l1;
     logic [7:0]  req_tx_l1;
@@ -669,7 +669,7 @@ module stch (
     logic        queue_ready_l0;
     logic [63:0] queue_start_l0;
     logic [63:0] queue_end_l0;
-    logic [2:0]  queue_flags_l0;
+    logic [5:0]  queue_flags_l0;
 
     stch_span_queue u_queue_l0 (
         .clk         (core_clk),
@@ -691,7 +691,7 @@ module stch (
     logic        queue_ready_l1;
     logic [63:0] queue_start_l1;
     logic [63:0] queue_end_l1;
-    logic [2:0]  queue_flags_l1;
+    logic [5:0]  queue_flags_l1;
 
     stch_span_queue u_queue_l1 (
         .clk         (core_clk),

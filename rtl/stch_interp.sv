@@ -11,7 +11,7 @@ module stch_interp (
     output logic        span_ready,
     input  logic [63:0] span_start,
     input  logic [63:0] span_end,
-    input  logic [2:0]  span_flags,
+    input  logic [5:0]  span_flags,
 
     // texels to the window
     output logic        tx_valid,
@@ -44,6 +44,9 @@ module stch_interp (
     logic        span_blind;
     logic        span_last;
     logic        span_ring;
+    logic        span_single;
+    logic [1:0]  span_texel;
+    logic        emit;
 
     // m * delta + 2 modulo 2^18, so that bits 17:2 are the rounded step
     logic [17:0] sum_x;
@@ -53,7 +56,9 @@ module stch_interp (
 
     assign output_open = ~tx_valid | tx_ready;
     assign advance     = span_held & output_open;
-    assign final_texel = span_ring | (step == 2'd3);
+    // A split span gives only its texel m, and passes the steps before it.
+    assign emit        = ~span_single | (step == span_texel);
+    assign final_texel = span_ring | (span_single ? (step == span_texel) : (step == 2'd3));
     assign span_ready  = ~span_held | (advance & final_texel);
     assign accept      = span_valid & span_ready;
 
@@ -95,6 +100,8 @@ module stch_interp (
         span_blind  <= span_flags[2];
         span_last   <= span_flags[1];
         span_ring   <= span_flags[0];
+        span_texel  <= span_flags[4:3];
+        span_single <= span_flags[5];
     end
 
     // step sums
@@ -129,7 +136,7 @@ module stch_interp (
         if (reset) begin
             tx_valid <= 1'b0;
         end else if (output_open) begin
-            tx_valid <= span_held;
+            tx_valid <= span_held & emit;
         end
     end
 

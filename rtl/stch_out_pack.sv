@@ -194,9 +194,10 @@ module stch_out_pack (
     // AWREADY and WREADY only enable the loads of the AW and W output
     // registers.  A master that saw them a cycle late would hold an accepted
     // beat on the bus for one more cycle, and a ready slave would take it twice.
+    // A slot's beats follow once its address has been presented, since a
+    // slave may wait for WVALID before it raises AWREADY.
     logic       aw_slot_q;
     logic [1:0] aw_issued_q;
-    logic [1:0] aw_ahead_q;
     logic [4:0] outstanding_q;
     logic       w_slot_q;
     logic [1:0] w_beat_q;
@@ -204,7 +205,6 @@ module stch_out_pack (
     logic [1:0] bresp_q;
     logic       aw_avail;
     logic       aw_load;
-    logic       aw_accept;
     logic       w_avail;
     logic       w_load;
     logic       release_slot;
@@ -212,8 +212,7 @@ module stch_out_pack (
     assign aw_avail     = slot_full_q[aw_slot_q] && !aw_issued_q[aw_slot_q]
                        && (outstanding_q != 5'd16);
     assign aw_load      = aw_avail && (!awvalid_q || awready);
-    assign aw_accept    = awvalid_q && awready;
-    assign w_avail      = (aw_ahead_q != 2'd0);
+    assign w_avail      = aw_issued_q[w_slot_q];
     assign w_load       = w_avail && (!wvalid_q || wready);
     assign release_slot = w_load && (w_beat_q == 2'd3);
 
@@ -222,7 +221,6 @@ module stch_out_pack (
             slot_full_q   <= 2'b00;
             aw_slot_q     <= 1'b0;
             aw_issued_q   <= 2'b00;
-            aw_ahead_q    <= 2'd0;
             outstanding_q <= 5'd0;
             w_slot_q      <= 1'b0;
             w_beat_q      <= 2'd0;
@@ -240,11 +238,6 @@ module stch_out_pack (
             if (aw_load) begin
                 aw_issued_q[aw_slot_q] <= 1'b1;
                 aw_slot_q              <= !aw_slot_q;
-            end
-            if (aw_accept && !release_slot) begin
-                aw_ahead_q <= aw_ahead_q + 2'd1;
-            end else if (!aw_accept && release_slot) begin
-                aw_ahead_q <= aw_ahead_q - 2'd1;
             end
             if (aw_load && !b_take_q) begin
                 outstanding_q <= outstanding_q + 5'd1;

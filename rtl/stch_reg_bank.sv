@@ -133,8 +133,8 @@ module stch_reg_bank (
 
     function automatic logic [31:0] word_reset(input int address);
         case (address)
-            'h04:                          word_reset = 32'h0001_0001;
-            'h05:                          word_reset = 32'h00F0_00F0;
+            'h04:                          word_reset = 32'h0000_0101;
+            'h05:                          word_reset = 32'h0000_F0F0;
             'h0E, 'h0F:                    word_reset = 32'h0000_0400;
             default:                       word_reset = 32'h0000_0000;
         endcase
@@ -319,7 +319,7 @@ module stch_reg_bank (
 
             always_ff @(posedge word_clk) begin
                 if (reset) begin
-                    stored <= word_reset(a);
+                    stored <= word_reset(a) & word_mask(a);
                 end else begin
                     stored <= word_next & word_mask(a);
                 end

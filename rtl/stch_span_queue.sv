@@ -11,20 +11,20 @@ module stch_span_queue (
     output logic        span_ready,
     input  logic [63:0] span_start,
     input  logic [63:0] span_end,
-    input  logic [2:0]  span_flags,
+    input  logic [5:0]  span_flags,
 
     // spans to the interpolator
     output logic        queue_valid,
     input  logic        queue_ready,
     output logic [63:0] queue_start,
     output logic [63:0] queue_end,
-    output logic [2:0]  queue_flags
+    output logic [5:0]  queue_flags
 );
 
     // 16 spans: 15 in the ring and one in the head register, which drives
     // the interpolator from flops
     localparam int RING  = 15;
-    localparam int WIDTH = 131;
+    localparam int WIDTH = 134;
 
     function automatic logic [3:0] next_index(input logic [3:0] index);
         return (index == 4'(RING - 1)) ? 4'd0 : index + 4'd1;

@@ -23,7 +23,7 @@ module stch_tag_stage (
     input  logic        span_ready,
     output logic [63:0] span_start,
     output logic [63:0] span_end,
-    output logic [2:0]  span_flags,
+    output logic [5:0]  span_flags,
 
     // fetch requests
     output logic        req_valid,
@@ -62,6 +62,7 @@ module stch_tag_stage (
     logic [15:0] previous_theta;
     logic [15:0] previous_phi;
     logic        previous_clk;
+    logic        span_last_part;
 
     assign head_row_start = point_flags[0];
     assign head_ring      = point_flags[1];
@@ -73,7 +74,7 @@ module stch_tag_stage (
     assign head_closes = point_valid & (head_ring ? previous_is_head : !head_row_start);
     assign head_opens  = point_valid & !head_ring & head_row_start;
 
-    assign point_ready = span_move | head_opens;
+    assign point_ready = (span_move & span_last_part) | head_opens;
     assign point_pop   = point_valid & point_ready;
 
     always_ff @(posedge clk) begin
@@ -110,6 +111,11 @@ module stch_tag_stage (
     // span moves on, so the box stages see stable inputs. The last stage is
     // combinational into the lookup registers, and the box is ready after
     // the second edge.
+    //
+    // A box of more than 8 tile columns or 4 tile rows would hold two tiles
+    // of one slot, and its lookup would wait on its own pin. Such a span is
+    // split and taken one texel at a time: the box stages run again for each
+    // texel m, with the sum (4 - m)s + me + 2 in place of texel 3's.
     logic [1:0]  box_age;
     logic        box_ready;
     logic        box_clk;
@@ -131,11 +137,22 @@ module stch_tag_stage (
     logic [7:0]  box_ty0;
     logic [7:0]  box_ty1;
     logic        box_blind;
+    logic        box_wide;
+    logic        split;
+    logic [1:0]  part;
+    logic [1:0]  sum_part;
+    logic        split_start;
+    logic [15:0] weight_x;
+    logic [15:0] weight_y;
+    logic [15:0] single_x;
+    logic [15:0] single_y;
+    logic [11:0] reach_x;
+    logic [11:0] reach_y;
 
     assign box_ready = head_closes & (box_age == 2'd2);
 
     always_ff @(posedge clk) begin
-        if (reset || job_start || point_pop) begin
+        if (reset || job_start || point_pop || split_start || span_move) begin
             box_age <= 2'd0;
         end else if (head_closes && box_age != 2'd2) begin
             box_age <= box_age + 2'd1;
@@ -151,19 +168,28 @@ module stch_tag_stage (
     );
 
     // Neither end covered, so no texel of the span is used. The span takes
-    // no tile lookups and its texels load nothing. Near the back axis the
-    // clamped coordinates jump across the frame, and a box over them could
-    // hold two tiles of one slot, which would stall the lookup on itself.
+    // no tile lookups and its texels load nothing.
     logic        span_blind;
 
     assign span_blind = (previous_theta > theta_max) & (point_theta > theta_max);
 
-    // texel 3
-    assign sum_x = {2'b00, previous_x} + {1'b0, point_x, 1'b0} + {2'b00, point_x} + 18'd2;
-    assign sum_y = {2'b00, previous_y} + {1'b0, point_y, 1'b0} + {2'b00, point_y} + 18'd2;
+    // texel 3, or texel m of a split span
+    assign sum_part = split ? part : 2'd3;
+    assign weight_x = sum_part[1] ? point_x : previous_x;
+    assign weight_y = sum_part[1] ? point_y : previous_y;
+    assign single_x = sum_part[0] ? point_x : previous_x;
+    assign single_y = sum_part[0] ? point_y : previous_y;
 
-    assign start_ix = previous_x[15:5];
-    assign start_iy = previous_y[15:5];
+    assign sum_x = {2'b00, previous_x} + {1'b0, weight_x, 1'b0} + {2'b00, single_x} + 18'd2;
+    assign sum_y = {2'b00, previous_y} + {1'b0, weight_y, 1'b0} + {2'b00, single_y} + 18'd2;
+
+    assign start_ix = split ? end_ix : previous_x[15:5];
+    assign start_iy = split ? end_iy : previous_y[15:5];
+
+    // Conservative width test: 8 tile columns need texels 56 apart, and 4
+    // tile rows need rows 22 apart before the row clamp.
+    assign reach_x = {1'b0, end_ix} - {1'b0, start_ix};
+    assign reach_y = {1'b0, end_iy} - {1'b0, start_iy};
 
     // row base clamp, 8 * FRAME_H - 4
     assign base_limit = {frame_h - 8'd1, 3'b100};
@@ -185,6 +211,8 @@ module stch_tag_stage (
 
     always_ff @(posedge box_clk) begin
         box_blind <= span_blind;
+        box_wide  <= (reach_x[11] ? (reach_x <= 12'd4040) : (reach_x >= 12'd56))
+                   | (reach_y[11] ? (reach_y <= 12'd4074) : (reach_y >= 12'd22));
         end_ix    <= sum_x[17:7];
         end_iy    <= sum_y[17:7];
 
@@ -239,7 +267,23 @@ module stch_tag_stage (
     logic [10:0] slot_tag [32];
 
     // Take the next span once its box is settled and the output is free.
-    assign span_move = box_ready & ((!lookup_active & !span_valid) | (span_valid & span_ready));
+    assign split_start    = box_ready & box_wide & !box_blind & !split;
+    assign span_move      = box_ready & !split_start
+                          & ((!lookup_active & !span_valid) | (span_valid & span_ready));
+    assign span_last_part = !split | (part == 2'd3);
+
+    always_ff @(posedge clk) begin
+        if (reset || job_start) begin
+            split <= 1'b0;
+            part  <= 2'd0;
+        end else if (split_start) begin
+            split <= 1'b1;
+            part  <= 2'd0;
+        end else if (span_move && split) begin
+            split <= !span_last_part;
+            part  <= part + 2'd1;
+        end
+    end
 
     stch_clock_gate u_gate_span (
         .clk         (clk),
@@ -252,7 +296,7 @@ module stch_tag_stage (
     always_ff @(posedge span_clk) begin
         span_start <= {previous_x, previous_y, previous_theta, previous_phi};
         span_end   <= {point_x, point_y, point_theta, point_phi};
-        span_flags <= {box_blind, head_last, head_ring};
+        span_flags <= {split, part, box_blind, head_last & span_last_part, head_ring};
         range_tx0  <= box_tx0;
         range_tx1  <= box_tx1;
         range_ty1  <= box_ty1;
@@ -289,8 +333,9 @@ module stch_tag_stage (
     //
     // The decision is registered and applied to the slot a cycle later, to
     // keep the 32-way fan-out off the lookup path. The next lookup never
-    // reads that slot: tiles of one box map to distinct slots, and the push
-    // cycle separates the last lookup of a span from the first of the next.
+    // reads that slot: tiles of one box map to distinct slots, since wide
+    // spans are split, and the push cycle separates the last lookup of a span
+    // from the first of the next.
     assign request_room = ({1'b0, request_level} + {3'd0, update_claim}) < 4'd4;
 
     assign hit      = lookup_active & selected_allocated & (selected_tag == tile_tag);

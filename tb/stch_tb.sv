@@ -753,7 +753,7 @@ module stch_tb;
         u_cfg.check(ADDR_GAIN0, 32'h0000_0400);
         u_cfg.check(ADDR_OFFSET, 32'h1010_1010);
         u_cfg.check(ADDR_OFFSET + 8'd63, 32'h1010_1010);
-        u_cfg.check(ADDR_FACE, 32'h0001_0001);
+        u_cfg.check(ADDR_FACE, 32'h0000_0101);
 
         // the abandoned job stays quiet
         bursts = u_read.bursts_accepted + u_write.bursts_accepted;

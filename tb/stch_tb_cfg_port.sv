@@ -80,8 +80,8 @@ module stch_tb_cfg_port (
         if (address >= 8'h40 && address <= 8'h7F) return 32'h1010_1010;
         case (address)
             8'h00:                         return 32'h5354_4301;
-            8'h04:                         return 32'h0001_0001;
-            8'h05:                         return 32'h00F0_00F0;
+            8'h04:                         return 32'h0000_0101;
+            8'h05:                         return 32'h0000_F0F0;
             8'h0E, 8'h0F:                  return 32'h0000_0400;
             default:                       return 32'h0000_0000;
         endcase

@@ -24,7 +24,7 @@ module tag_slots_tb;
     typedef struct packed {
         logic [63:0] start;
         logic [63:0] finish;
-        logic [2:0]  flags;
+        logic [5:0]  flags;
     } span_t;
 
     typedef struct packed {
@@ -57,7 +57,7 @@ module tag_slots_tb;
     logic        span_ready = 1'b0;
     logic [63:0] span_start;
     logic [63:0] span_end;
-    logic [2:0]  span_flags;
+    logic [5:0]  span_flags;
     logic        req_valid;
     logic        req_ready = 1'b0;
     logic [7:0]  req_tx;
@@ -391,7 +391,7 @@ module tag_slots_tb;
 
         held_span = '{{first.x, first.y, first.theta, first.phi},
                       {second.x, second.y, second.theta, second.phi},
-                      {blind, second.flags[2], 1'b0}};
+                      {3'b000, blind, second.flags[2], 1'b0}};
         held_box  = '{tx, ty, tx + 8'(wide), ty + 8'(tall)};
         if (blind) begin
             expected_spans.push_back(held_span);
