@@ -51,6 +51,16 @@ name  = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
 # ---------------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------------
+# Write slaves that wait for both valids, or for the data before the
+# address, and face jobs whose span boxes hold two tiles of one slot.
+[[extra_bench]]
+top      = "port_rules_tb"
+files    = ["tests/port_rules_tb.sv", "tb/stch_tb_axi_read.sv", "tb/stch_tb_cfg_port.sv"]
+plusargs = ["+test=write_both_valid", "+test=write_data_first", "+test=span_rows", "+test=span_columns"]
+
+# ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
 [[inserted]]

@@ -347,6 +347,7 @@ Other targets:
     make check-floorplan                      # floorplan and scan targets on the placed database
     make checks                               # reset_xcheck, slvt_share, region_report
     python3 model/make_cases.py               # regenerate tests/cases
+    python3 model/make_span_cases.py          # regenerate the span cases of tests/port_rules_tb.sv
     python3 model/cycle_model.py              # regenerate runs/cycle_model.*
 
 A stage is redone when the content of its inputs changes.  `build/` may be
