@@ -120,7 +120,9 @@ in the order and at the spacing at which they entered.
 
 Input from the point buffer (valid/ready).  Output to the span queue
 (valid/ready): ``span_start`` and ``span_end`` each {x, y, theta, phi} (64
-bits), ``span_flags[2:0]`` = {blind, last, ring}.  Fetch request to the fetcher
+bits), ``span_flags[5:0]`` = {single, texel[1:0], blind, last, ring}, where
+single marks a split span (specification, section 5.2) that gives only its
+texel ``texel``.  Fetch request to the fetcher
 (valid/ready): ``req_tx[7:0]``, ``req_ty[7:0]``, ``req_slot[4:0]``.  Fill
 completion from the tile cache: ``fill_done``, ``fill_done_slot[4:0]``.
 ``slot_valid[31:0]`` to the window.  Release from the window:
@@ -147,7 +149,9 @@ register file writes them at the end of that cycle.
 
 ``stch_interp`` turns queue spans into texels (valid/ready): ``tx_x[15:0]``,
 ``tx_y[15:0]``, ``tx_theta[15:0]``, ``tx_phi[15:0]``, ``tx_flags`` =
-{blind, span_end, last, ring}.  The window drives the register-file write from the
+{blind, span_end, last, ring}.  For a single-texel span it steps to the
+texel named in the flags and gives that texel alone, with span_end set.
+The window drives the register-file write from the
 cache's column output and, per lens, four registered read addresses
 ``{slot[3:0] (for W up to 16), row[1:0]}`` with ``fx[4:0]``, ``fy[4:0]`` and a
 sideband.  The filter's input register takes the four texels in the next

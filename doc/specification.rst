@@ -267,9 +267,7 @@ The span's box is columns ``min ix .. max ix + 1`` and rows
 ``min b .. max b + 3``.  A span whose two end points the lens does not cover
 (3.8) has no covered texel.  It is marked blind, takes no tile lookups,
 pins nothing, and its texels load nothing and read whatever the register
-file holds.  Near a lens's back axis the clamped coordinates of uncovered
-points jump across the frame, and a box over them could hold two tiles of
-one slot, which would stall the tag stage on itself.
+file holds.
 Every tile in the box is looked up, one per cycle.
 A hit increments the slot's use count.  A miss allocates the slot only when
 its use count is zero and no fill of it is in flight (tag written, slot
@@ -279,6 +277,15 @@ The span then enters the lookahead queue.  The window stage releases the
 same box when it has issued the last cache read of the span.  A slot is
 therefore never refilled while a queued span, or a load that is yet to read
 it, needs it, and this includes the tile below a column based at rows 5 to 7.
+
+A box of more than 8 tile columns or 4 tile rows would hold two tiles of
+one slot, and its lookup would wait on a pin of its own span.  The tag
+stage therefore splits a span that is not blind when texels 0 and 3 lie 56
+or more columns or 22 or more rows apart, which every such box needs.  A
+split span is taken one texel at a time: the texel's own box, at most 2 x 2
+tiles, is looked up and pinned, the span enters the queue marked with that
+texel alone, and the window stage releases that box after the texel's
+reads.  The texels and their order are those of the whole span.
 
 5.3 Lookahead queue
 -------------------
@@ -338,6 +345,9 @@ bursts outstanding and a write response 16 cycles after the last beat.
 Throughput is set by the window loads, about 16s + 1 per block row for a
 sensor scale of s sensor texels per output texel.  The block is specified
 for s up to 0.9 along both axes, and this is an integration assumption.
+Beyond it only the rate falls, and the output stays exact for every
+register value.  At the scale where a span's texels 0 and 3 lie 56 columns
+or 22 rows apart (section 5.2), the span is taken one texel at a time.
 
 The cycle model of the texel path was run over all six faces at 1,920
 scale for W from 6 to 12 in two lens geometries (run record: cycle model).

@@ -563,7 +563,7 @@ class Engine:
 
     def reset(self):
         self.regs = [0] * 256
-        self.regs[REG_FACE_BLOCKS] = 0x00010001
+        self.regs[REG_FACE_BLOCKS] = 0x00000101
         self.regs[REG_FRAME_SIZE] = 0x0000F0F0
         self.regs[REG_GAIN0] = 0x400
         self.regs[REG_GAIN1] = 0x400
