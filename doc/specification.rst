@@ -364,15 +364,15 @@ which a load may go while the last two earlier users of its slot are still
 unread.  If a load had to wait until every earlier user is read, the
 range geometry's worst face at W = 8 would reach 0.839.  The bench's
 workload strip (face -x, rows 1824 to 1839, the steepest footprint motion)
-measures 0.8805 texels per cycle on the RTL with the slot rule and the
-shared multipliers (0.8807 on release 1.1's), where the model gives 0.896,
+measures 0.8806 texels per cycle (34,887 cycles) on the RTL of commit
+a01f4bd (0.8807 on release 1.1's), where the model gives 0.896,
 so the model's figures may stand about 0.015 above the RTL's.
 
 8. Size
 =======
 
 The flat synthesis of the complete RTL at W = 8 counts the cells below
-(run route-08, flow of commit 01f6f63, before placement,
+(run route-09, flow of commit a01f4bd, before placement,
 build/stch/synth_units.txt), beside release 1.1's (runs route-07 and
 release-1.1, the same netlist).  The flow maps the whole block flat with
 ABC's area script (``ABC_AREA``), which here gives the shallower netlist
@@ -380,36 +380,40 @@ and fewer cells than the default script, and keeps one set of the mapping
 pipelines' valid registers a lens, which flat synthesis would otherwise
 merge.  Cells of the flat netlist are given to the unit whose registers
 they feed (``flow/unit_report.tcl``).  The folded mapping pipelines hold
-33,637 cells against 55,636, and the block 125,410 logic cells (buffers
+33,971 cells against 55,636, and the block 126,724 logic cells (buffers
 and ties excluded) against 146,097, under the size check's ceiling of
 150,000.  The requirement's figure of 50,000 is an estimate, and the
 design is about two and a half times it.  The storage that the plan
-fixes makes up much of the difference: 25,498 flops, of which the
-lookahead queues hold 3,690, the point buffers 2,878 and the mapping
-pipelines 3,926.  Nothing was cut or padded to move the count.  The units
-other than the mapping pipelines moved by up to 3 % from release 1.1 with
-unchanged RTL, because ABC maps the flat block as a whole.
+fixes makes up much of the difference: 25,610 flops, of which the
+lookahead queues hold 3,786, the point buffers 2,878 and the mapping
+pipelines 3,926.  Nothing was cut or padded to move the count.  The mends
+of commit a01f4bd added 1,314 logic cells, 131 um2 and 112 flops to the
+synthesis of run route-08 (125,410 logic cells, 17,861 um2, 25,498
+flops), mostly in the tag stages and in the wider entries of the
+lookahead queues.  The units that neither the fold nor the mends changed
+moved by up to 4.4 % from release 1.1, because ABC maps the flat block as
+a whole.
 
-.. table:: Synthesized cells by unit, release 1.1 and run route-08
+.. table:: Synthesized cells by unit, release 1.1 and run route-09
 
    ===================================  ========  =========  ======  ========  =========  ======
    Unit                                 Cells     Area um2   Flops   Cells     Area um2   Flops
-                                        1.1       1.1        1.1     route-08  route-08   route-08
+                                        1.1       1.1        1.1     route-09  route-09   route-09
    ===================================  ========  =========  ======  ========  =========  ======
-   mapping pipelines (two)              55,636    7,414      9,015   33,637    4,116      3,926
-   direction generator                  3,521     455        615     3,593     462        617
-   point buffers and tag stages         14,966    2,472      5,093   15,064    2,478      5,093
-   fetcher and tile caches              3,689     553        928     3,696     554        928
-   lookahead queues and interpolators   11,966    1,981      4,169   12,089    1,992      4,169
-   window controllers                   9,080     1,155      1,370   9,236     1,177      1,370
-   texel register file                  5,325     815        1,920   5,340     811        1,920
-   bilinear filters (two)               8,519     1,044      872     8,696     1,061      872
-   join, gain and blend                 12,730    1,600      1,712   13,094    1,631      1,712
-   packer and AXI write master          3,854     610        1,313   3,758     602        1,313
-   seam pass and offset table           14,426    1,859      2,329   14,645    1,877      2,329
-   register port and bank               8,367     1,059      1,239   8,555     1,067      1,239
-   resets and top level                 372       32         10      401       34         10
-   total                                152,451   21,048     30,585  131,804   17,861     25,498
+   mapping pipelines (two)              55,636    7,414      9,015   33,971    4,150      3,926
+   direction generator                  3,521     455        615     3,660     469        617
+   point buffers and tag stages         14,966    2,472      5,093   16,072    2,571      5,107
+   fetcher and tile caches              3,689     553        928     3,634     550        928
+   lookahead queues and interpolators   11,966    1,981      4,169   12,268    2,013      4,271
+   window controllers                   9,080     1,155      1,370   9,209     1,172      1,370
+   texel register file                  5,325     815        1,920   5,349     809        1,920
+   bilinear filters (two)               8,519     1,044      872     8,644     1,058      872
+   join, gain and blend                 12,730    1,600      1,712   13,287    1,650      1,712
+   packer and AXI write master          3,854     610        1,313   3,732     599        1,311
+   seam pass and offset table           14,426    1,859      2,329   14,658    1,875      2,329
+   register port and bank               8,367     1,059      1,239   8,344     1,045      1,237
+   resets and top level                 372       32         10      384       33         10
+   total                                152,451   21,048     30,585  133,212   17,992     25,610
    ===================================  ========  =========  ======  ========  =========  ======
 
 The route-05 synthesis, with ABC's default script and the bilinear filters
@@ -431,7 +435,9 @@ The core is sized from the flat synthesis at 53 % starting utilization:
 17,861 um2 of cells (the area script's mapping, run route-08) and 9,129
 um2 of macros over 0.53 give 50,924 um2.  The core is 241.81 x 210.60 um
 (780 rows, aspect 1.15), inside a die of 243.97 x 212.76 um (51,907 um2,
-under the locked 60,500 um2) with a 1.08 um margin.  Release 1.1's core
+under the locked 60,500 um2) with a 1.08 um margin.  Run route-09 keeps this
+core, and its synthesis (17,992 um2 of cells and the same 9,129 um2 of
+macros) starts at 53.3 % of the 50,925 um2.  Release 1.1's core
 was 259.74 x 219.24 um and its die 57,985 um2.  The cache columns (two 84 um
 macros each) do not span the core's height, so they stand in the middle
 of it with 19.4 um of rows above and
