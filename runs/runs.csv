@@ -104,3 +104,10 @@ route-08,2026-12-27,01f6f63 (8 threads),grt,5.3,0.0,-0.6,0,,,
 route-08,2026-12-27,01f6f63 (8 threads),detailed route (0 violations after 6 passes; router peak 40.6 GB),,,,,0,,
 route-08,2026-12-27,01f6f63 (8 threads),ECO repair and route in place (11295 nets; no DRT-1231; 82 kept nets changed; router peak 42.0 GB),17.3,0.0,,,0,,
 route-08,2026-12-27,01f6f63 (8 threads),final report (flow's own figures),15.2,0.0,4.0,,,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),synth,,,,,,17991.8,133212
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),place (after the repair; +4.5 before),47.2,0.0,,,,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),cts,0.1,0.0,5.0,,,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),grt,-5.3,-8.2,-3.0,0,,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),detailed route (0 violations after 8 passes; router peak 40.8 GB),-11.6,,-9.0,,0,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),ECO repair and route in place (11188 nets; no DRT-1231; 85 kept nets changed; router peak 42.3 GB),18.5,0.0,,,0,,
+route-09,2026-12-28,a01f4bd fresh clone (8 threads),sign-off (SIGNOFF FAIL: electrical; 14 pins over the slew limit on one net),16.6,0.0,3.8,,0,20857.1,136965

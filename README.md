@@ -10,24 +10,54 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-## Release 2.0 in progress
+## Head: the folded block with three port mends (run route-09)
 
-The head folds the two mapping pipelines by three to the rate that face
-rendering needs, and re-cuts the outline at 53 % of the smaller
-synthesis.  Run route-08 took it through the whole flow and the sign-off
-command gave SIGNOFF PASS, with every own check passing.  That run reused
-the checkout's build folder, so it is not a release run: release 2.0 still
-needs a clean-checkout `make signoff`, `signoff run --release` and `make
-views`, and until then release 1.1 (below) stays the release.  On
-route-08's build, `signoff run --release` also gave SIGNOFF PASS (29
-passed, the run's record compared) and `make views` PASS
-(`runs/route-08.rst`, section 7).
+The head is the folded block of release 2.0's work (below) with three
+faults mended that were seen at the block's ports:
 
-![Final layout of the folded block (run route-08), flat netlist](runs/route-08/layout_final.png)
+- FACE_BLOCKS and FRAME_SIZE come out of either reset as the interface
+  datasheet gives them (0x00000101 and 0x0000F0F0; they read 0x00010001
+  and 0x00F000F0), and every parameter word's reset value passes its
+  writable-bit mask.  The locked testbench's runs `test=regport` and
+  `test=reset_core` check both values.
+- The AXI write master raises WVALID once a burst's address has been
+  presented, not once AWREADY has accepted it, as AMBA AXI4 (A3.3.1)
+  requires.  A slave that waited for both valids before it raised
+  AWREADY used to stop the job for ever.
+- The tag stage splits a span whose box could hold two tiles of one
+  cache slot (texels 0 and 3 at least 56 columns or 22 rows apart) and
+  takes it one texel at a time, where its lookup used to wait on its own
+  pin for ever (specification, section 5.2).  Beyond the specified
+  sensor scale only the rate falls, and the output stays exact.
 
-The direction generator now issues a point pair only in slot 0 of a
-modulo-3 count from reset, so points enter the pipelines three cycles
-apart or a multiple of that.  Each CORDIC stage performs three
+The extra bench `tests/port_rules_tb.sv` (four runs: two write slaves
+that wait, two span cases from the reference model at about 10 and 22
+sensor texels per output texel) fails on the RTL before the mends and
+passes on the head; the sign-off command runs it in its coverage and
+mutant checks (`tb/README.rst`, section 8).  The workload runs at 0.8806
+texels per cycle (34,887 cycles), against 0.8805 before the mends.
+
+Run route-09 took commit a01f4bd, which holds the mends, through the
+whole flow: a fresh clone with an empty build folder ran `make signoff
+NUM_CORES=8` in one go (`runs/route-09.rst`). The sign-off command gave
+SIGNOFF FAIL: 27 checks passed and the electrical check failed, because
+14 pins at FF (8 at SS) of one scan-enable net, rerouted by the ECO,
+exceed the 320 ps slew limit by at most 3.3 ps (listed in
+`signoff/pending`, cause and tried fixes in `runs/route-09.rst`, section
+5). Every other check passed, and so did all of the project's own
+checks. The head is therefore not signed off. Before its sign-off step
+the clone was brought to commit 639a240, which adds the extra bench to
+the sign-off configuration and changes documents, the reference model
+and tests, none of the flow's inputs. Release 2.0 is therefore not made:
+it needs a clean-checkout `make signoff` of one commit, `signoff run
+--release` and `make views` on its build, and until then release 1.1
+(below) stays the release.
+
+![Final layout of the head (run route-09), flat netlist](runs/route-09/layout_final.png)
+
+The folding: the direction generator issues a point pair only in slot 0
+of a modulo-3 count from reset, so points enter the pipelines three
+cycles apart or a multiple of that.  Each CORDIC stage performs three
 micro-rotations in three cycles, selected by its registered valid bits,
 and the lens polynomial's five multiplies share two multipliers on fixed
 slots, which adds 2 cycles (66 from issue to `pt_valid`).  The arithmetic
@@ -36,43 +66,45 @@ locked bench compare the folded units with release 1.1's and one pipeline
 with the reference model (`tests/cordic_fold.sh`,
 `tests/lens_poly_diff.sh`, `tests/map_pipe.sh`).  Every folded step kept
 at least +91.4 ps of placed slack at SS in the trial placement, above the
-+40.5 ps that the design review asks for (`runs/fold-01.rst`).
++40.5 ps that the design review asks for (`runs/fold-01.rst`).  Run
+route-08 took the folded block without the mends (commit 01f6f63) through
+the flow to SIGNOFF PASS (`runs/route-08.rst`).
 
-The table gives release 1.1's figures beside the head's.  Synthesis,
-outline and stage figures come from run route-08 (`make signoff` of
-commit 01f6f63 on 8 threads, `runs/route-08.rst`), bench figures from the
-sign-off command's function checks on the same RTL (commit 1f386bc), the
+The table gives release 1.1's figures beside route-08's and the head's
+(route-09).  Synthesis and stage figures come from each run's logs and
+reports, routed figures from its sign-off run and own checks, bench
+figures from the sign-off command's function checks in that run, and the
 cycle model from `runs/cycle_model.rst`.
 
-| Figure | Release 1.1 | Head | Source of the head's figure |
+| Figure | Release 1.1 | route-08 (folded) | route-09 (head) |
 |---|---|---|---|
-| Logic cells (buffers and ties excluded) | 146,097 | 125,410 | route-08, synthesis unit report |
-| Cells of the two mapping pipelines | 55,636 | 33,637 | route-08, synthesis unit report |
-| Synthesized cell area | 21,048 um2 | 17,861 um2 | route-08, synthesis unit report |
-| Flops | 30,585 | 25,498 | route-08, synthesis unit report |
-| Core | 259.74 x 219.24 um (56,945 um2) | 241.81 x 210.60 um (50,925 um2) | flow/config.mk |
-| Die | 261.9 x 221.4 um (57,985 um2) | 243.97 x 212.76 um (51,907 um2) | flow/config.mk |
-| Workload throughput, bench | 0.8807 texels/cycle | 0.8805 | signoff function checks, commit 1f386bc |
-| Worst face, cycle model, range geometry, W = 8 | 0.87247 | 0.87244 | runs/cycle_model.rst |
-| Mutants caught (all, control) | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 (each survivor answered, `tb/README.rst`) | signoff function checks, commit 1f386bc |
-| Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | route-08, placement stage |
-| Setup at SS, after the tree | +0.1 ps | +0.5 ps | route-08, tree stage |
-| Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow (1,138,063 um) | route-08, global route stage |
-| Detailed route | 0 violations after 6 passes, 84 min | 0 violations after 6 passes, 55 min | route-08, router report |
-| ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed, 0 violations | route-08, ECO logs |
-| Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB (no swap needed) | route-08, stage logs and `free` |
-| Start to GDS | 4 h 25 min | 3 h 4 min | route-08 |
-| Setup at SS, routed | +12.9 ps | +15.2 ps (108,930 endpoints) | route-08, signoff slack |
-| Hold, both modes, SS / TT / FF | worst +3.8 ps at FF | worst +0.6 ps at FF, at the port `axi_rd_rdata[117]` | route-08, signoff slack |
-| Clock (TT, extracted) | insertion max 281.2 ps, register skew 35.2 ps, clock-pin slew 49.7 ps | 264.5 ps, 29.2 ps, 49.4 ps | route-08, layout_metrics |
-| Port skew, `core_clk` | 15.1 ps | 17.5 ps | route-08, signoff clocks |
-| Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | route-08, signoff |
-| Wire | 966,499 um | 890,712 um | route-08, signoff |
-| Power on the workload, SS | 74.77 mW | 77.22 mW (combinational +4.83, clock -2.38) | route-08, signoff power |
-| Static IR drop | VDD 1.48 %, VSS 1.24 % | VDD 0.96 %, VSS 1.13 % | route-08, signoff ir |
-| Signal slew, worst | 296.4 ps at FF | 266.1 ps at FF, 0 pins over 320 ps | route-08, signoff electrical |
-| SLVT share | 11.74 % | 12.91 % | route-08, slvt_share |
-| Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 pass | route-08 |
+| Logic cells (buffers and ties excluded) | 146,097 | 125,410 | 126,724 |
+| Cells of the two mapping pipelines | 55,636 | 33,637 | 33,971 |
+| Synthesized cell area | 21,048 um2 | 17,861 um2 | 17,992 um2 |
+| Flops | 30,585 | 25,498 | 25,610 |
+| Core | 259.74 x 219.24 um (56,945 um2) | 241.81 x 210.60 um (50,925 um2) | the same as route-08 (53.3 % at the start) |
+| Die | 261.9 x 221.4 um (57,985 um2) | 243.97 x 212.76 um (51,907 um2) | the same as route-08 |
+| Workload throughput, bench | 0.8807 texels/cycle | 0.8805 | 0.8806 |
+| Worst face, cycle model, range geometry, W = 8 | 0.87247 | 0.87244 | not rerun (no split within the specified scale) |
+| Mutants caught (all, control) | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 (with the port rules bench) |
+| Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | +47.2 ps (+4.5 before) |
+| Setup at SS, after the tree | +0.1 ps | +0.5 ps | +0.1 ps |
+| Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow | -5.3 ps, no overflow (1,136,267 um) |
+| Detailed route | 0 violations after 6 passes, 84 min | 0 violations after 6 passes, 55 min | 0 violations after 8 passes, 82 min |
+| ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed | 11,188 nets routed, no DRT-1231 stop, 85 kept nets changed, 0 violations |
+| Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB | router 40.8 GB, ECO 42.3 GB; machine 42.1 GB, no swap used |
+| Start to GDS | 4 h 25 min | 3 h 4 min | 3 h 36 min |
+| Setup at SS, routed | +12.9 ps | +15.2 ps | +16.6 ps (109,588 endpoints) |
+| Hold, both modes, SS / TT / FF | worst +3.8 ps at FF | worst +0.6 ps at FF | worst +3.8 ps at FF, at the port `axi_rd_rdata[13]` |
+| Clock (TT, extracted): insertion max, register skew, clock-pin slew | 281.2 ps, 35.2 ps, 49.7 ps | 264.5 ps, 29.2 ps, 49.4 ps | 265.8 ps, 37.6 ps, 49.1 ps |
+| Port skew, `core_clk` | 15.1 ps | 17.5 ps | 20.4 ps |
+| Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | 136,965, 20,857 um2 |
+| Wire | 966,499 um | 890,712 um | 887,777 um |
+| Power on the workload, SS | 74.77 mW | 77.22 mW | 77.63 mW |
+| Static IR drop | VDD 1.48 %, VSS 1.24 % | VDD 0.96 %, VSS 1.13 % | VDD 1.05 %, VSS 1.23 % |
+| Signal slew, worst | 296.4 ps at FF | 266.1 ps at FF | 323.3 ps at FF, 14 pins over 320 ps on one net (FAIL) |
+| SLVT share | 11.74 % | 12.91 % | 12.38 % |
+| Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 | SIGNOFF FAIL (27 passed, electrical failed), own checks pass |
 
 Release 1.1 stays buildable: a fresh clone, `git checkout c4d0b04`, an
 empty build folder and `make signoff NUM_CORES=8` rebuild it, as run
@@ -211,26 +243,36 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- release 2.0 is not made yet: the folded block passed sign-off in run
-  route-08, which reused the checkout's build folder, and the
-  clean-checkout `make signoff` of a release commit with `signoff run
-  --release` and `make views` on its build takes about five and a half
-  hours, more than was left in the session.  The integration notes
-  (`doc/integration.rst`) give run route-08's figures (its views: `make
-  views` PASS), which the release run must confirm;
-- hold is met by only 0.6 ps at FF in run route-08 (release 1.1: 3.8 ps),
-  on the port path from `axi_rd_rdata[117]`; the ECO repairs hold to a
-  5 ps margin by its own estimate, which sign-off's extraction took down;
+- the head is not signed off: in run route-09 one scan-enable net of
+  lens 1's span queue (`net16291`, 73 loads, a BUFx10 driver), rerouted
+  by the ECO, exceeds the 320 ps slew limit at 14 pins by at most 3.3 ps
+  at FF, and the sign-off command's electrical check fails (pending row
+  `stch:electrical:slew/*`).  The ECO's repair saw no miss on it in its
+  own extraction with a 20 % margin.  An SLVT driver of the same
+  footprint reads 320.55 ps in sign-off's parasitics; a BUFx12f clears
+  it but needs a route of the two nets, not yet made.  Route-08, the
+  folded block before the mends, gave SIGNOFF PASS with its worst pin at
+  266.1 ps;
+- release 2.0 is not made: it needs a clean-checkout `make signoff` of
+  one commit that gives SIGNOFF PASS, `signoff run --release` and `make
+  views` on its build.  The integration notes (`doc/integration.rst`)
+  still give run route-08's figures (its views: `make views` PASS), and
+  `make views` was not run on route-09's build;
+- hold is met by 3.8 ps at FF in run route-09 (route-08: 0.6 ps; release
+  1.1: 3.8 ps), on the port path from `axi_rd_rdata[13]`; the ECO
+  repairs hold to a 5 ps margin by its own estimate, which sign-off's
+  extraction takes down;
 - the workload's power rose from 74.77 to 77.22 mW with the fold
   (combinational +4.83 mW, clock -2.38 mW).  The cause is taken to be
   activity, since a folded stage and a shared multiplier see different
   operands in consecutive cycles where an unfolded stage saw neighbouring
   points; reasoned, not measured by unit;
 - lens 1's front multiplier has the least routed slack of the folded
-  pipelines (+31.8 ps at SS), from the registered valid bit that selects
-  its operands;
-- the sign-off command's mutant draw on the folded RTL catches 28 of 30
-  and 18 of 20 (bars 26 and 14).  Survivor 24, lens 0's tag slot 27
+  pipelines (+31.8 ps at SS in route-08, not read on route-09), from the
+  registered valid bit that selects its operands;
+- the sign-off command's mutant draw on the mended RTL catches 28 of 30
+  and 19 of 20 (bars 26 and 14; on the folded RTL before the mends 28 of
+  30 and 18 of 20).  Survivor 24, lens 0's tag slot 27
   clock gate, costs only throughput in the bench (0.8805 to 0.4618), and
   no bench run fails on throughput; a unit test beside the bench catches
   it (`tb/README.rst`, section 5);
@@ -302,7 +344,10 @@ port timing, IR drop and view checks of run route-08, with release 1.1's
 beside them where it compares (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit 0c351e4 (the folded
+CI aims at 20 minutes.  A fresh clone of commit 1c0350c (the mended
+RTL with the port rules bench) with an empty home folder ran `.ci/run`
+in 25 minutes 22 seconds and passed all 13 checks, beside run
+route-09's tree and global route.  A fresh clone of commit 0c351e4 (the folded
 RTL, with the four unit tests of the fold) with an empty home folder ran
 `.ci/run` in 26 minutes 34 seconds and passed all 13 checks, beside run
 route-08's sign-off run.  A fresh clone of commit 96e91cc ran it in 30
@@ -364,9 +409,10 @@ picture, and git with the full history of the repository, from which
 two tests of the folded pipelines take release 1.1's RTL.
 
 The detailed route of the folded block (`make route`) peaks at 41.5 GB
-on 8 threads and the ECO's route in place at 42.0 GB (run route-08), so
-it fits a 48 GB machine without swap if nothing else of size runs beside
-it.  Release 1.1's larger block peaked at 46.1 to 48.5 GB (runs route-04,
+on 8 threads and the ECO's route in place at 42.0 GB (run route-08;
+route-09: routers 40.8 and 42.3 GB, the machine 42.1 GB with no swap in
+use), so it fits a 48 GB machine without swap if nothing else of size
+runs beside it.  Release 1.1's larger block peaked at 46.1 to 48.5 GB (runs route-04,
 route-05, route-07, release-1.0, eco-02, release-1.1 and release-1.2) and
 needed swap beside it; those runs had a 32 GB swap file.  The router
 holds every finished window of a batch until the batch
