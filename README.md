@@ -347,7 +347,9 @@ the timing and view figures from a finished build).
 CI aims at 20 minutes.  A fresh clone of commit 1c0350c (the mended
 RTL with the port rules bench) with an empty home folder ran `.ci/run`
 in 25 minutes 22 seconds and passed all 13 checks, beside run
-route-09's tree and global route.  A fresh clone of commit 0c351e4 (the folded
+route-09's tree and global route; a fresh clone of commit f9ef777 (its
+record and documents added) took 27 minutes 24 seconds alone on the
+machine and passed all 13.  A fresh clone of commit 0c351e4 (the folded
 RTL, with the four unit tests of the fold) with an empty home folder ran
 `.ci/run` in 26 minutes 34 seconds and passed all 13 checks, beside run
 route-08's sign-off run.  A fresh clone of commit 96e91cc ran it in 30
