@@ -45,6 +45,7 @@ CTS_INPUTS       = flow/late.mk flow/cts_pre.tcl flow/cts_post.tcl flow/hold_shi
 ROUTE_INPUTS     = flow/late.mk flow/route.mk flow/grt_pre.tcl flow/grt_post.tcl flow/port_buffers.tcl
 DROUTE_INPUTS    = flow/pin_access.tcl
 ECO_INPUTS       = flow/late.mk flow/route.mk flow/eco.tcl flow/eco_hold.tcl $(STCH_ECO_SHIFT_SDC) constraints/shift.sdc
+ELECTRICAL_INPUTS = flow/eco_electrical.tcl
 FINAL_INPUTS     = flow/late.mk flow/route.mk flow/final_pre.tcl
 
 .PHONY: all synth floorplan gpl gpl-db check-gpl-only place cts grt route final gds views signoff check-floorplan check-gpl layout-image timing clean ci checks FORCE
@@ -65,6 +66,7 @@ INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_droute    = $(DROUTE_INPUTS)
 INPUTS_eco       = $(ECO_INPUTS)
+INPUTS_electrical = $(ELECTRICAL_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 
 $(STAMPS)/%.sha1: FORCE | $(STAMPS)
@@ -228,23 +230,49 @@ $(RESULTS)/5_4_routed.odb: $(RESULTS)/5_1_grt.odb $(STAMPS)/droute.sha1
 # session routes in place as release 1.1 did, and the scratch and splice
 # sessions do nothing.
 STCH_ECO_HOLD ?= 0
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
-	rm -f $@ $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb $(RESULTS)/5_4_eco_retry.txt \
-	    $(RESULTS)/5_4_eco_clear.odb $(RESULTS)/5_4_eco_wires.txt
+$(RESULTS)/5_4_eco_routed.odb: $(RESULTS)/5_4_routed.odb $(STAMPS)/eco.sha1
+	rm -f $@ $(RESULTS)/5_route.odb $(RESULTS)/5_4_routed.spef $(RESULTS)/5_4_eco.odb \
+	    $(RESULTS)/5_4_eco_retry.txt $(RESULTS)/5_4_eco_clear.odb $(RESULTS)/5_4_eco_wires.txt
 	$(ECO) STCH_ECO_STEP=extract RUN_LOG_NAME_STEM=5_4_eco_extract
 	$(ECO) STCH_ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco_repair
-	$(ECO_ROUTE)
+	$(call eco_route,$(ECO),$(RESULTS))
 	$(ECO) STCH_ECO_STEP=splice RUN_LOG_NAME_STEM=5_4_eco_splice
-	test -s $@
+	test -s $(RESULTS)/5_route.odb
+	for ext in sdc spef odb; do mv $(RESULTS)/5_route.$$ext $(RESULTS)/5_4_eco_routed.$$ext; done
 
-ECO_ROUTE = for attempt in 1 2 3; do \
+# $(1) the ECO's command, $(2) its results folder.
+eco_route = for attempt in 1 2 3; do \
 	    suffix=; test $$attempt = 1 || suffix=_$$attempt; \
-	    LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=route STCH_ECO_ATTEMPT=$$attempt \
+	    LD_PRELOAD=$(JEMALLOC) $(1) STCH_ECO_STEP=route STCH_ECO_ATTEMPT=$$attempt \
 	        RUN_LOG_NAME_STEM=5_4_eco_route$$suffix && \
-	    LD_PRELOAD=$(JEMALLOC) $(ECO) STCH_ECO_STEP=scratch STCH_ECO_ATTEMPT=$$attempt \
+	    LD_PRELOAD=$(JEMALLOC) $(1) STCH_ECO_STEP=scratch STCH_ECO_ATTEMPT=$$attempt \
 	        RUN_LOG_NAME_STEM=5_4_eco_scratch$$suffix && break; \
-	    test $$attempt -lt 3 && test -s $(RESULTS)/5_4_eco_retry.txt || exit 1; \
+	    test $$attempt -lt 3 && test -s $(2)/5_4_eco_retry.txt || exit 1; \
 	done
+
+# The electrical repair after the ECO (flow/eco_electrical.tcl gives the
+# reason) works in a results folder of its own, the flow variant
+# "electrical", where the ECO's route session routes the nets of the
+# drivers it resized, in place and with the ECO's attempts.  With nothing
+# to repair, the ECO's layout is the routed layout as it is.
+ELEC_RESULTS = $(ORFS_WORK)/results/asap7/stch/electrical
+ELECTRICAL   = $(ROUTE) run FLOW_VARIANT=electrical RUN_SCRIPT=$(ROOT)/flow/eco_electrical.tcl
+ELEC_ECO     = $(ECO) FLOW_VARIANT=electrical
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_routed.odb $(STAMPS)/electrical.sha1
+	rm -rf $@ $(RESULTS)/5_route.sdc $(RESULTS)/5_route.spef $(ELEC_RESULTS)
+	mkdir -p $(ELEC_RESULTS)
+	for ext in odb sdc spef; do \
+	    ln -s $(RESULTS)/5_4_eco_routed.$$ext $(ELEC_RESULTS)/5_4_eco_routed.$$ext; done
+	ln -s $(RESULTS)/5_4_routed.sdc $(ELEC_RESULTS)/5_4_routed.sdc
+	$(ELECTRICAL) STCH_ELECTRICAL_STEP=resize RUN_LOG_NAME_STEM=5_5_electrical_resize
+	if test -s $(ELEC_RESULTS)/5_4_eco.odb; then \
+	    $(call eco_route,$(ELEC_ECO),$(ELEC_RESULTS)) && \
+	    $(ELECTRICAL) STCH_ELECTRICAL_STEP=check RUN_LOG_NAME_STEM=5_5_electrical_check && \
+	    for ext in sdc spef odb; do cp $(ELEC_RESULTS)/5_route.$$ext $(RESULTS)/5_route.$$ext; done; \
+	else \
+	    for ext in sdc spef odb; do cp $(RESULTS)/5_4_eco_routed.$$ext $(RESULTS)/5_route.$$ext; done; \
+	fi
+	test -s $@
 
 $(OUT)/routed.odb: $(RESULTS)/5_route.odb | $(OUT)
 	cp $< $@
