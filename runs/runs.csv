@@ -111,3 +111,5 @@ route-09,2026-12-28,a01f4bd fresh clone (8 threads),grt,-5.3,-8.2,-3.0,0,,,
 route-09,2026-12-28,a01f4bd fresh clone (8 threads),detailed route (0 violations after 8 passes; router peak 40.8 GB),-11.6,,-9.0,,0,,
 route-09,2026-12-28,a01f4bd fresh clone (8 threads),ECO repair and route in place (11188 nets; no DRT-1231; 85 kept nets changed; router peak 42.3 GB),18.5,0.0,,,0,,
 route-09,2026-12-28,a01f4bd fresh clone (8 threads),sign-off (SIGNOFF FAIL: electrical; 14 pins over the slew limit on one net),16.6,0.0,3.8,,0,20857.1,136965
+eco-04,2026-12-28,route-09 build from its ECO; commit a928d24 (8 threads),electrical repair (place16292 BUFx10 -> BUFx24; 175 nets routed to 0 violations; one DRT-1231 stop retried; 13 kept nets changed; router peak 42.2 GB),16.6,0.0,2.3,,0,,
+eco-04,2026-12-28,route-09 build from its ECO; commit f7d137d (8 threads),sign-off (SIGNOFF PASS; worst slew 317.4 ps at FF),16.6,0.0,3.9,,0,20857.3,136965

@@ -10,7 +10,7 @@ Between frames a seam pass finds the seam through the lenses' overlap ring
 and balances the gains.  `core_clk` runs at 1.0625 GHz (941 ps) and
 `cfg_clk` at 200 MHz.
 
-## Head: the folded block with three port mends (run route-09)
+## Head: the folded block with three port mends (runs route-09 and eco-04)
 
 The head is the folded block of release 2.0's work (below) with three
 faults mended that were seen at the block's ports:
@@ -41,19 +41,27 @@ Run route-09 took commit a01f4bd, which holds the mends, through the
 whole flow: a fresh clone with an empty build folder ran `make signoff
 NUM_CORES=8` in one go (`runs/route-09.rst`). The sign-off command gave
 SIGNOFF FAIL: 27 checks passed and the electrical check failed, because
-14 pins at FF (8 at SS) of one scan-enable net, rerouted by the ECO,
-exceed the 320 ps slew limit by at most 3.3 ps (listed in
-`signoff/pending`, cause and tried fixes in `runs/route-09.rst`, section
-5). Every other check passed, and so did all of the project's own
-checks. The head is therefore not signed off. Before its sign-off step
-the clone was brought to commit 639a240, which adds the extra bench to
-the sign-off configuration and changes documents, the reference model
-and tests, none of the flow's inputs. Release 2.0 is therefore not made:
-it needs a clean-checkout `make signoff` of one commit, `signoff run
+14 pins at FF (8 at SS) of one scan-enable net, rerouted by the ECO's
+route, exceeded the 320 ps slew limit by at most 3.3 ps.
+
+The flow now has an electrical repair stage after the ECO
+(`flow/eco_electrical.tcl`, commit a928d24): on the ECO's extracted
+layout it upsizes the driver of every net with a pin over 95 % of the
+slew limit or over its capacitance limit, and routes the nets in place
+with the ECO's route session.  Run eco-04 ran it on route-09's build
+(`runs/eco-04.rst`): the net's BUFx10 driver became a BUFx24, the route
+took 175 nets to 0 violations, and the worst signal slew is 317.4 ps at
+FF.  The sign-off command on that layout, at commit f7d137d, gave
+**SIGNOFF PASS** (28 passed), and all 9 of the project's own checks
+passed.  The layout judged is route-09's build up to the
+ECO (made by commit a01f4bd, whose flow inputs up to the ECO are the
+head's) with the head's new stage after it; it was not made by one
+clean-checkout run of one commit, so it is not a release.  Release 2.0
+needs a clean-checkout `make signoff` of one commit, `signoff run
 --release` and `make views` on its build, and until then release 1.1
 (below) stays the release.
 
-![Final layout of the head (run route-09), flat netlist](runs/route-09/layout_final.png)
+![Final layout of the head (run eco-04, route-09's build after the electrical repair), flat netlist](runs/eco-04/layout_final.png)
 
 The folding: the direction generator issues a point pair only in slot 0
 of a modulo-3 count from reset, so points enter the pipelines three
@@ -70,41 +78,42 @@ at least +91.4 ps of placed slack at SS in the trial placement, above the
 route-08 took the folded block without the mends (commit 01f6f63) through
 the flow to SIGNOFF PASS (`runs/route-08.rst`).
 
-The table gives release 1.1's figures beside route-08's and the head's
-(route-09).  Synthesis and stage figures come from each run's logs and
-reports, routed figures from its sign-off run and own checks, bench
-figures from the sign-off command's function checks in that run, and the
-cycle model from `runs/cycle_model.rst`.
+The table gives release 1.1's figures beside route-08's, route-09's and
+the head's (eco-04, route-09's build after the electrical repair).
+Synthesis and stage figures come from each run's logs and reports, routed
+figures from its sign-off run and own checks, bench figures from the
+sign-off command's function checks in that run, and the cycle model from
+`runs/cycle_model.rst`.
 
-| Figure | Release 1.1 | route-08 (folded) | route-09 (head) |
-|---|---|---|---|
-| Logic cells (buffers and ties excluded) | 146,097 | 125,410 | 126,724 |
-| Cells of the two mapping pipelines | 55,636 | 33,637 | 33,971 |
-| Synthesized cell area | 21,048 um2 | 17,861 um2 | 17,992 um2 |
-| Flops | 30,585 | 25,498 | 25,610 |
-| Core | 259.74 x 219.24 um (56,945 um2) | 241.81 x 210.60 um (50,925 um2) | the same as route-08 (53.3 % at the start) |
-| Die | 261.9 x 221.4 um (57,985 um2) | 243.97 x 212.76 um (51,907 um2) | the same as route-08 |
-| Workload throughput, bench | 0.8807 texels/cycle | 0.8805 | 0.8806 |
-| Worst face, cycle model, range geometry, W = 8 | 0.87247 | 0.87244 | not rerun (no split within the specified scale) |
-| Mutants caught (all, control) | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 (with the port rules bench) |
-| Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | +47.2 ps (+4.5 before) |
-| Setup at SS, after the tree | +0.1 ps | +0.5 ps | +0.1 ps |
-| Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow | -5.3 ps, no overflow (1,136,267 um) |
-| Detailed route | 0 violations after 6 passes, 84 min | 0 violations after 6 passes, 55 min | 0 violations after 8 passes, 82 min |
-| ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed | 11,188 nets routed, no DRT-1231 stop, 85 kept nets changed, 0 violations |
-| Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB | router 40.8 GB, ECO 42.3 GB; machine 42.1 GB, no swap used |
-| Start to GDS | 4 h 25 min | 3 h 4 min | 3 h 36 min |
-| Setup at SS, routed | +12.9 ps | +15.2 ps | +16.6 ps (109,588 endpoints) |
-| Hold, both modes, SS / TT / FF | worst +3.8 ps at FF | worst +0.6 ps at FF | worst +3.8 ps at FF, at the port `axi_rd_rdata[13]` |
-| Clock (TT, extracted): insertion max, register skew, clock-pin slew | 281.2 ps, 35.2 ps, 49.7 ps | 264.5 ps, 29.2 ps, 49.4 ps | 265.8 ps, 37.6 ps, 49.1 ps |
-| Port skew, `core_clk` | 15.1 ps | 17.5 ps | 20.4 ps |
-| Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | 136,965, 20,857 um2 |
-| Wire | 966,499 um | 890,712 um | 887,777 um |
-| Power on the workload, SS | 74.77 mW | 77.22 mW | 77.63 mW |
-| Static IR drop | VDD 1.48 %, VSS 1.24 % | VDD 0.96 %, VSS 1.13 % | VDD 1.05 %, VSS 1.23 % |
-| Signal slew, worst | 296.4 ps at FF | 266.1 ps at FF | 323.3 ps at FF, 14 pins over 320 ps on one net (FAIL) |
-| SLVT share | 11.74 % | 12.91 % | 12.38 % |
-| Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 | SIGNOFF FAIL (27 passed, electrical failed), own checks pass |
+| Figure | Release 1.1 | route-08 (folded) | route-09 | eco-04 (head) |
+|---|---|---|---|---|
+| Logic cells (buffers and ties excluded) | 146,097 | 125,410 | 126,724 | the same as route-09 |
+| Cells of the two mapping pipelines | 55,636 | 33,637 | 33,971 | the same |
+| Synthesized cell area | 21,048 um2 | 17,861 um2 | 17,992 um2 | the same |
+| Flops | 30,585 | 25,498 | 25,610 | the same |
+| Core | 259.74 x 219.24 um (56,945 um2) | 241.81 x 210.60 um (50,925 um2) | the same as route-08 (53.3 % at the start) | the same |
+| Die | 261.9 x 221.4 um (57,985 um2) | 243.97 x 212.76 um (51,907 um2) | the same as route-08 | the same |
+| Workload throughput, bench | 0.8807 texels/cycle | 0.8805 | 0.8806 | the same (RTL and benches unchanged) |
+| Worst face, cycle model, range geometry, W = 8 | 0.87247 | 0.87244 | not rerun (no split within the specified scale) | the same |
+| Mutants caught (all, control) | 29 of 30, 19 of 20 | 28 of 30, 18 of 20 | 28 of 30, 19 of 20 (with the port rules bench) | 28 of 30, 19 of 20 |
+| Setup at SS, placed (after the repair) | +40.5 ps | +41.1 ps | +47.2 ps (+4.5 before) | route-09's build |
+| Setup at SS, after the tree | +0.1 ps | +0.5 ps | +0.1 ps | route-09's build |
+| Setup at SS, global route | +1.9 ps, no overflow | +5.3 ps, no overflow | -5.3 ps, no overflow (1,136,267 um) | route-09's build |
+| Detailed route | 0 violations after 6 passes, 84 min | 0 violations after 6 passes, 55 min | 0 violations after 8 passes, 82 min | route-09's build |
+| ECO | 14,664 nets routed, one DRT-1231 stop, 64 kept nets changed | 11,295 nets routed, no DRT-1231 stop, 82 kept nets changed | 11,188 nets routed, no DRT-1231 stop, 85 kept nets changed, 0 violations | route-09's ECO; electrical repair: 1 driver upsized, 175 nets routed to 0 violations, one DRT-1231 stop (retried), 13 kept nets changed |
+| Route peak memory (process, 8 threads) | 46.7 GB, ECO 47.3 GB (swap needed) | 41.5 GB, ECO 42.0 GB | router 40.8 GB, ECO 42.3 GB; machine 42.1 GB, no swap used | electrical repair's router 42.2 GB |
+| Start to GDS | 4 h 25 min | 3 h 4 min | 3 h 36 min | route-09's 3 h 36 min, then 1 h 16 min for the repair, final report and GDS |
+| Setup at SS, routed | +12.9 ps | +15.2 ps | +16.6 ps (109,588 endpoints) | +16.6 ps (109,588 endpoints) |
+| Hold, both modes, SS / TT / FF | worst +3.8 ps at FF | worst +0.6 ps at FF | worst +3.8 ps at FF, at the port `axi_rd_rdata[13]` | worst +3.9 ps at FF |
+| Clock (TT, extracted): insertion max, register skew, clock-pin slew | 281.2 ps, 35.2 ps, 49.7 ps | 264.5 ps, 29.2 ps, 49.4 ps | 265.8 ps, 37.6 ps, 49.1 ps | 265.7 ps, 37.6 ps, 49.1 ps |
+| Port skew, `core_clk` | 15.1 ps | 17.5 ps | 20.4 ps | 20.5 ps |
+| Placed cells, cell area | 158,365, 24,610 um2 | 135,465, 20,668 um2 | 136,965, 20,857 um2 | 136,965, 20,857 um2 |
+| Wire | 966,499 um | 890,712 um | 887,777 um | 887,774 um |
+| Power on the workload, SS | 74.77 mW | 77.22 mW | 77.63 mW | 77.63 mW |
+| Static IR drop | VDD 1.48 %, VSS 1.24 % | VDD 0.96 %, VSS 1.13 % | VDD 1.05 %, VSS 1.23 % | VDD 1.05 %, VSS 1.23 % |
+| Signal slew, worst | 296.4 ps at FF | 266.1 ps at FF | 323.3 ps at FF, 14 pins over 320 ps on one net (FAIL) | 317.4 ps at FF, none over 320 ps |
+| SLVT share | 11.74 % | 12.91 % | 12.38 % | 12.38 % |
+| Sign-off | SIGNOFF PASS (28 passed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 | SIGNOFF FAIL (27 passed, electrical failed), own checks pass | SIGNOFF PASS (28 passed), own checks 9 of 9 |
 
 Release 1.1 stays buildable: a fresh clone, `git checkout c4d0b04`, an
 empty build folder and `make signoff NUM_CORES=8` rebuild it, as run
@@ -243,23 +252,35 @@ synchronizer's is caught by the bench run `reset_release`
 
 Open or weak, each with its cause:
 
-- the head is not signed off: in run route-09 one scan-enable net of
-  lens 1's span queue (`net16291`, 73 loads, a BUFx10 driver), rerouted
-  by the ECO, exceeds the 320 ps slew limit at 14 pins by at most 3.3 ps
-  at FF, and the sign-off command's electrical check fails (pending row
-  `stch:electrical:slew/*`).  The ECO's repair saw no miss on it in its
-  own extraction with a 20 % margin.  An SLVT driver of the same
-  footprint reads 320.55 ps in sign-off's parasitics; a BUFx12f clears
-  it but needs a route of the two nets, not yet made.  Route-08, the
-  folded block before the mends, gave SIGNOFF PASS with its worst pin at
-  266.1 ps;
+- the signal slew margin is thin: the worst pin, `place16290/A` on the
+  73-load scan enable `net16291`, reads 317.4 ps at FF against 320 ps
+  (run eco-04).  The electrical repair aims at 304 ps, but no larger
+  driver reached that on the net's old wire (BUFx24 310.3 ps), and the
+  net's new route added 7.1 ps.  The net is limited by its own wire; a
+  split of its loads was not tried.  In run route-09 the same net, then
+  rerouted by the ECO's route after the ECO's repair had checked it,
+  failed sign-off at 323.3 ps, which is why the stage exists;
+- the electrical repair's route, like the ECO's, stopped once on
+  DRT-1231 (at `u_bilinear_l1.filt_texel[7]$_DFF_P_/SE`) and its retry
+  routed; and it changed 13 kept nets, the trunk of `core_clk` and the
+  root of `cfg_clk` among them, which run over the resized buffer (the
+  tree's figures moved by 0.1 ps).  The cause is the router's, as in
+  pending row hold_eco;
+- the ECO's load split (`flow/eco.tcl`) looks up the timer's pin names
+  with their escapes removed, while the database escapes the brackets
+  of a flop's name, so it cannot find the pins of such cells; the
+  electrical repair met this on its first try and escapes them.  Found
+  by reading, not mended, since a change of `flow/eco.tcl` would redo
+  the ECO of the layout signed off here;
 - release 2.0 is not made: it needs a clean-checkout `make signoff` of
   one commit that gives SIGNOFF PASS, `signoff run --release` and `make
-  views` on its build.  The integration notes (`doc/integration.rst`)
+  views` on its build; the head's layout (run eco-04) continued run
+  route-09's build instead.  The integration notes (`doc/integration.rst`)
   still give run route-08's figures (its views: `make views` PASS), and
   `make views` was not run on route-09's build;
-- hold is met by 3.8 ps at FF in run route-09 (route-08: 0.6 ps; release
-  1.1: 3.8 ps), on the port path from `axi_rd_rdata[13]`; the ECO
+- hold is met by 3.9 ps at FF in run eco-04 (route-09: 3.8 ps; route-08:
+  0.6 ps; release 1.1: 3.8 ps), on the port path from `axi_rd_rdata[13]`
+  in route-09; the ECO
   repairs hold to a 5 ps margin by its own estimate, which sign-off's
   extraction takes down;
 - the workload's power rose from 74.77 to 77.22 mW with the fold
@@ -267,9 +288,10 @@ Open or weak, each with its cause:
   activity, since a folded stage and a shared multiplier see different
   operands in consecutive cycles where an unfolded stage saw neighbouring
   points; reasoned, not measured by unit;
-- lens 1's front multiplier has the least routed slack of the folded
-  pipelines (+31.8 ps at SS in route-08, not read on route-09), from the
-  registered valid bit that selects its operands;
+- the front multipliers have the least routed slack of the folded
+  pipelines: lens 0's +51.6 ps and lens 1's +64.6 ps at SS in run
+  eco-04 (lens 1's +31.8 ps in route-08), each from the registered valid
+  bit that selects its operands (`runs/eco-04.rst`, section 4);
 - the sign-off command's mutant draw on the mended RTL catches 28 of 30
   and 19 of 20 (bars 26 and 14; on the folded RTL before the mends 28 of
   30 and 18 of 20).  Survivor 24, lens 0's tag slot 27
@@ -344,7 +366,12 @@ port timing, IR drop and view checks of run route-08, with release 1.1's
 beside them where it compares (`scripts/integration_tables.py` prints
 the timing and view figures from a finished build).
 
-CI aims at 20 minutes.  A fresh clone of commit 1c0350c (the mended
+CI aims at 20 minutes.  A fresh clone of commit f7d137d (the electrical
+repair stage; the commits after it change documents and run records
+only) with an empty home folder ran `.ci/run` in 30 minutes 3 seconds
+and passed all 13 checks, beside run eco-04's second sign-off run (CI
+stops before routing, so the new stage does not run in it).  A fresh
+clone of commit 1c0350c (the mended
 RTL with the port rules bench) with an empty home folder ran `.ci/run`
 in 25 minutes 22 seconds and passed all 13 checks, beside run
 route-09's tree and global route; a fresh clone of commit f9ef777 (its
@@ -387,7 +414,8 @@ The test command, also run by CI:
 Other targets:
 
     make synth | floorplan | gpl | place      # BUILD=folder NUM_CORES=8
-    make cts | grt | route | final | gds      # clock tree, routing and hold ECO, final database, GDS
+    make cts | grt | route | final | gds      # clock tree, routing, hold ECO and electrical repair,
+                                              # final database, GDS
     make views                                # LEF, netlist, SPEF, Liberty at SS and FF, SDC, GDS
     make signoff                              # rebuilds all, runs `signoff run signoff/stch.toml`
                                               # and the own checks on the final layout
