@@ -18,21 +18,23 @@ Release 2.0 folds the two mapping pipelines by three and re-cuts the
 outline to the smaller synthesis.  Its ports, clocks, modes and
 constraints are those of release 1.1.
 
-The figures in these notes are those of run route-08, the sign-off layout
-of the folded block before the release run.  Release 1.1's figures are
-given beside them where the notes compare, and a few figures of the trial
-models of run route-04 explain how the models are written.  Run route-08
-built commit 01f6f63 with ``make signoff`` in the checkout's own build
-folder, and the sign-off command gave SIGNOFF PASS on its final layout.
+The figures in these notes are those of run eco-04, the sign-off layout
+of the folded block with its three port mends, before the release run.
+Run route-08's figures (the folded block before the mends) and release
+1.1's are given beside them where the notes compare, and a few figures
+of the trial models of run route-04 explain how the models are written.
+Run eco-04 is run route-09's build (commit a01f4bd through the ECO) with
+the electrical repair stage after the ECO (commit a928d24); the sign-off
+command gave SIGNOFF PASS on its final layout at commit f7d137d, and
 ``make views`` on the same build ended with PASS.  The outline, pins,
 supply straps and keep-out were read from its final database with
-OpenROAD.  The clock insertion, port timing, IR drop and view checks come
-from its sign-off report and its views check.  The clean-checkout release
-run of release 2.0 has yet to confirm these figures.  Each table names
-the run and the tool that gave its figures.
+OpenROAD, and equal route-08's.  The clock insertion, port timing, IR
+drop and view checks come from its sign-off report and its views check.
+The clean-checkout release run of release 2.0 has yet to confirm these
+figures.  Each table names the run and the tool that gave its figures.
 ``scripts/integration_tables.py`` prints the figures of sections 6, 7 and
 10 from a finished build, and the tables of those sections are its output
-on run route-08's build.
+on run eco-04's build.
 
 2. Hand-off views
 =================
@@ -65,16 +67,16 @@ not include.
 3. Outline and signal pins
 ==========================
 
-The outline of run route-08 is 243.972 x 212.76 um, with the origin at the
-south-west corner (release 1.1: 261.9 x 221.4 um).  The core is 241.812 x
+The outline of run eco-04 (and route-08) is 243.972 x 212.76 um, with
+the origin at the south-west corner (release 1.1: 261.9 x 221.4 um).  The core is 241.812 x
 210.60 um, inset 1.08 um from every die edge.  Signal pins are rectangles
 0.5 um deep from the die edge, 24 nm wide on M4 and M5 and 32 nm on M6
 and M7.  Within each interface the pins alternate between the two layers
 of their edge in bus order.  The table below gives the pins of run
-route-08, read from its final database.  Each range gives the lower or
-left edge of the first and last pin.
+eco-04, read from its final database; route-08's are the same.  Each
+range gives the lower or left edge of the first and last pin.
 
-.. table:: Signal pins by interface and edge (run route-08)
+.. table:: Signal pins by interface and edge (run eco-04)
 
    ==========================  =====  =====  ====  =========================  ======================
    Interface                   Edge   Layer  Pins  Range along the edge (um)  Note
@@ -93,7 +95,7 @@ left edge of the first and last pin.
 ==============
 
 The plan names the M8 and M9 straps of the mesh as the block's supply pins.
-The flow makes only the M9 straps pins, and the database of run route-08
+The flow makes only the M9 straps pins, and the database of run eco-04
 shows supply pins on M9 alone.  The M8 straps lie under an obstruction in
 the abstract.  VSS and VDD have 11 straps each (release 1.1: 12), 1.6 um
 wide and running north to south from y 1.071 to 211.689 um, as listed
@@ -101,7 +103,7 @@ below.  The first VSS strap is centred 10.8 um inside the core's west
 edge and the pairs repeat at a 21.6 um pitch, so the core's west edge
 lies 10.0 um from the nearest strap and its east edge 11.6 um.
 
-.. table:: Supply pins on M9 (run route-08)
+.. table:: Supply pins on M9 (run eco-04)
 
    =====  ======  ======================================  =========
    Net    Straps  West edge of strap k (um)               Width
@@ -118,7 +120,7 @@ its whole length.
 ===========
 
 The 22 x 22 um area at the north-east corner of the die (x 221.972 to
-243.972, y 190.76 to 212.76 um in run route-08) is reserved for the SoC's
+243.972, y 190.76 to 212.76 um in run eco-04) is reserved for the SoC's
 process monitor and thermal sensor.  The block places no cell and no M1
 to M5 shape there.  The abstract leaves M1 to M5 open over the area, so
 the SoC may place cells there and route to them on M1 to M5 from the
@@ -135,21 +137,21 @@ asynchronous to each other, and every crossing between them is
 synchronized inside the block.  The insertion delays below run from each
 clock port to the clock pins of the block's registers.  The minimum and
 maximum are the rising clock tree arcs of the flat timing of the views
-check of run route-08 (build/stch/views/flat_ss.txt and flat_ff.txt), which
+check of run eco-04 (build/stch/views/flat_ss.txt and flat_ff.txt), which
 the hand-off models equal to 0.00 ps (section 10), without derates.  The
 mean is the clock arrival in the functional mode from the sign-off run of
-route-08 (build/signoff/stch/report.json), midway between early and late
+eco-04 (build/signoff/stch/report.json), midway between early and late
 arrival and with the 5 % derates.
 
-.. table:: Clock insertion at the rising edge (run route-08)
+.. table:: Clock insertion at the rising edge (run eco-04)
 
    ==========  ======  ==========  ==========  ==========
    Clock       Corner  Minimum     Mean        Maximum
    ==========  ======  ==========  ==========  ==========
-   core_clk    SS      237.0 ps    299.4 ps    313.1 ps
-   core_clk    FF      160.6 ps    198.4 ps    209.8 ps
-   cfg_clk     SS      69.6 ps     113.3 ps    94.4 ps
-   cfg_clk     FF      46.9 ps     68.5 ps     62.1 ps
+   core_clk    SS      228.3 ps    299.0 ps    314.6 ps
+   core_clk    FF      153.1 ps    198.0 ps    213.6 ps
+   cfg_clk     SS      72.9 ps     115.3 ps    98.8 ps
+   cfg_clk     FF      49.8 ps     70.3 ps     65.8 ps
    ==========  ======  ==========  ==========  ==========
 
 The sign-off mean includes the BUFx4 driver that the constraints put on
@@ -159,29 +161,30 @@ written with the driver at SS, it added 15.0 ps on average to the insertion
 arcs (7.7 to 9.6 ps on ``core_clk`` and 20.4 to 22.1 ps on ``cfg_clk``).  The
 chip adds the delay of its own clock driver to the models' figures.  The
 minimum and maximum span every register of the clock, gated branches
-included, so their spread (76.1 ps on ``core_clk`` at SS in run route-08,
-100.4 ps in release 1.1) is the tree's skew across the block and not the
+included, so their spread (86.3 ps on ``core_clk`` at SS in run eco-04, 76.1 ps
+in route-08, 100.4 ps in release 1.1) is the tree's skew across the block and not the
 skew at the ports.
 
 The port budgets count from the mean arrival at the block's registers.  The
 chip must therefore clock the flops that face the block at that mean, for
 example by balancing its tree to the block's clock port with the mean
 insertion as the block's latency.  The clock check of the sign-off run of
-route-08 (build/signoff/stch/report.json) measured the port skew below as
+eco-04 (build/signoff/stch/report.json) measured the port skew below as
 the largest distance of a port register's clock arrival from the mean, and
 every item passed.  The limit of 47.05 ps on ``core_clk`` in the functional
 mode is the specification's.  The clock-pin slew item passed too, with
-43.5 ps at TT against 60 ps in both modes (release 1.1: 39.2 ps).
+42.7 ps at TT against 60 ps in both modes (route-08: 43.5 ps, release
+1.1: 39.2 ps).
 
-.. table:: Port register skew around the mean (run route-08, sign-off)
+.. table:: Port register skew around the mean (run eco-04, sign-off)
 
    ==========  ==========  =========  =========  ========  ========  ========
    Clock       Mode        Limit      Registers  SS        TT        FF
    ==========  ==========  =========  =========  ========  ========  ========
-   core_clk    functional  47.05 ps   340        17.5 ps   12.0 ps   9.9 ps
-   cfg_clk     functional  250 ps     77         7.3 ps    5.1 ps    3.9 ps
-   core_clk    scan shift  500 ps     349        17.5 ps   12.0 ps   9.9 ps
-   cfg_clk     scan shift  500 ps     81         7.3 ps    5.1 ps    3.9 ps
+   core_clk    functional  47.05 ps   338        20.5 ps   17.4 ps   15.9 ps
+   cfg_clk     functional  250 ps     77         12.6 ps   10.0 ps   9.1 ps
+   core_clk    scan shift  500 ps     347        20.5 ps   17.4 ps   15.9 ps
+   cfg_clk     scan shift  500 ps     80         12.6 ps   10.0 ps   9.1 ps
    ==========  ==========  =========  =========  ========  ========  ========
 
 7. Port timing
@@ -189,56 +192,59 @@ mode is the specification's.  The clock-pin slew item passed too, with
 
 Every AXI input is captured in a flop and every AXI output comes from a
 flop.  The budgets are the external delays of the specification, counted
-from the mean clock arrival.  The sign-off run of route-08 found the worst
+from the mean clock arrival.  The sign-off run of eco-04 found the worst
 slack at the ports given below (its endpoint slacks in
 build/signoff/stch/timing/func/SS/sta.tsv and FF/sta.tsv), in the
 functional mode with the 5 % derates and the clock uncertainty.
 
-.. table:: Worst port slack in the functional mode (run route-08, sign-off)
+.. table:: Worst port slack in the functional mode (run eco-04, sign-off)
 
    ====================  =======  ==========  ==========  ==========  ==========  ==========
    Interface             Budget   Corner      In setup    In hold     Out setup   Out hold
    ====================  =======  ==========  ==========  ==========  ==========  ==========
-   AXI4 read master      420 ps   SS          177.8 ps    20.8 ps     122.3 ps    136.8 ps
-   AXI4 read master      420 ps   FF          338.2 ps    0.6 ps      270.5 ps    64.8 ps
-   AXI4 write master     380 ps   SS          48.5 ps     60.5 ps     134.9 ps    82.5 ps
-   AXI4 write master     380 ps   FF          275.9 ps    22.4 ps     298.5 ps    39.3 ps
-   register port         2.5 ns   SS          2136.1 ps   30.1 ps     2155.4 ps   99.9 ps
-   register port         2.5 ns   FF          2245.8 ps   5.4 ps      2247.6 ps   46.9 ps
+   AXI4 read master      420 ps   SS          160.7 ps    28.2 ps     172.0 ps    95.2 ps
+   AXI4 read master      420 ps   FF          331.6 ps    3.9 ps      283.3 ps    48.6 ps
+   AXI4 write master     380 ps   SS          48.3 ps     52.5 ps     183.6 ps    77.7 ps
+   AXI4 write master     380 ps   FF          281.1 ps    15.3 ps     323.2 ps    34.9 ps
+   register port         2.5 ns   SS          2161.1 ps   34.9 ps     2147.0 ps   89.6 ps
+   register port         2.5 ns   FF          2243.5 ps   8.1 ps      2250.0 ps   38.8 ps
    ====================  =======  ==========  ==========  ==========  ==========  ==========
 
 Every port meets setup and hold in the functional mode at SS, TT and FF.
-The smallest hold slack is 0.6 ps at FF, on the read data
-(``axi_rd_rdata[117]``), and 5.4 ps on ``cfg_addr[3]`` (release 1.1: 9.0
-ps on the read data and 7.9 ps on the register port).  The read data
-keeps only 0.6 ps over the budget's minimum input delay of 0 ns, so the
-NoC must not change it before the block's mean clock arrival.  The worst
+The smallest hold slack is 3.9 ps at FF, on the read data
+(``axi_rd_rdata[13]``), and 8.1 ps on ``cfg_we`` on the register port
+(route-08: 0.6 ps on ``axi_rd_rdata[117]`` and 5.4 ps on ``cfg_addr[3]``;
+release 1.1: 9.0 ps on the read data and 7.9 ps on the register port).
+The read data keeps only 3.9 ps over the budget's minimum input delay of
+0 ns, so the NoC must not change it before the block's mean clock
+arrival.  The worst
 output setup paths of both AXI masters end at the handshake outputs
 (``axi_rd_rready``, ``axi_wr_bready``), which the core reset synchronizer
 gates.  The paths from the reset ports straight to the handshake outputs
-are left out of the table, and their smallest slack is 120.2 ps at SS
-(``core_rst_n`` to ``axi_rd_rready``, release 1.1: 144.2 ps).
+are left out of the table, and their smallest slack is 168.2 ps at SS
+(``core_rst_n`` to ``axi_rd_rready``; route-08: 120.2 ps, release 1.1:
+144.2 ps).
 
 The models give each port's own figures.  The ranges below come from the
-flat timing of the hand-off netlist in the views check of run route-08
+flat timing of the hand-off netlist in the views check of run eco-04
 (build/stch/views/flat_ss.txt and flat_ff.txt), without derates and clock
 uncertainty, at 5 fF of output load.  A Liberty arc carries one delay for
 setup and hold, so the SS model holds the latest clock-to-output and the FF
 model the earliest.  A chip that checks setup at FF or hold at SS must take
 the clock-to-output of the other column from this table.
 
-.. table:: Port figures of the models (run route-08, views check)
+.. table:: Port figures of the models (run eco-04, views check)
 
    ==================  ======  ===========  ===========  =================  =================
    Interface           Corner  Setup, max   Hold, max    Clock-to-output,   Clock-to-output,
                                                          latest             earliest
    ==================  ======  ===========  ===========  =================  =================
-   AXI4 read master    SS      -37.2 ps     235.2 ps     648.4 ps           435.9 ps
-   AXI4 read master    FF      -75.4 ps     165.8 ps     407.7 ps           267.0 ps
-   AXI4 write master   SS      111.0 ps     188.1 ps     674.5 ps           378.6 ps
-   AXI4 write master   FF      18.2 ps      141.8 ps     419.2 ps           240.1 ps
-   register port       SS      99.9 ps      41.9 ps      274.0 ps           197.6 ps
-   register port       FF      29.8 ps      39.4 ps      156.8 ps           114.2 ps
+   AXI4 read master    SS      -21.4 ps     227.3 ps     600.6 ps           391.8 ps
+   AXI4 read master    FF      -70.0 ps     162.2 ps     395.5 ps           249.3 ps
+   AXI4 write master   SS      110.9 ps     213.4 ps     627.7 ps           373.4 ps
+   AXI4 write master   FF      13.1 ps      152.2 ps     395.5 ps           234.9 ps
+   register port       SS      64.0 ps      35.4 ps      282.6 ps           186.8 ps
+   register port       FF      28.2 ps      37.4 ps      157.0 ps           107.5 ps
    ==================  ======  ===========  ===========  =================  =================
 
 8. Resets, assumptions and firmware
@@ -294,26 +300,26 @@ each sample at the centre of its ring cell.
 9. Power and IR drop
 ====================
 
-The sign-off run of route-08 found the static drop below, at SS with the
-activity of the bench's workload run (77.22 mW in all, of which 40.80 mW
+The sign-off run of eco-04 found the static drop below, at SS with the
+activity of the bench's workload run (77.63 mW in all, of which 40.80 mW
 are the memories' stated figures), with each M9 strap held at the supply
 over its whole length.  The figures come from the IR check of its
-report, which passed.  Release 1.1 dropped 1.48 % on VDD and 1.24 % on
-VSS.
+report, which passed.  Route-08 dropped 0.96 % on VDD and 1.13 % on VSS,
+release 1.1 1.48 % and 1.24 %.
 
-.. table:: Static IR drop of the block alone (run route-08, sign-off)
+.. table:: Static IR drop of the block alone (run eco-04, sign-off)
 
    =====  =========  ================  ====================================================
    Rail   Drop       Share of 0.63 V   Worst point
    =====  =========  ================  ====================================================
-   VDD    6.05 mV    0.96 %            clock leaf buffer (199.15, 1.35 um)
-   VSS    7.14 mV    1.13 %            clock tap buffer of cache_l1_a (178.15, 192.24 um)
+   VDD    6.62 mV    1.05 %            clock trunk buffer (178.31, 167.13 um)
+   VSS    7.75 mV    1.23 %            clock tree load cell (178.31, 103.68 um)
    =====  =========  ================  ====================================================
 
 The specification's limit of 3 % (18.9 mV) covers the whole path from the
 chip's supply to the block's cells, and the drops of the levels add.  The
-chip's grid up to the block's M9 straps may therefore drop at most 2.04 %
-(12.85 mV) on VDD and 1.87 % (11.76 mV) on VSS, as long as it meets the feed
+chip's grid up to the block's M9 straps may therefore drop at most 1.95 %
+(12.28 mV) on VDD and 1.77 % (11.15 mV) on VSS, as long as it meets the feed
 assumption above.  A grid that feeds the straps only at some points raises
 the block's own share, which must then be computed again with those points
 as sources.
@@ -322,16 +328,16 @@ as sources.
 =======================
 
 ``make views`` checks every view against the layout or the timing it came
-from, and fails on a difference.  On the final database of run route-08 it
+from, and fails on a difference.  On the final database of run eco-04 it
 ended with PASS, and the table below gives the results from its logs
 (build/stch/views/lef_check.log, liberty_check_ss.log, liberty_check_ff.log
 and gds_check.log).  The GDS check compares the files only; the layout
 that they hold is the one whose sign-off run passed (section 1).
 
-.. table:: View checks (run route-08, make views)
+.. table:: View checks (run eco-04, make views)
 
    ===========================  ============================================================  ======
-   Check                        Run on route-08                                               Result
+   Check                        Run on eco-04                                                 Result
    ===========================  ============================================================  ======
    abstract against database    478 pins against 478 ports by name, direction, use, layer     pass
                                 and rectangle; M1 to M8 obstructed over the die except the
@@ -343,7 +349,7 @@ that they hold is the one whose sign-off run passed (section 1).
    FF model against flat        as at SS, clock-to-output as the earliest arrival, worst      pass
    timing                       difference 0.00 ps
    GDS against sign-off         SHA-256 of the GDS and of the database equal to the files     pass
-                                that the sign-off run of route-08 judged; top cell
+                                that the sign-off run of eco-04 judged; top cell
                                 ``stch``, bounding box equal to the die
    ===========================  ============================================================  ======
 
@@ -367,8 +373,9 @@ own driver in front of the model.  Each corner is written in a session of
 its own, because with both corners loaded the fast model takes the slow
 clock-to-output.  OpenSTA writes an output table from the port's driver cell
 alone and leaves out the wire to the port, which moved clock-to-output by up
-to 74.6 ps at SS in run route-08 (build/stch/views/model_ss.log, 69.0 ps in
-release 1.1 and 71.6 ps on the scan outputs of route-04), so each output
+to 72.4 ps at SS in run eco-04 (build/stch/views/model_ss.log; 74.6 ps in
+route-08, 69.0 ps in release 1.1 and 71.6 ps on the scan outputs of
+route-04), so each output
 table is shifted to pass through the flat arrival at 5 fF.  The output
 transition tables and the input capacitances are left as OpenSTA writes
 them and are not checked.  The models cover the functional mode only.

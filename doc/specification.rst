@@ -486,12 +486,13 @@ resized one step toward the mean arrival.  Timing is repaired once the
 constraints are read again on the built tree, at the slow and fast corners
 together, and hold in scan shift as well.  The planned targets are 300 ps
 of insertion, 40 ps of skew and 60 ps of clock-pin slew at TT.  On run
-route-08's routed layout of the folded block, with sign-off's extraction
-at TT, the tree reaches register insertion 235.3 / 250.6 / 264.5 ps (min /
-mean / max), register skew 29.2 ps and clock-pin slew 49.4 ps, and the
-macros are clocked 30.2 ps ahead of the registers on average, so the
-plan's figures are met (release 1.1: 281.2 ps of insertion at most, 35.2
-ps of skew).
+eco-04's routed layout of the folded block with its port mends (the
+project's layout check, with sign-off's extraction at TT), the tree
+reaches register insertion 228.2 / 250.2 / 265.7 ps (min / mean / max),
+register skew 37.6 ps and clock-pin slew 49.1 ps, and the macros are
+clocked 39.4 ps ahead of the registers on average (macro insertion
+210.8 ps mean), so the plan's figures are met (route-08: 264.5 ps of
+insertion at most, 29.2 ps of skew; release 1.1: 281.2 ps, 35.2 ps).
 
 In scan shift both clock ports are driven from one tester source at
 100 MHz.  Chains cross between the clocks at lockup latches, so the tester

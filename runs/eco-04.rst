@@ -169,6 +169,10 @@ registered valid bit that selects the multiplier's operands.
   f7d137d would redo every stage; that the ECO repeats exactly at 8
   threads rests on runs release-1.1 and release-1.2 (``runs/release-1.2.rst``,
   section 2), not on a run of this commit.
-- ``signoff run --release`` was not run on this build.
+- ``signoff run --release`` was not run on this build.  ``make views``
+  was (09:36 to 10:10, PASS: LEF 478 pins against 478 ports, SS and FF
+  models within 0.00 ps of the flat timing, GDS and database equal to the
+  files the second sign-off run judged), and the integration notes give
+  its figures.
 - The stage's margin was not met (317.4 ps against 304 ps), and a load
   split of the net was not tried.
