@@ -244,7 +244,9 @@ on the routed layout in both modes at every corner, signal slew, routing,
 DRC and LVS, the texel read route under 60 um, the SLVT share and the
 keep-out, the rtl, structure, crossings, equivalence, gate-level, power
 and IR checks, the scan shift and the reset X-check (all release-1.1), a
-final layout with 0 router violations after the ECO.  Of
+final layout with 0 router violations after the ECO.  The head's
+layout (run eco-04, the mended RTL) passes the same sign-off (SIGNOFF
+PASS, 28 passed, and the 9 own checks), though not as a release.  Of
 the four mutants that survived `signoff`, three are proved equivalent by
 `tb/formal/prove.sh` under stated conditions, and the reset
 synchronizer's is caught by the bench run `reset_release`
@@ -281,8 +283,7 @@ Open or weak, each with its cause:
   the one judged), for the release run to confirm;
 - hold is met by 3.9 ps at FF in run eco-04 (route-09: 3.8 ps; route-08:
   0.6 ps; release 1.1: 3.8 ps), on the port path from `axi_rd_rdata[13]`
-  in route-09; the ECO
-  repairs hold to a 5 ps margin by its own estimate, which sign-off's
+  in both route-09 and eco-04; the ECO repairs hold to a 5 ps margin by its own estimate, which sign-off's
   extraction takes down;
 - the workload's power rose from 74.77 to 77.22 mW with the fold
   (combinational +4.83 mW, clock -2.38 mW).  The cause is taken to be
